@@ -1,0 +1,1784 @@
+// Self-checking top-level testbench of the transmit scheduler.
+`timescale 1ns/1ps
+
+module txsch_tb;
+  import txsch_model_pkg::*;
+
+  // CLOCKS
+  real clk_period = 1.164;
+  real reg_period = 10.0;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      // Odd picoseconds, so no reg_clk edge meets a clk edge and the event order never decides a run
+      begin
+        #(3.301);
+        forever #(reg_period / 2.0) reg_clk = ~reg_clk;
+      end
+    join_none
+  end
+
+  // PORTS
+  logic        rst_n = 1'b0;
+  logic        db_valid = 1'b0;
+  logic        db_ready;
+  logic [9:0]  db_qid = '0;
+  logic [15:0] db_pidx = '0;
+  logic        fetch_req_valid;
+  logic        fetch_req_ready = 1'b0;
+  logic [47:0] fetch_req_data;
+  logic        fetch_cpl_valid = 1'b0;
+  logic [33:0] fetch_cpl_data = '0;
+  logic        grant_valid;
+  logic        grant_ready = 1'b0;
+  logic [31:0] grant_data;
+  logic        reg_rst_n = 1'b0;
+  logic        reg_req = 1'b0;
+  logic        reg_ack;
+  logic        reg_we = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  txsch dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .db_valid        (db_valid),
+    .db_ready        (db_ready),
+    .db_qid          (db_qid),
+    .db_pidx         (db_pidx),
+    .fetch_req_valid (fetch_req_valid),
+    .fetch_req_ready (fetch_req_ready),
+    .fetch_req_data  (fetch_req_data),
+    .fetch_cpl_valid (fetch_cpl_valid),
+    .fetch_cpl_data  (fetch_cpl_data),
+    .grant_valid     (grant_valid),
+    .grant_ready     (grant_ready),
+    .grant_data      (grant_data),
+    .reg_clk         (reg_clk),
+    .reg_rst_n       (reg_rst_n),
+    .reg_req         (reg_req),
+    .reg_ack         (reg_ack),
+    .reg_we          (reg_we),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_rdata       (reg_rdata),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // RUN STATE
+  txsch_model model = new();
+  string  test_name = "workload";
+  int     seed = 1;
+  longint cycle = 0;
+  int     window_depth = 0;
+  int     slots = 0;
+  bit [63:0] random_state = 64'h9e37_79b9_7f4a_7c15;
+
+  function automatic int unsigned random_below(int unsigned limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    if (limit == 0) begin
+      return 0;
+    end
+    return int'(random_state[47:16] % limit);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_below(int'(high - low + 1)));
+  endfunction
+
+  bit failed = 1'b0;
+
+  function automatic void fail(string text);
+    if (failed) begin
+      return;
+    end
+    failed = 1'b1;
+    $display("%0.3f ns, clk cycle %0d: %s", $realtime, cycle, text);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // RESET TRACKING
+  // The port reset is sampled at one edge and acts at the next, so outputs are judged from the edge after that.
+  bit     clk_reset_active = 1'b0;
+  longint clk_reset_start = -1;
+  longint clear_end_edge = -1;
+  realtime clear_end_time = 0.0;
+
+  function automatic bit clk_quiet();
+    return clk_reset_active || cycle <= clear_end_edge;
+  endfunction
+
+  // DOORBELL SOURCE
+  typedef struct {
+    bit [9:0]  qid;
+    bit [15:0] pidx;
+  } doorbell_t;
+
+  doorbell_t doorbell_fifo[$];
+  doorbell_t doorbell_after_reset;
+  bit        doorbell_after_reset_valid = 1'b0;
+  bit [15:0] posted_pidx[1024];
+  int        doorbell_stall = 0;
+  longint    doorbell_edge[1024];
+  int        topup_queues[$];
+  int        topup_low = 0;
+  int        topup_high = 0;
+  int        topup_index = 0;
+  int        random_db_queues[$];
+  int        random_db_percent = 0;
+  int        random_db_step = 8;
+  int        random_db_backlog = 64;
+
+  function automatic void post_doorbell(int qid, bit [15:0] value);
+    doorbell_t entry;
+    entry.qid = qid[9:0];
+    entry.pidx = value;
+    doorbell_fifo.push_back(entry);
+    posted_pidx[qid] = value;
+  endfunction
+
+  function automatic void post_more(int qid, int count);
+    post_doorbell(qid, posted_pidx[qid] + 16'(count));
+  endfunction
+
+  function automatic int posted_backlog(int qid);
+    return int'(16'(posted_pidx[qid] - model.granted_next[qid]));
+  endfunction
+
+  // FETCH ENGINE
+  typedef struct {
+    int        tag;
+    bit [9:0]  qid;
+    longint    due;
+    bit [1:0]  status;
+    bit [15:0] length;
+    bit        raw;
+  } completion_t;
+
+  completion_t completion_list[$];
+  bit        hold_queue[1024];
+  int        held_tags[$];
+  bit [15:0] queue_length[1024];
+  int        latency_min = 8;
+  int        latency_max = 8;
+  int        miss_percent = 0;
+  int        empty_percent = 0;
+  int        odd_status_percent = 0;
+  int        length_min = 64;
+  int        length_max = 1500;
+  bit        completion_order_random = 1'b0;
+  int        mismatch_percent = 0;
+  int        mismatch_queues[$];
+  int        junk_completions = 0;
+
+  // PORT POLICIES
+  int  request_ready_percent = 100;
+  int  request_ready_low = 0;
+  int  grant_ready_percent = 100;
+  int  grant_ready_low = 0;
+  int  reset_hold = 0;
+
+  // MEASUREMENT
+  longint request_count = 0;
+  longint grant_count = 0;
+  longint class_request_count[32];
+  int     measure_queue = -1;
+  longint measure_miss_edge = -1;
+  bit [15:0] measure_miss_didx = '0;
+  int     restart_latency_max = 0;
+  int     restart_latency_count = 0;
+  int     probe_queue = -1;
+  longint probe_request_edge = -1;
+
+  // Previous sample, for the hold rules
+  bit          last_request_stalled = 1'b0;
+  logic [47:0] last_request_data = '0;
+  bit          last_grant_stalled = 1'b0;
+  logic [31:0] last_grant_data = '0;
+
+  // SAMPLER
+  // Sampled 20 ps before each rising clk edge, so RTL and netlists agree on what the edge saw.
+  always @(negedge clk) begin
+    #(clk_period / 2.0 - 0.02);
+    sample_edge();
+  end
+
+  function automatic void flush_clk_side();
+    model.reset();
+    model.slots = slots;
+    doorbell_fifo.delete();
+    completion_list.delete();
+    held_tags.delete();
+    for (int q = 0; q < 1024; q++) begin
+      posted_pidx[q] = '0;
+    end
+    last_request_stalled = 1'b0;
+    last_grant_stalled = 1'b0;
+    doorbell_stall = 0;
+  endfunction
+
+  function automatic void sample_edge();
+    bit [5:0]  tag;
+    bit [9:0]  qid;
+    bit [15:0] didx;
+    bit [15:0] seen_pidx;
+    bit        restart;
+
+    // Resets
+    if (!rst_n) begin
+      if (!clk_reset_active) begin
+        clk_reset_start = cycle;
+      end
+      clk_reset_active = 1'b1;
+      clear_end_edge = cycle + 129;
+      flush_clk_side();
+    end
+    else if (clk_reset_active) begin
+      clk_reset_active = 1'b0;
+      clear_end_time = $realtime + (clk_period * 129.0);
+    end
+
+    if (clk_reset_start >= 0 && cycle >= clk_reset_start + 2 && cycle <= clear_end_edge) begin
+      if (db_ready !== 1'b0 || fetch_req_valid !== 1'b0 || grant_valid !== 1'b0) begin
+        fail($sformatf("transfer possible during reset or context clear: db_ready %b fetch_req_valid %b grant_valid %b (reset at edge %0d, clear ends at edge %0d)", db_ready, fetch_req_valid, grant_valid, clk_reset_start, clear_end_edge));
+      end
+    end
+    if (clk_quiet()) begin
+      cycle++;
+      return;
+    end
+
+    // Hold rules
+    if (last_request_stalled) begin
+      if (fetch_req_valid !== 1'b1) begin
+        fail("fetch_req_valid fell before its handshake");
+      end
+      if (fetch_req_data !== last_request_data) begin
+        fail($sformatf("fetch_req_data changed while stalled: %h to %h", last_request_data, fetch_req_data));
+      end
+    end
+    if (last_grant_stalled) begin
+      if (grant_valid !== 1'b1) begin
+        fail("grant_valid fell before its handshake");
+      end
+      if (grant_data !== last_grant_data) begin
+        fail($sformatf("grant_data changed while stalled: %h to %h", last_grant_data, grant_data));
+      end
+    end
+    if (^{db_ready, fetch_req_valid, grant_valid} === 1'bx) begin
+      fail("unknown handshake output after reset");
+    end
+
+    // Doorbell
+    if (db_valid && db_ready) begin
+      model.doorbell(int'(db_qid), db_pidx);
+      doorbell_edge[db_qid] = cycle;
+      void'(doorbell_fifo.pop_front());
+      doorbell_stall = 0;
+    end
+    else if (db_valid) begin
+      doorbell_stall++;
+      if (doorbell_stall > 8) begin
+        fail($sformatf("doorbell for queue %0d pidx %0d waited more than 8 cycles", db_qid, db_pidx));
+      end
+    end
+
+    // Grant
+    if (grant_valid && grant_ready) begin
+      if (!model.grant(int'(grant_data[9:0]), int'(grant_data[15:10]), grant_data[31:16])) begin
+        fail(model.message);
+      end
+      grant_count++;
+    end
+
+    // Fetch request
+    if (fetch_req_valid && fetch_req_ready) begin
+      tag = fetch_req_data[5:0];
+      qid = fetch_req_data[15:6];
+      didx = fetch_req_data[31:16];
+      seen_pidx = fetch_req_data[47:32];
+      restart = model.fetch_started[qid] && didx != model.fetch_next[qid];
+      if (!model.request(int'(tag), int'(qid), didx, seen_pidx, cycle)) begin
+        fail(model.message);
+      end
+      request_count++;
+      class_request_count[model.queue_class[qid]]++;
+      if (int'(qid) == measure_queue && restart && measure_miss_edge >= 0 && didx == measure_miss_didx) begin
+        if (cycle - measure_miss_edge > restart_latency_max) begin
+          restart_latency_max = int'(cycle - measure_miss_edge);
+        end
+        restart_latency_count++;
+        measure_miss_edge = -1;
+      end
+      if (int'(qid) == probe_queue && probe_request_edge < 0) begin
+        probe_request_edge = cycle;
+      end
+      if (hold_queue[qid]) begin
+        held_tags.push_back(int'(tag));
+      end
+      else begin
+        schedule_completion(int'(tag), qid);
+      end
+    end
+
+    last_request_stalled = fetch_req_valid && !fetch_req_ready;
+    last_request_data = fetch_req_data;
+    last_grant_stalled = grant_valid && !grant_ready;
+    last_grant_data = grant_data;
+    cycle++;
+  endfunction
+
+  function automatic bit [15:0] pick_length(bit [9:0] qid);
+    if (queue_length[qid] != 0) begin
+      return queue_length[qid];
+    end
+    return 16'(random_range(length_min, length_max));
+  endfunction
+
+  function automatic void schedule_completion(int tag, bit [9:0] qid);
+    completion_t entry;
+    int roll;
+    entry.tag = tag;
+    entry.qid = qid;
+    entry.due = cycle + longint'(random_range(latency_min, latency_max));
+    entry.length = pick_length(qid);
+    entry.raw = 1'b0;
+    roll = random_range(0, 99);
+    if (roll < miss_percent) begin
+      entry.status = STATUS_MISS;
+    end
+    else if (roll < miss_percent + empty_percent) begin
+      entry.status = STATUS_EMPTY;
+    end
+    else if (roll < miss_percent + empty_percent + odd_status_percent) begin
+      entry.status = 2'd3;
+    end
+    else begin
+      entry.status = STATUS_OK;
+    end
+    completion_list.push_back(entry);
+  endfunction
+
+  // Completion for a held tag, sent at the given edge or as soon after as the port is free
+  function automatic void send_completion(int tag, bit [1:0] status, longint due);
+    completion_t entry;
+    entry.tag = tag;
+    entry.qid = model.tag_table[tag].qid;
+    entry.due = due;
+    entry.status = status;
+    entry.length = pick_length(entry.qid);
+    entry.raw = 1'b0;
+    completion_list.push_back(entry);
+  endfunction
+
+  function automatic void send_raw_completion(int tag, bit [9:0] qid, bit [1:0] status);
+    completion_t entry;
+    entry.tag = tag;
+    entry.qid = qid;
+    entry.due = cycle;
+    entry.status = status;
+    entry.length = 16'd64;
+    entry.raw = 1'b1;
+    completion_list.push_back(entry);
+  endfunction
+
+  function automatic void release_held(int qid);
+    for (int i = held_tags.size() - 1; i >= 0; i--) begin
+      if (int'(model.tag_table[held_tags[i]].qid) == qid) begin
+        schedule_completion(held_tags[i], qid[9:0]);
+        held_tags.delete(i);
+      end
+    end
+  endfunction
+
+  // Held tag of a queue by age, 0 for the oldest
+  function automatic int held_tag(int qid, int age);
+    int found;
+    found = 0;
+    foreach (held_tags[i]) begin
+      if (int'(model.tag_table[held_tags[i]].qid) == qid) begin
+        if (found == age) begin
+          return held_tags[i];
+        end
+        found++;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int held_count(int qid);
+    int found;
+    found = 0;
+    foreach (held_tags[i]) begin
+      if (int'(model.tag_table[held_tags[i]].qid) == qid) begin
+        found++;
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic void take_held(int tag);
+    foreach (held_tags[i]) begin
+      if (held_tags[i] == tag) begin
+        held_tags.delete(i);
+        return;
+      end
+    end
+  endfunction
+
+  // DRIVER
+  always @(negedge clk) begin
+    drive_inputs();
+  end
+
+  function automatic int choose_completion();
+    int chosen;
+    int due_count;
+    chosen = -1;
+    due_count = 0;
+    foreach (completion_list[i]) begin
+      if (completion_list[i].due <= cycle) begin
+        due_count++;
+        if (chosen < 0 || completion_list[i].due < completion_list[chosen].due) begin
+          chosen = i;
+        end
+        else if (completion_order_random && random_below(due_count) == 0) begin
+          chosen = i;
+        end
+      end
+    end
+    return chosen;
+  endfunction
+
+  function automatic void drive_mismatch();
+    int candidates[$];
+    int tag;
+    bit [9:0] wrong;
+    for (int t = 0; t < TAGS; t++) begin
+      if (model.tag_table[t].in_use && !model.tag_table[t].dead && !model.tag_table[t].completed) begin
+        foreach (mismatch_queues[i]) begin
+          if (mismatch_queues[i] == int'(model.tag_table[t].qid)) begin
+            candidates.push_back(t);
+          end
+        end
+      end
+    end
+    if (candidates.size() == 0) begin
+      return;
+    end
+    tag = candidates[random_below(candidates.size())];
+    wrong = model.tag_table[tag].qid ^ 10'(random_range(1, 1023));
+    fetch_cpl_valid = 1'b1;
+    fetch_cpl_data = {wrong, 16'd64, 2'(random_below(4)), 6'(tag)};
+    model.drops_expected++;
+  endfunction
+
+  function automatic void drive_inputs();
+    int index;
+    completion_t entry;
+    int qid;
+
+    // Reset
+    if (reset_hold > 0) begin
+      rst_n = 1'b0;
+      reset_hold--;
+    end
+    else begin
+      rst_n = 1'b1;
+    end
+
+    // Doorbells
+    if (clk_reset_active || !rst_n) begin
+      doorbell_fifo.delete();
+    end
+    if (rst_n && clk_reset_active && doorbell_after_reset_valid) begin
+      doorbell_fifo.push_back(doorbell_after_reset);
+      posted_pidx[doorbell_after_reset.qid] = doorbell_after_reset.pidx;
+      doorbell_after_reset_valid = 1'b0;
+    end
+    if (doorbell_fifo.size() < 2 && topup_queues.size() != 0 && !clk_quiet()) begin
+      topup_index = (topup_index + 1) % topup_queues.size();
+      qid = topup_queues[topup_index];
+      if (posted_backlog(qid) < topup_low) begin
+        post_doorbell(qid, model.granted_next[qid] + 16'(topup_high));
+      end
+    end
+    if (doorbell_fifo.size() < 2 && random_db_queues.size() != 0 && !clk_quiet() && random_below(100) < random_db_percent) begin
+      qid = random_db_queues[random_below(random_db_queues.size())];
+      if (posted_backlog(qid) < random_db_backlog) begin
+        post_more(qid, random_range(1, random_db_step));
+      end
+    end
+    if (doorbell_fifo.size() != 0) begin
+      db_valid = 1'b1;
+      db_qid = doorbell_fifo[0].qid;
+      db_pidx = doorbell_fifo[0].pidx;
+    end
+    else begin
+      db_valid = 1'b0;
+      db_qid = 10'(random_below(1024));
+      db_pidx = 16'(random_below(65536));
+    end
+
+    // Completions
+    fetch_cpl_valid = 1'b0;
+    fetch_cpl_data = 34'(random_below(32'hffff_ffff)) ^ {2'(random_below(4)), 32'h0};
+    if (junk_completions > 0 && (clk_reset_active || clk_quiet())) begin
+      fetch_cpl_valid = random_below(2) == 0;
+    end
+    else if (!clk_quiet()) begin
+      index = choose_completion();
+      if (index >= 0) begin
+        entry = completion_list[index];
+        completion_list.delete(index);
+        fetch_cpl_valid = 1'b1;
+        fetch_cpl_data = {entry.qid, entry.length, entry.status, 6'(entry.tag)};
+        if (!entry.raw && int'(entry.qid) == measure_queue && entry.status != STATUS_OK && !model.tag_table[entry.tag].dead) begin
+          measure_miss_edge = cycle;
+          measure_miss_didx = model.tag_table[entry.tag].didx;
+        end
+        if (entry.raw) begin
+          model.drops_expected++;
+        end
+        else begin
+          model.completion(entry.tag, entry.status, entry.length);
+        end
+      end
+      else if (mismatch_percent > 0 && random_below(100) < mismatch_percent) begin
+        drive_mismatch();
+      end
+    end
+
+    // Ready policies
+    if (request_ready_low > 0) begin
+      request_ready_low--;
+      fetch_req_ready = 1'b0;
+    end
+    else begin
+      fetch_req_ready = random_below(100) < request_ready_percent;
+    end
+    if (grant_ready_low > 0) begin
+      grant_ready_low--;
+      grant_ready = 1'b0;
+    end
+    else begin
+      grant_ready = random_below(100) < grant_ready_percent;
+    end
+  endfunction
+
+  // REGISTER MASTER
+  bit        reg_master_drop = 1'b0;
+  realtime   access_ack_time = 0.0;
+
+  task automatic reg_access(input bit write, input bit [11:0] addr, input bit [31:0] data, output bit [31:0] result);
+    int waited;
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = addr;
+    reg_wdata = data;
+    if (write) begin
+      model.write_started(addr, data);
+    end
+
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("register %s of address %h not acknowledged", write ? "write" : "read", addr));
+      end
+      if (reg_master_drop) begin
+        reg_req = 1'b0;
+        result = '0;
+        return;
+      end
+    end while (reg_ack !== 1'b1 || !reg_rst_n);
+    result = reg_rdata;
+    access_ack_time = $realtime;
+    if (write) begin
+      model.write_done(addr, data);
+    end
+    reg_req = 1'b0;
+
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("reg_ack stayed high after the request of address %h fell", addr));
+      end
+    end while (reg_ack !== 1'b0 && reg_rst_n);
+  endtask
+
+  task automatic reg_write(input bit [11:0] addr, input bit [31:0] data);
+    bit [31:0] ignored;
+    reg_access(1'b1, addr, data, ignored);
+  endtask
+
+  task automatic reg_read(input bit [11:0] addr, output bit [31:0] data);
+    reg_access(1'b0, addr, '0, data);
+  endtask
+
+  // Read a register whose value the model fixes
+  task automatic reg_check(input bit [11:0] addr);
+    bit [31:0] data;
+    bit [31:0] expected;
+    bit [31:0] mask;
+    reg_read(addr, data);
+    if (model.expected_read(addr, expected, mask)) begin
+      if ((data & mask) !== (expected & mask)) begin
+        fail($sformatf("register %h read %h, expected %h under mask %h", addr, data, expected, mask));
+      end
+    end
+  endtask
+
+  task automatic reg_expect(input bit [11:0] addr, input bit [31:0] expected);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected) begin
+      fail($sformatf("register %h read %h, expected %h", addr, data, expected));
+    end
+  endtask
+
+  // Reset of the register port alone, at the given length in reg_clk cycles
+  task automatic reg_reset(input int length);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (length) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // reg_ack must fall while the register port is in reset, one cycle after the port sees it
+  int reg_reset_low_samples = 0;
+  always @(negedge reg_clk) begin
+    #(reg_period / 2.0 - 0.05);
+    if (!reg_rst_n) begin
+      reg_reset_low_samples++;
+      if (reg_reset_low_samples >= 3 && reg_ack !== 1'b0) begin
+        fail("reg_ack high while the register port is in reset");
+      end
+    end
+    else begin
+      reg_reset_low_samples = 0;
+    end
+  end
+
+  // SEQUENCE HELPERS
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic clk_reset(input int length);
+    reset_hold = length;
+    wait_cycles(length + 2);
+  endtask
+
+  task automatic wait_clear();
+    while (clk_quiet() || rst_n !== 1'b1) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_doorbells();
+    int waited;
+    waited = 0;
+    while (doorbell_fifo.size() != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) begin
+        fail("doorbells not accepted");
+      end
+    end
+    wait_cycles(10);
+  endtask
+
+  task automatic wait_drained(input int limit);
+    int waited;
+    waited = 0;
+    while (!(model.drained() && completion_list.size() == 0 && doorbell_fifo.size() == 0 && held_tags.size() == 0)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("traffic did not drain within %0d cycles (%0d completions and %0d doorbells to send, %0d held):%s", limit, completion_list.size(), doorbell_fifo.size(), held_tags.size(), model.drain_report()));
+      end
+    end
+    wait_cycles(20);
+    if (!model.drained()) begin
+      fail($sformatf("traffic after drain:%s", model.drain_report()));
+    end
+  endtask
+
+  task automatic wait_requests(input int qid, input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (held_count(qid) < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("queue %0d issued %0d of %0d expected requests", qid, held_count(qid), count));
+      end
+    end
+  endtask
+
+  // The queue has an ok completion going out at the next edge
+  function automatic bit ok_due_next(int qid);
+    foreach (completion_list[i]) begin
+      if (int'(completion_list[i].qid) == qid && completion_list[i].due == cycle && completion_list[i].status == STATUS_OK) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic wait_queue_drained(input int qid, input int limit);
+    int waited;
+    waited = 0;
+    while (!(model.granted_next[qid] == model.pidx[qid] && held_count(qid) == 0 && model.pending_restore[qid].size() == 0)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("queue %0d did not drain within %0d cycles:%s", qid, limit, model.drain_report()));
+      end
+    end
+  endtask
+
+  task automatic set_queue(input int qid, input bit enable, input int class_index);
+    reg_write(ADDR_QUEUE_CFG + 12'(qid), {enable, 10'b0, 5'(class_index), 16'b0});
+  endtask
+
+  task automatic set_class(input int class_index, input bit shaped, input int estimate, input int rate, input int burst);
+    reg_write(ADDR_CLASS_CFG + 12'(class_index), {shaped, 2'b0, 13'(estimate), 16'(rate)});
+    reg_write(ADDR_CLASS_BURST + 12'(class_index), {8'b0, 24'(burst)});
+  endtask
+
+  task automatic set_quiet_traffic();
+    topup_queues.delete();
+    random_db_queues.delete();
+    random_db_percent = 0;
+    miss_percent = 0;
+    empty_percent = 0;
+    odd_status_percent = 0;
+    mismatch_percent = 0;
+    request_ready_percent = 100;
+    grant_ready_percent = 100;
+  endtask
+
+  // Counters and the contexts of drained queues
+  task automatic check_counters();
+    bit [31:0] data;
+    reg_read(ADDR_SELECT_COUNT, data);
+    if (data != 32'(model.requests)) begin
+      fail($sformatf("SELECT_COUNT %0d, requests seen %0d", data, model.requests));
+    end
+    reg_read(ADDR_GRANT_COUNT, data);
+    if (data != 32'(model.grants)) begin
+      fail($sformatf("GRANT_COUNT %0d, grants seen %0d", data, model.grants));
+    end
+    reg_read(ADDR_DROP_COUNT, data);
+    if (data != 32'(model.drops_expected)) begin
+      fail($sformatf("DROP_COUNT %0d, expected %0d", data, model.drops_expected));
+    end
+    reg_read(ADDR_SQUASH_COUNT, data);
+    if (model.squash_count_exact && data != 32'(model.squashes_known)) begin
+      fail($sformatf("SQUASH_COUNT %0d, expected %0d", data, model.squashes_known));
+    end
+  endtask
+
+  task automatic check_queue(input int qid);
+    bit [31:0] data;
+    reg_read(ADDR_QUEUE_STATE + 12'(qid), data);
+    if (data[31:16] != model.pidx[qid] || data[12:0] != 0 || data[15:13] != 0) begin
+      fail($sformatf("QUEUE_STATE of drained queue %0d reads fidx %0d debt %0d (raw %h), expected fidx %0d debt 0", qid, data[31:16], data[12:0], data, model.pidx[qid]));
+    end
+    reg_read(ADDR_QUEUE_CFG + 12'(qid), data);
+    if (data[15:0] != model.pidx[qid] || data[31] != model.queue_enable[qid] || data[20:16] != model.queue_class[qid] || data[30:21] != 0) begin
+      fail($sformatf("QUEUE_CFG of queue %0d reads %h, expected enable %0d class %0d pidx %0d", qid, data, model.queue_enable[qid], model.queue_class[qid], model.pidx[qid]));
+    end
+  endtask
+
+  // Reset at the start, then the window size from ID
+  task automatic start();
+    bit [31:0] data;
+    reset_hold = 8;
+    fork
+      begin
+        repeat (5) @(negedge reg_clk);
+        reg_rst_n = 1'b1;
+      end
+    join_none
+    wait_cycles(10);
+    wait_clear();
+    repeat (2) @(negedge reg_clk);
+    reg_read(ADDR_ID, data);
+    if (data[31:16] != 16'h5458) begin
+      fail($sformatf("ID reads %h", data));
+    end
+    window_depth = int'(data[7:0]);
+    slots = int'(data[15:8]);
+    if (window_depth < 32 || window_depth > 64 || slots < window_depth || slots > 64) begin
+      fail($sformatf("ID gives WINDOW_DEPTH %0d and SLOTS %0d", window_depth, slots));
+    end
+    model.slots = slots;
+    $display("WINDOW_DEPTH %0d, SLOTS %0d", window_depth, slots);
+    reg_check(ADDR_STATUS);
+  endtask
+
+  task automatic finish_pass();
+    if (failed) begin
+      return;
+    end
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Count request handshakes over a window of clk cycles
+  task automatic measure_window(input int length, output longint count);
+    longint first;
+    first = request_count;
+    wait_cycles(length);
+    count = request_count - first;
+  endtask
+
+  // Background reads of registers that take no selection cycle
+  bit background_reads = 1'b0;
+
+  task automatic background_reader();
+    bit [31:0] data;
+    while (background_reads) begin
+      reg_check(ADDR_ID);
+      reg_read(ADDR_SELECT_COUNT, data);
+      reg_read(ADDR_GRANT_COUNT, data);
+      reg_check(ADDR_STATUS);
+      repeat (4) @(negedge reg_clk);
+    end
+  endtask
+
+  // TESTS
+
+  // Sustained traffic on 32 queues, four per bank
+  task automatic test_workload();
+    int queues[$];
+    longint count;
+    int qid;
+
+    for (int i = 0; i < 32; i++) begin
+      queues.push_back((i * 37) % 1024);
+    end
+    latency_min = window_depth;
+    latency_max = window_depth;
+    length_min = 64;
+    length_max = 4096;
+    set_quiet_traffic();
+
+    // Doorbells before the enables
+    foreach (queues[i]) begin
+      post_doorbell(queues[i], 16'd120);
+    end
+    wait_doorbells();
+    foreach (queues[i]) begin
+      set_queue(queues[i], 1'b1, 0);
+    end
+
+    // Warm-up with doorbells and register reads
+    background_reads = 1'b1;
+    fork
+      background_reader();
+    join_none
+    topup_queues = queues;
+    topup_low = 48;
+    topup_high = 72;
+    wait_cycles(300);
+
+    // Window at a round trip of WINDOW_DEPTH
+    topup_queues.delete();
+    foreach (queues[i]) begin
+      qid = queues[i];
+      if (posted_backlog(qid) < 72) begin
+        post_doorbell(qid, model.granted_next[qid] + 16'd72);
+      end
+    end
+    wait_doorbells();
+    measure_window(1000, count);
+    $display("FIGURE selections_per_kcycle %0d", count);
+    if (count < 1000) begin
+      fail($sformatf("%0d selections in 1000 cycles at a round trip of WINDOW_DEPTH (%0d)", count, window_depth));
+    end
+
+    // Window at a round trip of WINDOW_DEPTH + 4
+    latency_min = window_depth + 4;
+    latency_max = window_depth + 4;
+    topup_queues = queues;
+    wait_cycles(300);
+    topup_queues.delete();
+    foreach (queues[i]) begin
+      qid = queues[i];
+      if (posted_backlog(qid) < 72) begin
+        post_doorbell(qid, model.granted_next[qid] + 16'd72);
+      end
+    end
+    wait_doorbells();
+    measure_window(1000, count);
+    $display("FIGURE selections_per_kcycle_long %0d", count);
+
+    // Drain and account
+    background_reads = 1'b0;
+    wait_drained(4000);
+    check_counters();
+    for (int i = 0; i < 8; i++) begin
+      check_queue(queues[i * 4]);
+    end
+  endtask
+
+  // Random traffic with every completion status, back-pressure and shaping
+  task automatic test_random();
+    int queues[$];
+    int qid;
+    int step;
+    int class_of[1024];
+    bit [31:0] data;
+    int classes[4] = '{0, 1, 2, 4};
+
+    // Classes and queues
+    reg_write(ADDR_DEBT_LIMIT, 32'(random_range(10, 30)));
+    model.debt_limit_max = model.debt_limit;
+    set_class(1, 1'b1, 2, 200, 2000);
+    set_class(2, 1'b1, 1, 256, 0);
+    set_class(3, 1'b1, 1, 0, 0);
+    set_class(4, 1'b0, 3, 0, 0);
+    while (queues.size() < 20) begin
+      qid = random_range(0, 1023);
+      if (!(qid inside {queues})) begin
+        queues.push_back(qid);
+      end
+    end
+    foreach (queues[i]) begin
+      class_of[queues[i]] = i == 0 ? 3 : classes[random_below(4)];
+      set_queue(queues[i], 1'b1, class_of[queues[i]]);
+      if (class_of[queues[i]] == 0 || class_of[queues[i]] == 4) begin
+        mismatch_queues.push_back(queues[i]);
+      end
+    end
+
+    // Traffic
+    latency_min = 1;
+    latency_max = window_depth + 16;
+    length_min = 1;
+    length_max = 1024;
+    completion_order_random = 1'b1;
+    miss_percent = 5;
+    empty_percent = 3;
+    odd_status_percent = 1;
+    mismatch_percent = 2;
+    request_ready_percent = 85;
+    grant_ready_percent = 75;
+    random_db_queues = queues;
+    random_db_percent = 40;
+    random_db_step = 6;
+    random_db_backlog = 48;
+    for (int round = 0; round < 12; round++) begin
+      wait_cycles(400);
+      step = random_range(0, 5);
+      if (step == 0) begin
+        request_ready_low = random_range(10, 60);
+      end
+      else if (step == 1) begin
+        grant_ready_low = random_range(10, 120);
+      end
+      else if (step == 2) begin
+        // Class change while selections are in flight
+        qid = queues[random_range(1, queues.size() - 1)];
+        class_of[qid] = classes[random_below(4)];
+        foreach (mismatch_queues[i]) begin
+          if (mismatch_queues[i] == qid) begin
+            mismatch_queues.delete(i);
+            break;
+          end
+        end
+        set_queue(qid, 1'b1, class_of[qid]);
+      end
+      else if (step == 3) begin
+        qid = queues[random_range(1, queues.size() - 1)];
+        set_queue(qid, 1'b0, class_of[qid]);
+        wait_cycles(random_range(20, 200));
+        set_queue(qid, 1'b1, class_of[qid]);
+      end
+      else begin
+        qid = queues[random_below(queues.size())];
+        reg_read(ADDR_QUEUE_STATE + 12'(qid), data);
+        reg_read(ADDR_QUEUE_CFG + 12'(qid), data);
+        if (!model.pidx_known(qid, data[15:0]) || data[31] != 1'b1) begin
+          fail($sformatf("QUEUE_CFG of queue %0d reads %h", qid, data));
+        end
+      end
+    end
+
+    // Drain with ok completions, the never-refilling class opened
+    random_db_queues.delete();
+    random_db_percent = 0;
+    miss_percent = 0;
+    empty_percent = 0;
+    odd_status_percent = 0;
+    mismatch_percent = 0;
+    request_ready_percent = 100;
+    grant_ready_percent = 100;
+    set_class(1, 1'b1, 2, 65535, 2000);
+    set_class(2, 1'b1, 1, 65535, 0);
+    set_class(3, 1'b1, 1, 65535, 0);
+    wait_drained(20000);
+    check_counters();
+    foreach (queues[i]) begin
+      check_queue(queues[i]);
+    end
+  endtask
+
+  // Doorbell to first request of an idle queue
+  task automatic measure_doorbell_latency(input int qid, output int latency);
+    probe_queue = qid;
+    probe_request_edge = -1;
+    post_more(qid, 1);
+    wait_doorbells();
+    wait_cycles(40);
+    if (probe_request_edge < 0) begin
+      fail($sformatf("no request within 50 cycles of a doorbell of idle queue %0d", qid));
+    end
+    latency = int'(probe_request_edge - doorbell_edge[qid]);
+    probe_queue = -1;
+  endtask
+
+  // Misses and overdraws against picks of the same queue and the same bank
+  task automatic test_squash();
+    int queue_a;
+    int queue_b;
+    int queue_c;
+    int queue_e;
+    int queue_f;
+    int queue_g;
+    int queue_r;
+    int queue_s;
+    int doorbell_latency;
+    int tag;
+    int older;
+    int younger;
+    int bound;
+    longint deadline;
+
+    queue_a = 12'h005;
+    queue_b = 12'h00d;
+    queue_c = 12'h015;
+    queue_e = 12'h02e;
+    queue_f = 12'h011;
+    queue_g = 12'h009;
+    queue_r = 12'h021;
+    queue_s = 12'h02a;
+    set_quiet_traffic();
+    latency_min = 12;
+    latency_max = 12;
+    length_min = 64;
+    length_max = 512;
+    set_queue(queue_a, 1'b1, 0);
+    set_queue(queue_b, 1'b1, 0);
+    set_queue(queue_c, 1'b1, 0);
+    set_queue(queue_f, 1'b1, 0);
+    set_queue(queue_g, 1'b1, 0);
+    set_queue(queue_r, 1'b1, 0);
+    measure_doorbell_latency(queue_b, doorbell_latency);
+    $display("FIGURE doorbell_fetch_cycles %0d", doorbell_latency);
+    wait_drained(200);
+
+    // R1: one busy queue picked every cycle, misses at random ages
+    post_doorbell(queue_a, 16'd600);
+    for (int i = 0; i < 30; i++) begin
+      wait_cycles(random_range(20, 40));
+      for (int j = completion_list.size() - 1; j >= 0; j--) begin
+        if (int'(completion_list[j].qid) == queue_a && !model.tag_table[completion_list[j].tag].dead) begin
+          completion_list[j].status = random_below(2) == 0 ? STATUS_MISS : STATUS_EMPTY;
+          completion_list[j].due = cycle;
+          break;
+        end
+      end
+    end
+    wait_drained(3000);
+
+    // R1: a miss on an older selection 0 to doorbell latency + 3 cycles after a doorbell that causes a pick
+    hold_queue[queue_b] = 1'b1;
+    for (int k = 0; k <= doorbell_latency + 3; k++) begin
+      post_more(queue_b, 1);
+      wait_requests(queue_b, 1, 200);
+      older = held_tag(queue_b, 0);
+      take_held(older);
+      wait_cycles(4);
+      post_more(queue_b, 1);
+      send_completion(older, STATUS_MISS, cycle + k);
+      wait_cycles(doorbell_latency + 12);
+      hold_queue[queue_b] = 1'b0;
+      release_held(queue_b);
+      wait_drained(500);
+      hold_queue[queue_b] = 1'b1;
+    end
+    hold_queue[queue_b] = 1'b0;
+
+    // R2: misses on adjacent selections on adjacent cycles, both orders
+    hold_queue[queue_c] = 1'b1;
+    for (int order = 0; order < 4; order++) begin
+      post_more(queue_c, 4);
+      wait_requests(queue_c, 4, 200);
+      older = held_tag(queue_c, 1);
+      younger = held_tag(queue_c, 2);
+      take_held(older);
+      take_held(younger);
+      if (order % 2 == 0) begin
+        send_completion(older, STATUS_MISS, cycle + 2);
+        send_completion(younger, order < 2 ? STATUS_EMPTY : 2'd3, cycle + 3);
+      end
+      else begin
+        send_completion(younger, STATUS_EMPTY, cycle + 2);
+        send_completion(older, order < 2 ? STATUS_MISS : 2'd3, cycle + 3);
+      end
+      wait_cycles(30);
+      hold_queue[queue_c] = 1'b0;
+      release_held(queue_c);
+      wait_drained(500);
+      hold_queue[queue_c] = 1'b1;
+    end
+    hold_queue[queue_c] = 1'b0;
+
+    // R3: a miss while a queue of the same bank is picked every cycle
+    hold_queue[queue_f] = 1'b1;
+    latency_min = 6;
+    latency_max = 6;
+    for (int k = 0; k < 8; k++) begin
+      post_more(queue_f, 3);
+      wait_requests(queue_f, 3, 200);
+      post_more(queue_g, 80);
+      wait_doorbells();
+      wait_cycles(k);
+      tag = held_tag(queue_f, 0);
+      take_held(tag);
+      send_completion(tag, k % 2 == 0 ? STATUS_MISS : STATUS_EMPTY, cycle + 1);
+      wait_cycles(30);
+      hold_queue[queue_f] = 1'b0;
+      release_held(queue_f);
+      wait_drained(800);
+      hold_queue[queue_f] = 1'b1;
+    end
+    hold_queue[queue_f] = 1'b0;
+
+    // Every squash above was on a live selection of an unshaped queue
+    wait_drained(500);
+    check_counters();
+
+    // R2: an overdrawing commit followed by a younger miss
+    set_class(1, 1'b1, 1, 4096, 0);
+    set_queue(queue_e, 1'b1, 1);
+    queue_length[queue_e] = 16'd300;
+    hold_queue[queue_e] = 1'b1;
+    for (int k = 0; k < 5; k++) begin
+      wait_cycles(40);
+      post_more(queue_e, 3);
+      wait_requests(queue_e, 3, 300);
+      tag = held_tag(queue_e, 0);
+      younger = held_tag(queue_e, 2);
+      take_held(tag);
+      take_held(younger);
+      send_completion(tag, STATUS_OK, cycle + 1);
+      send_completion(younger, STATUS_MISS, cycle + 2 + k);
+      wait_cycles(20);
+      hold_queue[queue_e] = 1'b0;
+      release_held(queue_e);
+      wait_drained(1500);
+      hold_queue[queue_e] = 1'b1;
+    end
+    hold_queue[queue_e] = 1'b0;
+
+    // R7: misses of one queue interleaved with overdrawing commits of another
+    set_queue(queue_s, 1'b1, 1);
+    queue_length[queue_s] = 16'd600;
+    latency_min = 6;
+    latency_max = 6;
+    topup_queues.push_back(queue_s);
+    topup_low = 8;
+    topup_high = 16;
+    hold_queue[queue_r] = 1'b1;
+    for (int k = 0; k < 24; k++) begin
+      post_more(queue_r, 3);
+      wait_requests(queue_r, 3, 300);
+
+      // Line the miss up behind an ok completion of the overdrawing queue
+      deadline = cycle + 200;
+      while (cycle < deadline && !ok_due_next(queue_s)) begin
+        @(posedge clk);
+      end
+      tag = held_tag(queue_r, 0);
+      take_held(tag);
+      measure_queue = queue_r;
+      send_completion(tag, STATUS_MISS, cycle + (k % 6));
+      wait_cycles(40);
+      if (measure_miss_edge >= 0) begin
+        fail($sformatf("queue %0d not fetched again within 40 cycles of a miss", queue_r));
+      end
+      measure_queue = -1;
+      hold_queue[queue_r] = 1'b0;
+      release_held(queue_r);
+      wait_queue_drained(queue_r, 500);
+      hold_queue[queue_r] = 1'b1;
+    end
+    hold_queue[queue_r] = 1'b0;
+    topup_queues.delete();
+    // Eligible within 7 cycles, then the pipeline to the port, which is at most the doorbell latency less
+    // the cycle the doorbell takes to be performed, plus one pick for the overdrawing queue if it is ready.
+    bound = 7 + doorbell_latency;
+    $display("FIGURE squash_restart_cycles %0d", restart_latency_max);
+    if (restart_latency_count != 24) begin
+      fail($sformatf("%0d of 24 restarts after a miss were measured", restart_latency_count));
+    end
+    if (restart_latency_max > bound) begin
+      fail($sformatf("a missed queue was fetched again %0d cycles after the completion, bound %0d", restart_latency_max, bound));
+    end
+    wait_drained(3000);
+    check_counters();
+  endtask
+
+  function automatic longint shaped_grants(ref int stalled[$], ref int refilling[$]);
+    longint total;
+    total = 0;
+    foreach (stalled[i]) begin
+      total += longint'(model.granted_next[stalled[i]]);
+    end
+    foreach (refilling[i]) begin
+      total += longint'(model.granted_next[refilling[i]]);
+    end
+    return total;
+  endfunction
+
+  // Shaping: an overdrawn class of many queues, a refilling class and unshaped queues
+  task automatic test_shaping();
+    int stalled[$];
+    int refilling[$];
+    int unshaped[$];
+    int queue_h;
+    int park_bound;
+    int waited;
+    longint unshaped_first;
+    longint shaped_first;
+    longint grants_first;
+    longint unshaped_count;
+    longint shaped_count;
+    longint allowance;
+    bit [31:0] data;
+
+    set_quiet_traffic();
+    latency_min = 16;
+    latency_max = 16;
+    length_min = 64;
+    length_max = 1500;
+    set_class(7, 1'b1, 1, 0, 0);
+    set_class(5, 1'b1, 1, 400, 0);
+    for (int i = 0; i < 48; i++) begin
+      stalled.push_back(12'h100 + i * 3);
+    end
+    refilling.push_back(12'h205);
+    refilling.push_back(12'h20e);
+    for (int b = 0; b < 4; b++) begin
+      unshaped.push_back(12'h300 + b);
+    end
+    foreach (stalled[i]) begin
+      post_doorbell(stalled[i], 16'd4);
+    end
+    foreach (refilling[i]) begin
+      queue_length[refilling[i]] = 16'd1000;
+    end
+    wait_doorbells();
+    foreach (stalled[i]) begin
+      set_queue(stalled[i], 1'b1, 7);
+    end
+    foreach (refilling[i]) begin
+      set_queue(refilling[i], 1'b1, 5);
+    end
+    foreach (unshaped[i]) begin
+      set_queue(unshaped[i], 1'b1, 0);
+    end
+    foreach (refilling[i]) begin
+      post_doorbell(refilling[i], 16'd60);
+    end
+    topup_queues = unshaped;
+    topup_low = 64;
+    topup_high = 200;
+    wait_cycles(800);
+
+    // R6: the unshaped queues keep their rate while another class recovers
+    // Each shaped selection, each wake-up by an own commit or squash, and each class recovery may cost one pick.
+    topup_queues.delete();
+    foreach (unshaped[i]) begin
+      post_doorbell(unshaped[i], model.granted_next[unshaped[i]] + 16'd400);
+    end
+    wait_doorbells();
+    unshaped_first = class_request_count[0];
+    shaped_first = class_request_count[5] + class_request_count[7];
+    grants_first = shaped_grants(stalled, refilling);
+    wait_cycles(1000);
+    unshaped_count = class_request_count[0] - unshaped_first;
+    shaped_count = class_request_count[5] + class_request_count[7] - shaped_first;
+    allowance = shaped_count + 2 * (shaped_grants(stalled, refilling) - grants_first) + longint'(refilling.size()) * 32 + 16;
+    $display("FIGURE unshaped_selections_per_kcycle %0d", unshaped_count);
+    if (unshaped_count < 1000 - allowance) begin
+      fail($sformatf("unshaped queues got %0d selections in 1000 cycles, at least %0d expected (shaped selections %0d)", unshaped_count, 1000 - allowance, shaped_count));
+    end
+
+    // The class that never refills is charged with every commit
+    wait_cycles(100);
+    reg_read(ADDR_CLASS_LEVEL + 12'd7, data);
+    if (32'(-model.class_charge_bytes[7]) != data) begin
+      fail($sformatf("CLASS_LEVEL[7] reads %h, expected -%0d", data, model.class_charge_bytes[7]));
+    end
+    if ({7{data[24]}} != data[31:25]) begin
+      fail($sformatf("CLASS_LEVEL[7] reads %h, not sign-extended", data));
+    end
+
+    // Open the stalled class and drain
+    set_class(7, 1'b1, 1, 65535, 0);
+    set_class(5, 1'b1, 1, 65535, 0);
+    wait_drained(6000);
+
+    // Overdraws with no younger selection, one selection in flight at a time
+    queue_h = 12'h3c6;
+    set_class(6, 1'b1, 1, 4096, 0);
+    set_queue(queue_h, 1'b1, 6);
+    queue_length[queue_h] = 16'd200;
+    latency_min = 8;
+    latency_max = 8;
+    reg_write(ADDR_DEBT_LIMIT, 32'd1);
+    model.debt_limit_max = 13'd1;
+    post_more(queue_h, 10);
+    wait_drained(1500);
+    reg_write(ADDR_DEBT_LIMIT, 32'd4095);
+
+    // A refill racing the failing check, at every phase of the refill period
+    // A lost wake-up shows as a descriptor not granted within a refill period, the 7-cycle
+    // eligibility, the doorbell and pipeline (40) and the round trip with its grant (48).
+    park_bound = 32 + 7 + 40 + 48;
+    for (int k = 0; k < 40; k++) begin
+      wait_cycles(k);
+      post_more(queue_h, 1);
+      wait_doorbells();
+      waited = 0;
+      while (model.granted_next[queue_h] != model.pidx[queue_h]) begin
+        @(posedge clk);
+        waited++;
+        if (waited > park_bound) begin
+          fail($sformatf("queue %0d parked on class 6 was not granted within %0d cycles of its doorbell", queue_h, waited));
+        end
+      end
+    end
+    wait_drained(1000);
+    check_counters();
+  endtask
+
+  // Registers, enables, few busy queues, bad completions and back-pressure
+  task automatic test_directed();
+    int qid;
+    int tag;
+    longint count;
+    bit [31:0] data;
+    bit [31:0] squashes;
+    bit [11:0] unlisted[6] = '{12'h003, 12'h0ff, 12'h1a0, 12'h3ff, 12'hc00, 12'hfff};
+
+    set_quiet_traffic();
+    latency_min = 10;
+    latency_max = 10;
+
+    // Reset values
+    reg_expect(ADDR_DEBT_LIMIT, 32'd4095);
+    reg_expect(ADDR_CLASS_CFG + 12'd0, 32'h0001_0000);
+    reg_expect(ADDR_CLASS_CFG + 12'd31, 32'h0001_0000);
+    reg_expect(ADDR_CLASS_BURST + 12'd17, 32'h0);
+    reg_expect(ADDR_CLASS_LEVEL + 12'd17, 32'h0);
+    reg_expect(ADDR_QUEUE_CFG + 12'h3ff, 32'h0);
+    reg_expect(ADDR_QUEUE_STATE + 12'h000, 32'h0);
+    for (int i = 0; i < 4; i++) begin
+      reg_expect(ADDR_SELECT_COUNT + 12'(i), 32'h0);
+    end
+    foreach (unlisted[i]) begin
+      reg_expect(unlisted[i], 32'h0);
+    end
+
+    // Field masks, ignored writes
+    reg_write(ADDR_DEBT_LIMIT, 32'hffff_ffff);
+    reg_check(ADDR_DEBT_LIMIT);
+    reg_write(ADDR_CLASS_CFG + 12'd9, 32'hffff_ffff);
+    reg_check(ADDR_CLASS_CFG + 12'd9);
+    reg_write(ADDR_CLASS_BURST + 12'd9, 32'hffff_ffff);
+    reg_check(ADDR_CLASS_BURST + 12'd9);
+    reg_write(ADDR_QUEUE_CFG + 12'h3fe, 32'h7fe0_ffff);
+    reg_check(ADDR_QUEUE_CFG + 12'h3fe);
+    reg_write(ADDR_SELECT_COUNT, 32'h1234_5678);
+    reg_write(ADDR_DROP_COUNT, 32'h1234_5678);
+    reg_write(ADDR_ID, 32'h0);
+    reg_write(ADDR_STATUS, 32'h0);
+    foreach (unlisted[i]) begin
+      reg_write(unlisted[i], 32'hffff_ffff);
+      reg_expect(unlisted[i], 32'h0);
+    end
+    reg_expect(ADDR_SELECT_COUNT, 32'h0);
+    reg_expect(ADDR_DROP_COUNT, 32'h0);
+    reg_check(ADDR_STATUS);
+    reg_read(ADDR_ID, data);
+    if (data[7:0] != 8'(window_depth) || data[15:8] != 8'(slots)) begin
+      fail($sformatf("ID changed to %h after a write", data));
+    end
+    reg_write(ADDR_DEBT_LIMIT, 32'd4095);
+    reg_write(ADDR_CLASS_CFG + 12'd9, 32'h0001_0000);
+    reg_write(ADDR_CLASS_BURST + 12'd9, 32'h0);
+    model.debt_limit_max = 13'd4095;
+
+    // Doorbell before enable
+    qid = 12'h0ab;
+    post_doorbell(qid, 16'd5);
+    wait_doorbells();
+    wait_cycles(60);
+    if (model.requests != 0) begin
+      fail("request for a disabled queue");
+    end
+    set_queue(qid, 1'b1, 0);
+    wait_drained(300);
+
+    // A doorbell that repeats pidx fetches nothing
+    post_doorbell(qid, 16'd5);
+    wait_doorbells();
+    wait_cycles(40);
+    if (model.requests != 5) begin
+      fail($sformatf("%0d requests after a doorbell that repeats pidx, expected 5", model.requests));
+    end
+    post_doorbell(qid, 16'd6);
+    wait_drained(300);
+
+    // Disable with selections in flight, then enable again
+    post_more(qid, 300);
+    wait_cycles(50);
+    set_queue(qid, 1'b0, 0);
+    wait_cycles(100);
+    count = model.requests;
+    wait_cycles(100);
+    if (model.requests != count) begin
+      fail("requests continue after the queue was disabled");
+    end
+    set_queue(qid, 1'b1, 0);
+    wait_drained(1000);
+
+    // One, two and three busy queues
+    latency_min = window_depth;
+    latency_max = window_depth;
+    for (int busy = 1; busy <= 3; busy++) begin
+      for (int b = 0; b < busy; b++) begin
+        set_queue(12'h040 + b * 9, 1'b1, 0);
+      end
+      for (int b = 0; b < busy; b++) begin
+        post_more(12'h040 + b * 9, 300 / busy + 40);
+      end
+      wait_doorbells();
+      wait_cycles(80);
+      measure_window(200, count);
+      $display("FIGURE selections_per_kcycle_%0dq %0d", busy, count * 5);
+      if (count != 200) begin
+        fail($sformatf("%0d busy queues: %0d selections in 200 cycles", busy, count));
+      end
+      wait_drained(2000);
+    end
+
+    // Completions for a free tag and with a wrong qid echo
+    latency_min = 10;
+    latency_max = 10;
+    reg_read(ADDR_SQUASH_COUNT, squashes);
+    send_raw_completion(5, 10'h003, STATUS_OK);
+    send_raw_completion(7, 10'h1c0, STATUS_MISS);
+    wait_cycles(60);
+    qid = 12'h0c1;
+    set_queue(qid, 1'b1, 0);
+    hold_queue[qid] = 1'b1;
+    post_more(qid, 3);
+    wait_requests(qid, 3, 200);
+    tag = held_tag(qid, 0);
+    send_raw_completion(tag, 10'(qid) ^ 10'h001, STATUS_OK);
+    wait_cycles(2);
+    tag = held_tag(qid, 1);
+    send_raw_completion(tag, 10'(qid) ^ 10'h200, STATUS_MISS);
+    wait_cycles(30);
+    if (model.grants != model.requests - 3) begin
+      fail("a grant followed a dropped completion");
+    end
+    hold_queue[qid] = 1'b0;
+    release_held(qid);
+    wait_drained(300);
+    reg_read(ADDR_SQUASH_COUNT, data);
+    if (data != squashes) begin
+      fail($sformatf("SQUASH_COUNT moved from %0d to %0d on dropped completions", squashes, data));
+    end
+    check_counters();
+
+    // Grants held off until every tag is in use, then released
+    for (int b = 0; b < 4; b++) begin
+      set_queue(12'h060 + b, 1'b1, 0);
+      post_more(12'h060 + b, 100);
+    end
+    grant_ready_low = 400;
+    wait_cycles(300);
+    count = model.requests;
+    wait_cycles(60);
+    if (model.requests != count) begin
+      fail($sformatf("requests continued with every tag waiting for its grant (%0d in use)", model.tags_in_use()));
+    end
+    if (model.tags_in_use() != slots) begin
+      fail($sformatf("%0d tags in use while grants are held off, SLOTS %0d", model.tags_in_use(), slots));
+    end
+    wait_drained(3000);
+
+    // Fetch requests held off, then released
+    for (int b = 0; b < 4; b++) begin
+      post_more(12'h060 + b, 40);
+    end
+    request_ready_low = 200;
+    wait_drained(2000);
+
+    // Class changed while selections are in flight
+    set_class(6, 1'b1, 2, 4096, 0);
+    qid = 12'h071;
+    set_queue(qid, 1'b1, 0);
+    hold_queue[qid] = 1'b1;
+    post_more(qid, 4);
+    wait_requests(qid, 4, 200);
+    set_queue(qid, 1'b1, 6);
+    hold_queue[qid] = 1'b0;
+    release_held(qid);
+    post_more(qid, 4);
+    wait_drained(1500);
+    check_counters();
+  endtask
+
+  // Resets alone and together, at their minimum length, in traffic and across a register transfer
+  task automatic start_traffic(ref int queues[$]);
+    set_quiet_traffic();
+    latency_min = 4;
+    latency_max = 30;
+    miss_percent = 4;
+    empty_percent = 2;
+    completion_order_random = 1'b1;
+    request_ready_percent = 90;
+    grant_ready_percent = 90;
+    foreach (queues[i]) begin
+      set_queue(queues[i], 1'b1, 0);
+    end
+    random_db_queues = queues;
+    random_db_percent = 30;
+    random_db_step = 4;
+    random_db_backlog = 40;
+  endtask
+
+  task automatic stop_traffic();
+    random_db_queues.delete();
+    random_db_percent = 0;
+    topup_queues.delete();
+    miss_percent = 0;
+    empty_percent = 0;
+    request_ready_percent = 100;
+    grant_ready_percent = 100;
+  endtask
+
+  task automatic check_reset_values(ref int queues[$]);
+    reg_expect(ADDR_STATUS, 32'h1);
+    reg_expect(ADDR_DEBT_LIMIT, 32'd4095);
+    reg_expect(ADDR_CLASS_CFG + 12'd3, 32'h0001_0000);
+    reg_expect(ADDR_CLASS_BURST + 12'd31, 32'h0);
+    for (int i = 0; i < 4; i++) begin
+      reg_expect(ADDR_SELECT_COUNT + 12'(i), 32'h0);
+    end
+    foreach (queues[i]) begin
+      reg_expect(ADDR_QUEUE_STATE + 12'(queues[i]), 32'h0);
+      reg_expect(ADDR_QUEUE_CFG + 12'(queues[i]), 32'h0);
+    end
+  endtask
+
+  task automatic test_resets();
+    int queues[$];
+    int saturating[$];
+    int idle_queue;
+    int spare_queue;
+    int offset;
+    bit [31:0] data;
+    bit [31:0] value;
+    realtime write_ack_time;
+
+    for (int i = 0; i < 8; i++) begin
+      queues.push_back(12'h080 + i * 5 + seed);
+    end
+    for (int i = 0; i < 4; i++) begin
+      saturating.push_back(12'h003 + i * 8);
+    end
+    idle_queue = 12'h3f3;
+    spare_queue = 12'h2a1;
+
+    // rst_n alone in traffic, with junk completions, a register request and a doorbell waiting
+    start_traffic(queues);
+    reg_write(ADDR_DEBT_LIMIT, 32'd3000);
+    reg_write(ADDR_CLASS_CFG + 12'd3, 32'h8002_0040);
+    wait_cycles(random_range(500, 900));
+    junk_completions = 1;
+    doorbell_after_reset.qid = 10'(spare_queue);
+    doorbell_after_reset.pidx = 16'd9;
+    doorbell_after_reset_valid = 1'b1;
+    reset_hold = 4;
+    wait_cycles(3);
+    stop_traffic();
+    reg_read(ADDR_STATUS, data);
+    if (access_ack_time < clear_end_time) begin
+      fail("register read acknowledged before the context clear ended");
+    end
+    if (data != 32'h1) begin
+      fail($sformatf("STATUS read during reset returns %h", data));
+    end
+    junk_completions = 0;
+    wait_doorbells();
+    if (doorbell_edge[spare_queue] > clear_end_edge + 9) begin
+      fail($sformatf("doorbell waiting from the end of reset accepted at edge %0d, clear ends at edge %0d", doorbell_edge[spare_queue], clear_end_edge));
+    end
+    check_reset_values(queues);
+    reg_expect(ADDR_QUEUE_CFG + 12'(spare_queue), 32'h0000_0009);
+    wait_cycles(60);
+    if (model.requests != 0 || model.grants != 0) begin
+      fail("traffic after reset without an enable");
+    end
+    set_queue(spare_queue, 1'b1, 0);
+    wait_drained(300);
+
+    // reg_rst_n alone in traffic, at each cycle of a write, bank 3 saturated
+    start_traffic(queues);
+    foreach (saturating[i]) begin
+      set_queue(saturating[i], 1'b1, 0);
+      random_db_queues.push_back(saturating[i]);
+    end
+    random_db_percent = 90;
+    random_db_step = 2;
+    for (int k = 0; k < 10; k++) begin
+      value = {1'b0, 10'b0, 5'(k + seed), 16'b0};
+      fork
+        begin
+          reg_master_drop = 1'b0;
+          reg_write(ADDR_QUEUE_CFG + 12'(idle_queue), value);
+        end
+        begin
+          repeat (k + 1) @(negedge reg_clk);
+          reg_master_drop = (k + seed) % 2 == 0;
+          reg_reset(4);
+        end
+      join
+      reg_master_drop = 1'b0;
+      value = {1'b0, 10'b0, 5'(k + seed + 16), 16'b0};
+      if (k % 3 == 0) begin
+        // Request raised in the first cycle after the reset
+        reg_write(ADDR_QUEUE_CFG + 12'(idle_queue), value);
+      end
+      else begin
+        repeat (k % 3) @(negedge reg_clk);
+        reg_write(ADDR_QUEUE_CFG + 12'(idle_queue), value);
+      end
+      reg_expect(ADDR_QUEUE_CFG + 12'(idle_queue), value);
+    end
+
+    // rst_n at each point of a register write
+    stop_traffic();
+    wait_drained(3000);
+    for (int k = 0; k < 12; k++) begin
+      offset = k * 5 + seed;
+      value = 32'(k + 1) << 4;
+      fork
+        reg_write(ADDR_CLASS_BURST + 12'd31, value);
+        begin
+          wait_cycles(offset);
+          reset_hold = 4;
+        end
+      join
+      wait_clear();
+      write_ack_time = access_ack_time;
+      reg_read(ADDR_CLASS_BURST + 12'd31, data);
+      // Acknowledged after the clear means performed after it; earlier means wiped by the reset
+      if (write_ack_time > clear_end_time && data != value) begin
+        fail($sformatf("write acknowledged after the reset was lost: CLASS_BURST[31] reads %h, expected %h", data, value));
+      end
+      if (write_ack_time < clear_end_time && data != 0) begin
+        fail($sformatf("write acknowledged before the reset survived it: CLASS_BURST[31] reads %h", data));
+      end
+    end
+
+    // Both resets at their minimum length, from traffic, rst_n at the start, middle and end of reg_rst_n
+    for (int k = 0; k < 3; k++) begin
+      start_traffic(queues);
+      wait_cycles(random_range(300, 600));
+      fork
+        reg_reset(4);
+        begin
+          @(negedge reg_clk);
+          wait_cycles(k * 14 + 1);
+          reset_hold = 4;
+          wait_cycles(6);
+        end
+      join
+      stop_traffic();
+      wait_clear();
+      check_reset_values(queues);
+    end
+
+    // Traffic again after the last reset
+    start_traffic(queues);
+    wait_cycles(800);
+    stop_traffic();
+    wait_drained(3000);
+    check_counters();
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(100000.0);
+    fail("watchdog: run did not finish within 100 us");
+  end
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
+    for (int q = 0; q < 1024; q++) begin
+      hold_queue[q] = 1'b0;
+      queue_length[q] = '0;
+      posted_pidx[q] = '0;
+      doorbell_edge[q] = -1;
+    end
+    for (int c = 0; c < 32; c++) begin
+      class_request_count[c] = 0;
+    end
+    start();
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "squash": test_squash();
+      "shaping": test_shaping();
+      "directed": test_directed();
+      "resets": test_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_pass();
+  end
+
+endmodule
