@@ -74,7 +74,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/constraints/txsch_func.sdc"
+      "flow/constraints/txsch.sdc"
     ]
   },
   "goal": {

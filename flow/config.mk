@@ -1,0 +1,39 @@
+export PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_DIR := $(PROJECT_ROOT)/flow
+
+# DESIGN
+
+export DESIGN_NAME = txsch
+export DESIGN_NICKNAME = txsch
+export PLATFORM = asap7
+export VERILOG_FILES = $(RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FLOW_DIR)/constraints/txsch.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# Cell lists written by flow/tech/setup.tcl at build time.
+include $(TECH_DIR)/cells.mk
+
+# LIBRARIES AND CORNERS
+
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export REGISTER_FILE_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export REGISTER_FILE_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(REGISTER_FILE_LEFS)
+export ADDITIONAL_LIBS = $(REGISTER_FILE_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(REGISTER_FILE_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(REGISTER_FILE_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# SYNTHESIS
+
+# The stock adder map and the coarse ABC pass give slow carry chains here.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# Floorplan, placement and routing settings, kept apart so that editing them
+# does not rerun synthesis.
+include $(FLOW_DIR)/physical.mk

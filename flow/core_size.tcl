@@ -1,0 +1,43 @@
+source $::env(FLOW_DIR)/scan_area.tcl
+
+# CELL AREA AFTER THE SCAN SWAP
+
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macro_area [expr {$macro_area + [scan_swapped_area $inst]}]
+    } else {
+        set cell_area [expr {$cell_area + [scan_swapped_area $inst]}]
+    }
+}
+
+# CORE OUTLINE
+# The starting utilization counts macros and scan flops. The height is a whole
+# number of rows and the width a whole number of sites.
+
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $::env(PLACE_SITE)]
+    if {$site ne "NULL"} {
+        break
+    }
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set core_area [expr {($cell_area + $macro_area) / ($::env(UTILIZATION_TARGET) / 100.0)}]
+set core_height [expr {sqrt($core_area / $::env(ASPECT_RATIO))}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_width [expr {$core_area / $core_height}]
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+
+set margin $::env(CORE_MARGIN)
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+
+puts [format "core size: cells %.0f um2 with scan flops, macros %.0f um2, core %.2f x %.2f um at %.1f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

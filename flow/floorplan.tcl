@@ -1,0 +1,156 @@
+source $::env(FLOW_DIR)/scan_area.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+set die_right [expr {double([$die xMax]) / $dbu}]
+set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+
+proc snap {value grid} {
+    return [expr {round($value / $grid) * $grid}]
+}
+
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    set sorted {}
+    foreach entry [lsort -dictionary -index 0 $found] {
+        lappend sorted [lindex $entry 1]
+    }
+    return $sorted
+}
+
+# MACRO ROW
+# Context banks in facing pairs, snapshot at the centre. The west macro of a
+# pair is mirrored so that both pin edges face the pair's channel. The macro
+# width is no whole number of sites, so every origin is snapped to the site grid.
+
+set context_macros [macros_of fakeregfile_128x64]
+set snapshot_macros [macros_of fakeregfile_64x64]
+if {[llength $context_macros] != 8 || [llength $snapshot_macros] != 1} {
+    utl::error FLW 901 "expected 8 context and 1 snapshot register files, found [llength $context_macros] and [llength $snapshot_macros]"
+}
+set macro_width [expr {double([[[lindex $context_macros 0] getMaster] getWidth]) / $dbu}]
+set macro_height [expr {double([[[lindex $context_macros 0] getMaster] getHeight]) / $dbu}]
+set snapshot_width [expr {double([[[lindex $snapshot_macros 0] getMaster] getWidth]) / $dbu}]
+
+set halo $::env(MACRO_ROWS_HALO_X)
+set pair_channel [snap 12.0 $site_width]
+set group_gap [snap 10.0 $site_width]
+set grant_gap [snap 16.0 $site_width]
+
+set pair_width [expr {2 * $macro_width + $pair_channel}]
+set row_width [expr {4 * $pair_width + $snapshot_width + 3 * $group_gap + $grant_gap}]
+set row_left [snap [expr {($core_left + $core_right - $row_width) / 2}] $site_width]
+
+set x $row_left
+set groups {}
+foreach {west east} [lrange $context_macros 0 3] {
+    place_macro -macro_name [$west getName] -location [list $x $core_bottom] -orientation MY
+    place_macro -macro_name [$east getName] -location [list [snap [expr {$x + $macro_width + $pair_channel}] $site_width] $core_bottom] -orientation R0
+    lappend groups [list $x [expr {$x + $pair_width}]]
+    set x [snap [expr {$x + $pair_width + $group_gap}] $site_width]
+}
+set snapshot [lindex $snapshot_macros 0]
+place_macro -macro_name [$snapshot getName] -location [list $x $core_bottom] -orientation R0
+lappend groups [list $x [expr {$x + $snapshot_width}]]
+set grant_channel [list [expr {$x + $snapshot_width + $halo}] [expr {$x + $snapshot_width + $grant_gap - $halo}]]
+set x [snap [expr {$x + $snapshot_width + $grant_gap}] $site_width]
+foreach {west east} [lrange $context_macros 4 7] {
+    place_macro -macro_name [$west getName] -location [list $x $core_bottom] -orientation MY
+    place_macro -macro_name [$east getName] -location [list [snap [expr {$x + $macro_width + $pair_channel}] $site_width] $core_bottom] -orientation R0
+    lappend groups [list $x [expr {$x + $pair_width}]]
+    set x [snap [expr {$x + $pair_width + $group_gap}] $site_width]
+}
+
+# The 2 um halo is made by cutting the rows around each macro at the tap
+# cell step (MACRO_ROWS_HALO_X and _Y).
+foreach inst [concat $context_macros $snapshot_macros] {
+    $inst setPlacementStatus FIRM
+}
+
+# CHANNEL BLOCKAGES
+# Soft, so that repair buffers may still land between the groups.
+
+set macro_top [expr {$core_bottom + $macro_height}]
+foreach left_group [lrange $groups 0 end-1] right_group [lrange $groups 1 end] {
+    set gap_left [expr {[lindex $left_group 1] + $halo}]
+    set gap_right [expr {[lindex $right_group 0] - $halo}]
+    create_blockage -region [list $gap_left $core_bottom $gap_right $macro_top] -soft
+}
+
+# READY-SET REGION
+# Above the second pair, clear of the halos, sized for READY_SET_DENSITY after
+# the scan swap.
+
+set ready_set_insts {}
+set ready_set_area 0.0
+foreach inst [$block getInsts] {
+    if {[string match $::env(READY_SET_PATTERN) [$inst getName]]} {
+        lappend ready_set_insts $inst
+        set ready_set_area [expr {$ready_set_area + [scan_swapped_area $inst]}]
+    }
+}
+if {![llength $ready_set_insts]} {
+    utl::error FLW 902 "no instance matches READY_SET_PATTERN $::env(READY_SET_PATTERN)"
+}
+set region_bottom [expr {$macro_top + $halo}]
+set region_height [expr {min($::env(READY_SET_HEIGHT), $core_top - $region_bottom - 1.0)}]
+set region_width [expr {$ready_set_area / ($::env(READY_SET_DENSITY) * $region_height)}]
+set pair_centre [expr {([lindex $groups 1 0] + [lindex $groups 1 1]) / 2}]
+set region_left [snap [expr {max($core_left, $pair_centre - $region_width / 2)}] $site_width]
+set region_right [snap [expr {min($core_right, $region_left + $region_width)}] $site_width]
+set region_top [expr {$region_bottom + $region_height}]
+
+set region [odb::dbRegion_create $block ready_set]
+odb::dbBox_create $region [expr {round($region_left * $dbu)}] [expr {round($region_bottom * $dbu)}] \
+    [expr {round($region_right * $dbu)}] [expr {round($region_top * $dbu)}]
+set group [odb::dbGroup_create $region ready_set]
+foreach inst $ready_set_insts {
+    $group addInst $inst
+}
+puts [format "ready set: %d cells, %.0f um2 with scan flops, region %.1f x %.1f um" \
+    [llength $ready_set_insts] $ready_set_area [expr {$region_right - $region_left}] $region_height]
+
+# PINS
+
+set centre [snap [expr {($core_left + $core_right) / 2}] $site_width]
+set die_top [expr {double([$die yMax]) / $dbu}]
+place_pin -pin_name clk -layer M5 -location [list $centre $die_top] -pin_size {0.024 0.4}
+
+proc port_names {patterns} {
+    set names {}
+    foreach port [get_ports $patterns] {
+        lappend names [get_full_name $port]
+    }
+    return $names
+}
+
+set request_pins [port_names {fetch_req_valid fetch_req_ready fetch_req_data[*]}]
+set completion_pins [port_names {fetch_cpl_valid fetch_cpl_data[*]}]
+set grant_pins [port_names {grant_valid grant_ready grant_data[*]}]
+set pin_pitch 0.5
+set request_span [expr {[llength $request_pins] * $pin_pitch}]
+set completion_span [expr {[llength $completion_pins] * $pin_pitch}]
+set_io_pin_constraint -pin_names $request_pins -region [format "top:%.3f-%.3f" [expr {$centre - 2 - $request_span}] [expr {$centre - 2}]]
+set_io_pin_constraint -pin_names $completion_pins -region [format "top:%.3f-%.3f" [expr {$centre + 2}] [expr {$centre + 2 + $completion_span}]]
+set_io_pin_constraint -pin_names $grant_pins -region [format "bottom:%.3f-%.3f" {*}$grant_channel]
+
+set west_pins {}
+foreach name [port_names *] {
+    if {![regexp {^(fetch_|grant_|clk$)} $name]} {
+        lappend west_pins $name
+    }
+}
+set_io_pin_constraint -pin_names $west_pins -region left:*
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 0.2 -corner_avoidance 2

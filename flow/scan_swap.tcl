@@ -1,0 +1,52 @@
+# Plain flops become SDFH scan flops. SE goes to scan_en now, SI is left open
+# until the chains are stitched after global placement.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+    utl::error FLW 911 "port scan_en has no net"
+}
+
+set swap {}
+foreach {plain scan} $::env(SCAN_CELL_MAP) {
+    dict set swap $plain [$db findMaster $scan]
+}
+
+set swapped 0
+set plain_left {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![dict exists $swap $name]} {
+        if {[string match DFF* $name]} {
+            lappend plain_left "[$inst getName] ($name)"
+        }
+        continue
+    }
+    set scan_master [dict get $swap $name]
+
+    # swapMaster needs equal pin lists, so the flop is rebuilt under its own name.
+    set nets {}
+    foreach pin {D CLK QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    set inst_name [$inst getName]
+    set group [$inst getGroup]
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $inst_name]
+    dict for {pin net} $nets {
+        if {$net ne "NULL"} {
+            [$scan_inst findITerm $pin] connect $net
+        }
+    }
+    [$scan_inst findITerm SE] connect $scan_enable
+    if {$group ne "NULL"} {
+        $group addInst $scan_inst
+    }
+    incr swapped
+}
+
+if {[llength $plain_left]} {
+    utl::error FLW 912 "[llength $plain_left] flops have no scan twin: [lrange $plain_left 0 9]"
+}
+puts "scan swap: $swapped flops replaced"

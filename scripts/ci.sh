@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Runs every check that gates a landing and prints one closing count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+jobs="${CI_JOBS:-8}"
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name="$1"
+    shift
+    echo "ci: ---- $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "ci: $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# The sign-off command prints its verdict last. PARTIAL is the best verdict a run with --only or --early can give.
+signoff_partial() {
+    local log="$1"
+    shift
+    signoff "$@" 2>&1 | tee "$log"
+    tail -n 1 "$log" | grep -q '^SIGNOFF PARTIAL'
+}
+
+mkdir -p build/ci
+
+# FUNCTION
+step function signoff_partial build/ci/function.log run signoff/txsch.toml --only lock,design,bench,mutants --out build/ci/function -j "$jobs"
+step unit-benches bash tests/unit/run.sh
+step four-state-reset bash scripts/xprop_reset.sh
+
+# FLOW THROUGH GLOBAL PLACEMENT
+step flow make ci-flow NUM_CORES="$jobs"
+step early signoff_partial build/ci/early.log run signoff/txsch.toml --early build/flow/results/asap7/txsch/base/3_3_place_gp.odb --out build/ci/early -j "$jobs"
+
+if [ "$failed" -ne 0 ]; then
+    echo "ci: failed:$failures"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
