@@ -202,6 +202,14 @@ module txsch_tb;
   int     restart_latency_count = 0;
   int     probe_queue = -1;
   longint probe_request_edge = -1;
+  longint offered_cycles = 0;           // cycles with fetch_req_valid high
+  longint queue_request_count[1024];
+
+  // Completion sent a set number of cycles after the request of one descriptor
+  int        trigger_queue = -1;
+  bit [15:0] trigger_didx = '0;
+  int        trigger_delay = 0;
+  bit [1:0]  trigger_status = STATUS_MISS;
 
   // Previous sample, for the hold rules
   bit          last_request_stalled = 1'b0;
@@ -281,6 +289,9 @@ module txsch_tb;
     if (^{db_ready, fetch_req_valid, grant_valid} === 1'bx) begin
       fail("unknown handshake output after reset");
     end
+    if (fetch_req_valid === 1'b1) begin
+      offered_cycles++;
+    end
 
     // Doorbell
     if (db_valid && db_ready) begin
@@ -316,6 +327,7 @@ module txsch_tb;
       end
       request_count++;
       class_request_count[model.queue_class[qid]]++;
+      queue_request_count[qid]++;
       if (int'(qid) == measure_queue && restart && measure_miss_edge >= 0 && didx == measure_miss_didx) begin
         if (cycle - measure_miss_edge > restart_latency_max) begin
           restart_latency_max = int'(cycle - measure_miss_edge);
@@ -331,6 +343,11 @@ module txsch_tb;
       end
       else begin
         schedule_completion(int'(tag), qid);
+      end
+      if (int'(qid) == trigger_queue && didx == trigger_didx && hold_queue[qid]) begin
+        take_held(int'(tag));
+        send_completion(int'(tag), trigger_status, cycle + 1 + longint'(trigger_delay));
+        trigger_queue = -1;
       end
     end
 
@@ -756,6 +773,51 @@ module txsch_tb;
     end
   endtask
 
+  // Every posted descriptor of the queue granted within a bound
+  task automatic wait_granted(input int qid, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (model.granted_next[qid] != model.pidx[qid] || doorbell_pending(qid)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("queue %0d granted up to %0d of pidx %0d, not all within %0d cycles %s", qid, model.granted_next[qid], model.pidx[qid], limit, what));
+      end
+    end
+  endtask
+
+  function automatic bit doorbell_pending(int qid);
+    foreach (doorbell_fifo[i]) begin
+      if (int'(doorbell_fifo[i].qid) == qid) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic wait_accepted();
+    while (doorbell_fifo.size() != 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // No request offered and SELECT_COUNT still for a number of cycles
+  task automatic check_idle(input int length, input string what);
+    bit [31:0] first_count;
+    bit [31:0] last_count;
+    longint offered;
+    offered = offered_cycles;
+    reg_read(ADDR_SELECT_COUNT, first_count);
+    wait_cycles(length);
+    reg_read(ADDR_SELECT_COUNT, last_count);
+    if (offered_cycles != offered) begin
+      fail($sformatf("fetch_req_valid high in %0d cycles while idle %s", offered_cycles - offered, what));
+    end
+    if (last_count != first_count || last_count != 32'(model.requests)) begin
+      fail($sformatf("SELECT_COUNT moved from %0d to %0d while idle %s (requests seen %0d)", first_count, last_count, what, model.requests));
+    end
+  endtask
+
   task automatic set_queue(input int qid, input bit enable, input int class_index);
     reg_write(ADDR_QUEUE_CFG + 12'(qid), {enable, 10'b0, 5'(class_index), 16'b0});
   endtask
@@ -854,17 +916,31 @@ module txsch_tb;
     count = request_count - first;
   endtask
 
-  // Background reads of registers that take no selection cycle
+  // Background register reads, queue contexts included
+  // A context read keeps only its own bank out of selection for a cycle, so the rate must not drop.
   bit background_reads = 1'b0;
+  int background_queues[$];
 
   task automatic background_reader();
     bit [31:0] data;
+    int qid;
     while (background_reads) begin
       reg_check(ADDR_ID);
       reg_read(ADDR_SELECT_COUNT, data);
       reg_read(ADDR_GRANT_COUNT, data);
       reg_check(ADDR_STATUS);
-      repeat (4) @(negedge reg_clk);
+      if (background_queues.size() != 0) begin
+        qid = background_queues[random_below(background_queues.size())];
+        reg_read(ADDR_QUEUE_CFG + 12'(qid), data);
+        if (!model.pidx_known(qid, data[15:0]) || data[31:16] != {model.queue_enable[qid], 10'b0, model.queue_class[qid]}) begin
+          fail($sformatf("QUEUE_CFG of busy queue %0d reads %h", qid, data));
+        end
+        reg_read(ADDR_QUEUE_STATE + 12'(qid), data);
+        if (data[15:13] != 0 || int'(data[12:0]) > slots) begin
+          fail($sformatf("QUEUE_STATE of busy queue %0d reads %h, debt above SLOTS selections of estimate 1", qid, data));
+        end
+      end
+      repeat (2) @(negedge reg_clk);
     end
   endtask
 
@@ -895,6 +971,7 @@ module txsch_tb;
     end
 
     // Warm-up with doorbells and register reads
+    background_queues = queues;
     background_reads = 1'b1;
     fork
       background_reader();
@@ -942,6 +1019,28 @@ module txsch_tb;
     for (int i = 0; i < 8; i++) begin
       check_queue(queues[i * 4]);
     end
+
+    // One, two and three busy queues, picked again while in flight
+    // The two-queue case puts one queue's write-back and the other's read at one edge.
+    latency_min = window_depth;
+    latency_max = window_depth;
+    for (int busy = 1; busy <= 3; busy++) begin
+      for (int b = 0; b < busy; b++) begin
+        set_queue(12'h040 + b * 9, 1'b1, 0);
+      end
+      for (int b = 0; b < busy; b++) begin
+        post_more(12'h040 + b * 9, 300 / busy + 40);
+      end
+      wait_doorbells();
+      wait_cycles(80);
+      measure_window(200, count);
+      $display("FIGURE selections_per_kcycle_%0dq %0d", busy, count * 5);
+      if (count != 200) begin
+        fail($sformatf("%0d busy queues: %0d selections in 200 cycles", busy, count));
+      end
+      wait_drained(2000);
+    end
+    check_counters();
   endtask
 
   // Random traffic with every completion status, back-pressure and shaping
@@ -1155,7 +1254,44 @@ module txsch_tb;
       wait_drained(500);
       hold_queue[queue_c] = 1'b1;
     end
+
+    // Doorbell between a miss and its restore, accepted 3 cycles before to 6 after the completion
+    for (int k = 0; k < 10; k++) begin
+      post_more(queue_c, 3);
+      wait_requests(queue_c, 3, 200);
+      tag = held_tag(queue_c, 0);
+      take_held(tag);
+      send_completion(tag, k % 2 == 0 ? STATUS_MISS : STATUS_EMPTY, cycle + 4);
+      wait_cycles(k);
+      post_more(queue_c, 2);
+      wait_cycles(30);
+      hold_queue[queue_c] = 1'b0;
+      release_held(queue_c);
+      wait_drained(500);
+      hold_queue[queue_c] = 1'b1;
+    end
     hold_queue[queue_c] = 1'b0;
+
+    // R1: descriptor 1 of 4 misses 0 to 4 cycles after the request of descriptor 2
+    // The four requests leave on consecutive cycles, so the miss meets the last selections in the pipeline.
+    hold_queue[queue_a] = 1'b1;
+    for (int k = 0; k < 5; k++) begin
+      trigger_queue = queue_a;
+      trigger_didx = posted_pidx[queue_a] + 16'd1;
+      trigger_delay = k;
+      trigger_status = k % 2 == 0 ? STATUS_MISS : STATUS_EMPTY;
+      post_more(queue_a, 4);
+      wait_requests(queue_a, 3, 200);
+      wait_cycles(30);
+      if (trigger_queue >= 0) begin
+        fail($sformatf("queue %0d never requested descriptor %0d", queue_a, trigger_didx));
+      end
+      hold_queue[queue_a] = 1'b0;
+      release_held(queue_a);
+      wait_drained(500);
+      hold_queue[queue_a] = 1'b1;
+    end
+    hold_queue[queue_a] = 1'b0;
 
     // R3: a miss while a queue of the same bank is picked every cycle
     hold_queue[queue_f] = 1'b1;
@@ -1271,14 +1407,22 @@ module txsch_tb;
     int refilling[$];
     int unshaped[$];
     int queue_h;
+    int queue_d;
+    int queue_e;
+    int queue_x;
+    int tag;
     int park_bound;
     int waited;
+    int sharing;
     longint unshaped_first;
     longint shaped_first;
     longint grants_first;
+    longint refill_first[$];
+    longint refill_grants;
     longint unshaped_count;
     longint shaped_count;
     longint allowance;
+    longint count;
     bit [31:0] data;
 
     set_quiet_traffic();
@@ -1291,8 +1435,9 @@ module txsch_tb;
     for (int i = 0; i < 48; i++) begin
       stalled.push_back(12'h100 + i * 3);
     end
+    // One refilling queue shares group 8 with eleven stalled queues, the other has group 16 alone
+    refilling.push_back(12'h10b);
     refilling.push_back(12'h205);
-    refilling.push_back(12'h20e);
     for (int b = 0; b < 4; b++) begin
       unshaped.push_back(12'h300 + b);
     end
@@ -1320,23 +1465,51 @@ module txsch_tb;
     topup_high = 200;
     wait_cycles(800);
 
-    // R6: the unshaped queues keep their rate while another class recovers
-    // Each shaped selection, each wake-up by an own commit or squash, and each class recovery may cost one pick.
+    // R6: the unshaped queues keep their rate while class 5 recovers
+    // Each shaped selection and each wake-up by an own commit or squash may cost one pick. A recovery of
+    // class 5 wakes the groups that hold a queue parked on it, which costs one pick for every parked queue
+    // there, whatever its class. Recoveries are at most the class 5 commits plus one.
     topup_queues.delete();
     foreach (unshaped[i]) begin
       post_doorbell(unshaped[i], model.granted_next[unshaped[i]] + 16'd400);
     end
     wait_doorbells();
+    sharing = 0;
+    foreach (stalled[i]) begin
+      foreach (refilling[j]) begin
+        if (stalled[i] / 32 == refilling[j] / 32) begin
+          sharing++;
+          break;
+        end
+      end
+    end
+    sharing += refilling.size();
     unshaped_first = class_request_count[0];
     shaped_first = class_request_count[5] + class_request_count[7];
     grants_first = shaped_grants(stalled, refilling);
+    foreach (refilling[i]) begin
+      refill_first.push_back(longint'(model.granted_next[refilling[i]]));
+    end
     wait_cycles(1000);
     unshaped_count = class_request_count[0] - unshaped_first;
     shaped_count = class_request_count[5] + class_request_count[7] - shaped_first;
-    allowance = shaped_count + 2 * (shaped_grants(stalled, refilling) - grants_first) + longint'(refilling.size()) * 32 + 16;
+    refill_grants = 0;
+    foreach (refilling[i]) begin
+      count = longint'(model.granted_next[refilling[i]]) - refill_first[i];
+      refill_grants += count;
+      if (count == 0) begin
+        fail($sformatf("queue %0d of the refilling class 5 got no grant in 1000 cycles", refilling[i]));
+      end
+    end
+    allowance = shaped_count + 2 * (shaped_grants(stalled, refilling) - grants_first) + (refill_grants + 1) * longint'(sharing) + 16;
     $display("FIGURE unshaped_selections_per_kcycle %0d", unshaped_count);
+    $display("FIGURE refilling_grants_per_kcycle %0d", refill_grants);
     if (unshaped_count < 1000 - allowance) begin
-      fail($sformatf("unshaped queues got %0d selections in 1000 cycles, at least %0d expected (shaped selections %0d)", unshaped_count, 1000 - allowance, shaped_count));
+      fail($sformatf("unshaped queues got %0d selections in 1000 cycles, at least %0d expected (shaped selections %0d, class 5 grants %0d)", unshaped_count, 1000 - allowance, shaped_count, refill_grants));
+    end
+    // Class 5 gains 400 bytes every 32 cycles and each of its descriptors is 1,000 bytes
+    if (refill_grants < 6) begin
+      fail($sformatf("class 5 got %0d grants in 1000 cycles, at least 6 expected at its rate", refill_grants));
     end
 
     // The class that never refills is charged with every commit
@@ -1367,6 +1540,19 @@ module txsch_tb;
     wait_drained(1500);
     reg_write(ADDR_DEBT_LIMIT, 32'd4095);
 
+    // Busy unshaped queues in every bank from here on
+    // With the picker idle, a queue whose selection fails a check can be picked again while that
+    // selection is still in flight, which hides a lost wake-up. Ready queues in every bank prevent it.
+    for (int b = 4; b < 8; b++) begin
+      unshaped.push_back(12'h300 + b);
+      set_queue(12'h300 + b, 1'b1, 0);
+    end
+    latency_min = 16;
+    latency_max = 16;
+    topup_queues = unshaped;
+    topup_low = 24;
+    topup_high = 64;
+
     // A refill racing the failing check, at every phase of the refill period
     // A lost wake-up shows as a descriptor not granted within a refill period, the 7-cycle
     // eligibility, the doorbell and pipeline (40) and the round trip with its grant (48).
@@ -1374,7 +1560,9 @@ module txsch_tb;
     for (int k = 0; k < 40; k++) begin
       wait_cycles(k);
       post_more(queue_h, 1);
-      wait_doorbells();
+      while (doorbell_pending(queue_h)) begin
+        @(posedge clk);
+      end
       waited = 0;
       while (model.granted_next[queue_h] != model.pidx[queue_h]) begin
         @(posedge clk);
@@ -1384,6 +1572,86 @@ module txsch_tb;
         end
       end
     end
+
+    // S1: an overdrawing commit while the next selection of the queue is in P1 to P3
+    // The doorbell for the next descriptor sweeps across the commit of the held one.
+    for (int k = 0; k < 14; k++) begin
+      hold_queue[queue_h] = 1'b1;
+      post_more(queue_h, 1);
+      wait_requests(queue_h, 1, 300);
+      hold_queue[queue_h] = 1'b0;
+      tag = held_tag(queue_h, 0);
+      take_held(tag);
+      send_completion(tag, STATUS_OK, cycle + 8);
+      wait_cycles(k);
+      post_more(queue_h, 1);
+      wait_granted(queue_h, 2 * park_bound, "after an overdraw with the next selection in the pipeline");
+    end
+
+    // Doorbell performed in the cycle of a failing bucket check
+    // Class 9 recovers from one 256-byte charge in at most five refill periods.
+    queue_d = 12'h3d5;
+    set_class(9, 1'b1, 1, 64, 0);
+    set_queue(queue_d, 1'b1, 9);
+    queue_length[queue_d] = 16'd256;
+    for (int k = 0; k < 10; k++) begin
+      post_more(queue_d, 1);
+      wait_granted(queue_d, 400, "with its class recovering");
+      wait_cycles(12);
+      post_more(queue_d, 1);
+      while (doorbell_pending(queue_d)) begin
+        @(posedge clk);
+      end
+      wait_cycles(k);
+      post_more(queue_d, 1);
+      wait_granted(queue_d, 2 * (5 * 32 + 7 + 40 + 48), "after a doorbell met its failing bucket check");
+    end
+
+    // C5: enable write with a new class while the selection fails its bucket check and parks
+    // Class 10 is overdrawn for good, class 0 is unshaped, so only the write can start the queue.
+    queue_e = 12'h3e7;
+    set_class(10, 1'b1, 1, 0, 0);
+    set_queue(queue_e, 1'b1, 10);
+    queue_length[queue_e] = 16'd100;
+    post_more(queue_e, 1);
+    wait_granted(queue_e, 300, "on a class with tokens");
+    for (int k = 0; k < 24; k++) begin
+      set_queue(queue_e, 1'b1, 10);
+      wait_cycles(8);
+      fork
+        set_queue(queue_e, 1'b1, 0);
+        begin
+          @(negedge reg_clk);
+          wait_cycles(k);
+          post_more(queue_e, 1);
+        end
+      join
+      wait_granted(queue_e, park_bound, "after its enable write moved it to an unshaped class");
+    end
+
+    // C6: a queue parked on its debt with nothing in flight, woken by DEBT_LIMIT and by its CLASS_CFG
+    queue_x = 12'h3a2;
+    reg_write(ADDR_CLASS_CFG + 12'd11, {1'b0, 2'b0, 13'd8, 16'd0});
+    set_queue(queue_x, 1'b1, 11);
+    for (int k = 0; k < 2; k++) begin
+      reg_write(ADDR_DEBT_LIMIT, 32'd6);
+      count = queue_request_count[queue_x];
+      post_more(queue_x, 3);
+      wait_cycles(200);
+      if (queue_request_count[queue_x] != count) begin
+        fail($sformatf("queue %0d issued with an estimate of 8 above DEBT_LIMIT 6", queue_x));
+      end
+      if (k == 0) begin
+        reg_write(ADDR_DEBT_LIMIT, 32'd4095);
+        wait_granted(queue_x, park_bound, "after DEBT_LIMIT was raised above its estimate");
+      end
+      else begin
+        reg_write(ADDR_CLASS_CFG + 12'd11, {1'b0, 2'b0, 13'd3, 16'd0});
+        wait_granted(queue_x, 2 * park_bound, "after the estimate of its class was lowered below DEBT_LIMIT");
+      end
+    end
+    reg_write(ADDR_DEBT_LIMIT, 32'd4095);
+    topup_queues.delete();
     wait_drained(1000);
     check_counters();
   endtask
@@ -1392,6 +1660,9 @@ module txsch_tb;
   task automatic test_directed();
     int qid;
     int tag;
+    int waited;
+    int doorbell_latency;
+    int race_latency_max;
     longint count;
     bit [31:0] data;
     bit [31:0] squashes;
@@ -1476,28 +1747,57 @@ module txsch_tb;
     if (model.requests != count) begin
       fail("requests continue after the queue was disabled");
     end
+    check_idle(300, "with the only busy queue disabled");
     set_queue(qid, 1'b1, 0);
     wait_drained(1000);
+    check_idle(300, "after the only busy queue drained");
 
-    // One, two and three busy queues
-    latency_min = window_depth;
-    latency_max = window_depth;
-    for (int busy = 1; busy <= 3; busy++) begin
-      for (int b = 0; b < busy; b++) begin
-        set_queue(12'h040 + b * 9, 1'b1, 0);
+    // Eight descriptors of one queue, one request per cycle, then idle
+    count = queue_request_count[qid];
+    post_more(qid, 8);
+    waited = 0;
+    while (queue_request_count[qid] == count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 100) begin
+        fail($sformatf("no request within 100 cycles of a doorbell of queue %0d", qid));
       end
-      for (int b = 0; b < busy; b++) begin
-        post_more(12'h040 + b * 9, 300 / busy + 40);
-      end
-      wait_doorbells();
-      wait_cycles(80);
-      measure_window(200, count);
-      $display("FIGURE selections_per_kcycle_%0dq %0d", busy, count * 5);
-      if (count != 200) begin
-        fail($sformatf("%0d busy queues: %0d selections in 200 cycles", busy, count));
-      end
-      wait_drained(2000);
     end
+    for (int i = 2; i <= 8; i++) begin
+      @(posedge clk);
+      if (queue_request_count[qid] != count + i) begin
+        fail($sformatf("one busy queue: %0d requests in the %0d cycles from its first, expected one per cycle", queue_request_count[qid] - count, i));
+      end
+    end
+    wait_drained(300);
+    check_idle(300, "after eight descriptors of one queue");
+
+    // Doorbell in the cycles around a pick that finds the ring empty
+    // A doorbell that repeats pidx makes the queue pick an empty ring. The real doorbell follows 1 to 8
+    // cycles later, and its descriptor must leave within one more pass through the pipeline.
+    measure_doorbell_latency(qid, doorbell_latency);
+    wait_drained(300);
+    race_latency_max = 0;
+    for (int k = 0; k < 8; k++) begin
+      post_doorbell(qid, posted_pidx[qid]);
+      wait_accepted();
+      wait_cycles(k);
+      probe_queue = qid;
+      probe_request_edge = -1;
+      post_more(qid, 1);
+      wait_accepted();
+      wait_cycles(2 * doorbell_latency + 2);
+      if (probe_request_edge < 0 || probe_request_edge - doorbell_edge[qid] > 2 * doorbell_latency) begin
+        fail($sformatf("doorbell of queue %0d beside its empty-ring pick: no request within %0d cycles", qid, 2 * doorbell_latency));
+      end
+      if (int'(probe_request_edge - doorbell_edge[qid]) > race_latency_max) begin
+        race_latency_max = int'(probe_request_edge - doorbell_edge[qid]);
+      end
+      probe_queue = -1;
+      wait_drained(300);
+    end
+    $display("FIGURE doorbell_beside_pick_cycles %0d", race_latency_max);
+    check_idle(200, "after the doorbells that repeat pidx");
 
     // Completions for a free tag and with a wrong qid echo
     latency_min = 10;
@@ -1764,6 +2064,7 @@ module txsch_tb;
       queue_length[q] = '0;
       posted_pidx[q] = '0;
       doorbell_edge[q] = -1;
+      queue_request_count[q] = 0;
     end
     for (int c = 0; c < 32; c++) begin
       class_request_count[c] = 0;

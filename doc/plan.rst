@@ -1,0 +1,556 @@
+Kunene-TXSCH design plan
+========================
+
+Kunene-TXSCH is the transmit scheduler of one 400 GbE port. It keeps a ready
+set of 1,024 queues, picks one queue per cycle in round-robin order and issues
+that queue's next descriptor fetch without waiting for its earlier fetches.
+Completions return in any order, commit in order per queue and leave as
+transmit grants. A fetch miss, an empty ring or an overdrawn class bucket
+squashes the queue's younger selections, and the queue's context is rolled
+back from a snapshot taken when the oldest squashed selection was issued.
+
+The block runs on ``clk`` at 859.375 MHz (1,164 ps) in the ASAP7 kit, with a
+100 MHz register port on ``reg_clk``. It is one flat hardened level of about
+50,000 placed instances and nine register file macros. Everything visible at
+the ports and registers is specified in the interface note. This plan covers
+the inside.
+
+Units
+-----
+
+Every unit is one module in ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``txsch``
+     - Ports, reset sampling, the completion port register and unit wiring
+   * - ``txsch_ready_set``
+     - 1,024 ready bits, 1,024 parked bits with a 32 x 32 group and class
+       mask, the one-cycle two-level round-robin pick with its clear, and the
+       re-pick of in-flight queues
+   * - ``txsch_doorbell``
+     - Doorbell intake register and the ``db_ready`` handshake
+   * - ``txsch_ctx_banks``
+     - The eight context macros, per-bank write arbitration, reservations,
+       the context clear and the read forwarding
+   * - ``txsch_issue``
+     - Stages P1 to P3, the squash cancel window and the fetch request queue
+   * - ``txsch_window``
+     - Slot table, ``SLOTS`` x ``SLOTS`` order matrix, slot allocator,
+       completion lookup and squash marking
+   * - ``txsch_commit``
+     - Stages K0 to K4, the squash restore pipeline and the grant queue
+   * - ``txsch_shaper``
+     - 32 token buckets with refill, charge, overdraw flags and class wake-up
+   * - ``txsch_regs``, ``txsch_reg_port``
+     - Register file in the ``clk`` domain and the four-phase crossing to
+       ``reg_clk``
+   * - ``txsch_ram_ctx``, ``txsch_ram_snap``
+     - Wrappers of ``fakeregfile_128x64`` and ``fakeregfile_64x64`` with
+       gated read and write clocks
+   * - ``txsch_clock_gate``, ``txsch_sync``
+     - Wrappers of the kit clock gate and the two-flop synchronizer
+
+Memories
+--------
+
+A queue's context lives in bank ``qid[2:0]`` at row ``qid[9:3]`` of eight
+``fakeregfile_128x64`` macros. The snapshot of each outstanding selection
+lives at its slot number in one ``fakeregfile_64x64``. Both macros have one
+read and one write port with per-bit write masks. Read data appears after the
+read clock edge (218 ps in the view, 240 ps with the 10% derate), and a read
+and a write of the same address at one edge return the old word. Each port's
+clock is gated with its enable, because every macro clock edge costs 1.345 pJ.
+
+Every context write is a masked write of the fields its owner holds, so no
+write needs the old word.
+
+.. list-table:: Context word
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Written by
+   * - 15:0
+     - ``pidx``
+     - Doorbell
+   * - 31:16
+     - ``fidx``
+     - Issue write-back, restore
+   * - 44:32
+     - ``issued``
+     - Issue write-back, restore. Sum of the estimates issued, modulo 8,192
+   * - 57:45
+     - ``committed``
+     - Commit, copied from the slot's ``issued`` value
+   * - 62:58
+     - ``class``
+     - Register write
+   * - 63
+     - ``enable``
+     - Register write
+
+The credit debt of a queue is ``issued - committed`` modulo 8,192. The
+snapshot word is the whole context as P2 merged it, and a restore writes only
+its ``fidx`` and ``issued``.
+
+.. list-table:: Slot entry
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Field
+     - Meaning
+   * - ``busy``
+     - Filled at P3, freed when its grant is accepted or, once dead, when
+       its completion arrives
+   * - ``held``
+     - Taken at P1 and not yet filled or returned
+   * - ``done``
+     - Completed ok, length recorded
+   * - ``dead``
+     - Squashed, waiting for its completion
+   * - ``committed``
+     - Picked at K0, waiting for its grant
+   * - ``qid``, ``class``, ``issued``
+     - Written at P3. ``issued`` is the queue's value after this selection
+   * - ``length``
+     - Written by an ok completion
+   * - order row
+     - The live, uncommitted slots of the same queue that were older when
+       this slot was filled
+
+A slot is live when it is busy and neither dead nor committed. Row ``i`` of
+the order matrix is written when slot ``i`` is filled, and column ``i`` is
+cleared in every row at the same time, so stale bits of a reused slot never
+survive. A live slot is the oldest of its queue when its row holds no live
+slot.
+
+Selection pipeline
+------------------
+
+One selection enters per cycle.
+
+* **P0 pick.** The ready set picks the first ready queue at or after its
+  round-robin pointer, clears its bit and moves the pointer past it. Queues
+  whose bank write port is booked three cycles later are masked. The pick is
+  allowed only when a slot and a fetch credit will still be free at P1
+  (``pick_allow``), which comes from registered counts and the P1 valid bit.
+  When no ready queue is eligible, a queue that is in P1, P2 or P3 is picked
+  again, oldest first, and the ready bits are left alone. A selection is not
+  offered for a re-pick while its queue is in a squash window, or once an
+  older selection of its queue has failed the ring or enable check.
+* **P1 read.** The row address goes to the queue's bank and the lowest free
+  slot is taken from the allocator. Writes performed on the bank in this
+  cycle are not in the read data, so those of the same queue are captured
+  for P2.
+* **P2 evaluate.** The bank's read data is merged with the captured writes
+  and with the writes of the P2 cycle itself. The checks are: queue enabled,
+  ``pidx != fidx``, debt plus the class estimate within ``DEBT_LIMIT``, and
+  the class bucket not overdrawn. ``fidx + 1``, ``issued + estimate`` and the
+  re-arm condition ``pidx != fidx + 1`` are formed here.
+* **P3 issue.** If the checks passed, the request enters the fetch queue, the
+  merged word is written to the snapshot macro at the slot, ``fidx`` and
+  ``issued`` are written back, the slot is filled, and the ready bit is set
+  again when the ring holds more. A disabled queue or an empty ring leaves
+  the queue clear. A failed debt or bucket check parks the queue with its
+  class. A selection that issues nothing returns its slot and fetch credit.
+
+Because the write-back of one selection is merged into the P2 of the next,
+one queue can be picked back to back. The forwarding compares are ten-bit
+qid compares of registered values, so they run in parallel with the macro
+access.
+
+The fetch request queue has eight entries. The port register
+``fetch_req_data`` is the head and the other seven sit in a ring buffer. A
+credit is taken at P1 and returned one cycle after the request's handshake,
+or at P3 when nothing was issued. The issue unit asserts that the credits in
+use equal the selections in P2 and P3, the queued requests and the request
+whose handshake was in the previous cycle.
+
+Completion path
+---------------
+
+Completions are never stalled.
+
+* **C0.** ``fetch_cpl`` is registered at the port. A miss or empty status
+  books the bank of the echoed qid for C4 and stops commits in this cycle.
+  Completions are ignored until the context clear has finished.
+* **C1.** The slot is looked up by tag. A completion is accepted only on a
+  busy slot that is neither done nor committed and whose qid equals the echo.
+  An ok completion records its length and marks the slot done. A miss or
+  empty status squashes the slot and every younger live slot of the queue
+  (the column of the order matrix), marks them dead, frees those that have
+  already completed, and clears the queue's parked bit. A completion on a
+  dead slot frees it. Anything else is dropped and counted in
+  ``DROP_COUNT``.
+* **C2.** The snapshot macro is read at the completed slot.
+* **C3.** The snapshot word arrives and its ``fidx`` and ``issued`` are
+  registered.
+* **C4.** The restore is written to the queue's bank and the queue's ready
+  bit is set.
+
+A squash whose own slot is already dead finds nothing to do, so of two
+squashes of one queue only the one of the older slot restores, and its
+restore is written last.
+
+Commit path
+-----------
+
+* **K0.** Among the live, done slots that are the oldest of their queue, the
+  first after the previous pick is picked, provided no miss is at C0, a
+  grant entry is free and the slot's bank is not taken by a waiting writer's
+  booking for K4. The pick books the bank for K4 and marks the slot
+  committed, which frees the next slot of its queue to commit in the
+  following cycle.
+* **K1.** The length is charged to the class recorded in the slot and the
+  grant is queued. If the charge overdraws the bucket, the queue's live
+  slots are squashed as at C1, with the committed slot kept. A slot of the
+  same queue that K0 picks in this cycle is among them. Its commit is
+  dropped one cycle later, at its own K1, where it charges nothing, queues
+  no grant, writes no ``committed`` and returns its grant credit. Every
+  overdraw counts in ``SQUASH_COUNT``, also one that finds nothing to
+  squash.
+* **K2.** The snapshot of the oldest squashed slot is read. That slot is the
+  one squashed slot whose order row is empty once the committed slot no
+  longer counts.
+* **K3.** The snapshot word is registered.
+* **K4.** ``committed`` is written, merged with the restore when there is
+  one. The queue's ready bit is set if it was squashed, and a parked queue
+  is woken by the commit.
+
+The grant queue has four entries, the port register and a three-entry ring
+buffer. A slot is freed one cycle after its grant is accepted.
+
+Squash window
+-------------
+
+From the squash at C1 or K1 until the restore at C4 or K4, a selection of the
+squashed queue that reaches P3 is cancelled: no fetch, no fill, no re-arm and
+no park. Its slot and credit are returned. Such a selection merged the
+context at P2 before the restore was visible. A selection whose P2 falls in
+the restore cycle or later merges the restore and goes ahead.
+
+The write-back of a selection that is at P3 in the squash cycle itself is
+still performed, because the cancel decision arrives late in that cycle. The
+restore overwrites it three cycles later, and every read of the queue in
+between is cancelled. In the later cycles of the window the write-back is
+suppressed.
+
+An overdraw that leaves no younger live slot restores nothing, except when a
+selection of the queue is at P3 in the K1 cycle. Its write-back is then
+undone by restoring from that selection's own snapshot, which was written in
+the same cycle. In every case the squash sets the queue's ready bit at C4 or
+K4.
+
+Context bank write port
+-----------------------
+
+Each bank takes one write per cycle. In order of priority:
+
+#. A restore or commit write (C4, K4). These are booked at C0 and K0, and at
+   most one of them is written per cycle because no commit is picked while
+   C0 holds a miss.
+#. The issue write-back. P0 masks banks booked three cycles ahead, so it
+   never meets another queue's restore or commit. It may meet a commit of its
+   own queue, and the two are then written as one masked write.
+#. A doorbell or register write, oldest first. Each takes a free cycle. After
+   waiting four cycles it books its bank four cycles ahead, through the P0
+   mask and the K0 filter, so it is performed at the latest in its eighth
+   cycle. A miss at C0 that books the same bank in that same cycle wins, and
+   the writer books again in the next cycle, so each such restore adds one
+   cycle to the bound.
+
+A re-pick of an in-flight queue is allowed on a bank booked by a commit of
+the same queue, because the writes merge. Only the re-pick path knows the
+queue of the booking, so a fresh pick from the ready bits still avoids every
+booked bank. This lets one busy queue reach one
+selection per cycle while its commits run at the same rate. Re-picks are
+never allowed on a bank booked by a restore, a waiting writer or another
+queue's commit.
+
+The banks assert that two sources never meet on one bank except in the merge
+above, and that a booked writer is performed in its booked cycle.
+
+Parking and wake-up
+-------------------
+
+* A queue that fails the debt or bucket check at P2 is parked at P3, and the
+  bit of its group (``qid[9:5]``) and class is set in the park mask.
+* The shaper names at most one recovered class per cycle. Every parked queue
+  of each group whose mask bit for that class is set is made ready, and the
+  mask of those groups is cleared. Queues of other classes in a woken group
+  are picked once and park again.
+* A commit of a parked queue wakes it.
+* A squash clears the queue's parked bit at C1 or K1 and sets its ready bit
+  at C4 or K4.
+
+Doorbells and register access
+-----------------------------
+
+The doorbell intake holds one doorbell. ``db_ready`` is a register that is
+low while a doorbell waits, so at most one doorbell is accepted every two
+cycles. The ``pidx`` write sets the queue's ready bit in the cycle it is
+performed, even when ``pidx`` is unchanged. A selection that read the old
+``pidx`` and found the ring empty is followed by that set, so the new
+descriptors are issued at most one pick later. A restore writes only
+``fidx`` and ``issued``, so a doorbell during a squash is kept.
+
+A ``QUEUE_CFG`` write changes ``enable`` and ``class`` through the bank write
+port. When it is performed with enable set, the queue's ready bit is set. A
+write with enable clear touches neither ready nor parked bits. Selections past
+P2 keep the class recorded in their slot, and their commits charge it.
+
+A ``QUEUE_CFG`` or ``QUEUE_STATE`` read books its bank in the P0 mask one
+cycle ahead, so P0 picks only from the other seven banks in that cycle. The
+read then uses the bank's read port at P1 beside the selection's read, goes
+through its own copy of the forwarding merge at P2 and is returned from P3.
+
+Protocol rules
+--------------
+
+The protocol models and the second review settled the cases below. The RTL
+and the testbench hold to each of them.
+
+Ready and parked bits:
+
+* Every set of a queue's ready bit clears its parked bit, and a set wins
+  over the clear of a pick of the same queue in the same cycle.
+* A park request becomes a set of the ready bit when the queue was set
+  (re-arm, doorbell, restore or enable write), committed at K4 or woken by a
+  wake-up of its class or a wake-all in the park's P3 cycle or in the two
+  cycles before it. The failing check at P2 may have read the context from
+  before such an event, and the event would otherwise be lost.
+* A cancelled selection never parks.
+* The commit wake-up of a parked queue is given at K4, when its
+  ``committed`` write is performed, so the forwarding merge needs no
+  commits in K1 to K3.
+* A write of ``DEBT_LIMIT`` or of any ``CLASS_CFG`` register wakes every
+  parked queue and clears the whole park mask in one cycle (``wake_all``).
+
+Forwarding and credits:
+
+* The P2 merge covers every context write performed from the clock edge of
+  the P1 read up to the P2 cycle, from every source (write-back, restore,
+  commit, doorbell and register write). A doorbell still waiting in the
+  intake is not forwarded.
+* A selection that fails a check or is cancelled returns its window slot and
+  its fetch credit at P3. The issue unit asserts that the credits in use
+  equal the queued requests plus the selections in P2 and P3 plus the
+  request handshaken in the previous cycle.
+* A selection can be re-picked only while it is not cancelled, its queue is
+  in no squash window, and no selection of its queue has failed the ring or
+  enable check since it was picked. A drained or disabled queue therefore
+  stops being picked.
+
+Squashes and commits:
+
+* C0 books the bank for every miss or empty completion, even when C1 then
+  finds the slot dead and writes nothing.
+* A squash frees at once its own slot and every victim whose completion has
+  already been recorded. The other victims become dead and are freed when
+  their completions reach C1, including a completion already at C0.
+* A commit leaves the order matrix at K0, so an overdraw at K1 squashes
+  every live slot of the queue, including a slot of the queue that K0 picks
+  in the same cycle, which is then the oldest squashed slot.
+* A charge that leaves the bucket below zero is an overdraw, also when the
+  bucket was below zero before.
+* Restores of one queue take effect in the order of their squashes, which
+  the fixed C1 to C4 and K1 to K4 latencies give.
+* Every squash sets the queue's ready bit at C4 or K4, with or without a
+  restore.
+
+Bank write port and register access:
+
+* A waiting doorbell or register write books its bank in the same table
+  that K0 reads, so commits avoid it. A restore booked at C0 can still take
+  the cycle, so the bound is eight cycles plus one for every restore of that
+  bank booked meanwhile.
+* A ``QUEUE_CFG`` or ``QUEUE_STATE`` read masks only its own bank in P0, for
+  one cycle.
+
+Resets and clock gates:
+
+* The enable of every clock gate is forced on while its domain's internal
+  reset is asserted, so that gated control flops see the reset.
+* The ``reg_clk`` side's synchronizer of the ``clk`` side's busy flag
+  resets to busy, so after ``reg_rst_n`` no request is raised until the
+  ``clk`` side is seen idle. The ``clk`` side captures the request's address
+  and data when it accepts the request.
+* A grant pending when ``rst_n`` is asserted is withdrawn. The fetch engine
+  and the transmit engine must be reset with ``rst_n``, or the fetch engine
+  must return no completion for a request issued before it. This is a
+  requirement on the integration.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are each sampled by one register in their own
+domain, and the registered copy resets the logic, so the logic enters and
+leaves reset one cycle after the port. Only control state is reset. After
+``rst_n`` the banks write zero to all 1,024 contexts, one row of every bank
+per cycle for 128 cycles. Until that clear ends ``db_ready`` stays low, no
+pick is allowed, completions are dropped at the port register and register
+requests wait. Both resets are synchronous, so scan needs no reset bypass.
+
+Derived sizes
+-------------
+
+**Window depth.** The first synthesis of the whole block, at
+``WINDOW_DEPTH`` 48 with a 5-bit park tag per queue (flow run
+``synth_real1``), gave 103,547 cells and 17,946 flops, about twice the
+planned 50,000 placed instances. The park tags were then replaced by the
+group and class mask, and the depth is set to 32, the smallest that the
+requirements accept, because even there the count stays above the estimate.
+Our own synthesis of the current RTL at 32 (slow corner, RVT and LVT, before
+any buffering) gives 59,628 cells and 11,668 flops, of which the window holds
+4,121 and the ready set 3,276. Placement adds buffers, taps and hold cells to
+that figure, so 32 is the depth nearest to 50,000 placed instances. The
+depth is a parameter of ``txsch`` and is read back in the ``ID`` register.
+
+**Slot overhead.** A slot is held for the fetch round trip ``R`` and for the
+cycles around it. With the request's handshake at the end of cycle 4 and its
+completion on the port in cycle ``4 + R``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Event
+   * - 0
+     - P0 pick, a free slot is counted
+   * - 1
+     - P1 takes the slot
+   * - 3
+     - P3 pushes the request
+   * - 4
+     - Request on the port, handshake
+   * - 4 + R
+     - Completion on the port
+   * - 5 + R, 6 + R
+     - C0, C1 (slot done)
+   * - 7 + R, 8 + R
+     - K0, K1 (grant queued)
+   * - 9 + R
+     - Grant on the port, handshake
+   * - 10 + R
+     - Slot freed
+   * - 11 + R
+     - Slot counted free at P0, taken again at P1 in 12 + R
+
+A slot therefore serves one selection every ``R + 11`` cycles, so
+``SLOT_OVERHEAD`` is 11 and ``SLOTS = WINDOW_DEPTH + 11``. The snapshot
+macro has 64 entries, so ``WINDOW_DEPTH`` is at most 53. At the chosen 32 the
+window has 43 slots, and the testbench measures 1,000 selections per 1,000
+cycles at a round trip of 32 (978 at 33).
+
+**Fetch credits.** A credit taken at P1 in cycle 1 comes back to P0 in cycle
+6 (request handshake at the end of cycle 4, return registered in 5, counter
+updated at the end of 5). Six credits cover the loop and the queue has eight.
+
+**Grant entries.** A grant entry taken at K0 comes back to K0 four cycles
+later (queued at the end of K1, handshake in K2, return registered in K3), so
+the grant queue has four entries.
+
+**P0 loop.** 1,164 ps less 35 ps of uncertainty, 97 ps of scan flop
+clock-to-output, 36 ps of setup with the scan multiplexer, 25 ps of skew and
+5% OCV leaves about 915 ps for the ready bits, the mask, the two-level pick
+and the clear.
+
+Most of that budget is wire, because the ready bits are spread over a
+cluster of about 44 x 36 um. ``bank_mask`` is therefore a plain flop whose
+value is formed completely in the previous cycle from the C0 miss, the
+register read booking, the K0 pick and the waiting writers, and nothing
+sits between it and the ready set.
+
+**P2.** The macro data arrives 240 ps after the clock, which leaves about
+770 ps for the bank multiplexer, the two forwarding merges and the checks.
+The forwarding compares and the bank selects come from registers and settle
+during the macro access.
+
+**Squash path.** A completion on the port in cycle ``c`` is at C0 in
+``c + 1``, and the restore and ready bit are written at the end of C4 in
+``c + 5``, so the queue can be picked in ``c + 6``, within the required 7
+cycles. An overdrawing commit picked at K0 in cycle ``k`` sets the ready bit
+at the end of ``k + 4``.
+
+Timing structure
+----------------
+
+The stage boundaries follow the 1,164 ps clock. Every reg-to-reg path in the
+issue, window, commit, context bank and doorbell units is meant to take less
+than about 700 ps of cell delay before placement, which leaves the rest of
+the period to wires. Three cross-unit chains were cut for this:
+
+* The bank bookings of waiting doorbell and register writes, which the K0
+  pick reads, come from a register (``commit_block``). It is loaded with the
+  writers that will be aged in the next cycle, so a register access address
+  no longer runs through the booking logic into the commit pick.
+* An overdraw kills the same-queue commit that K0 picks in the overdraw's
+  cycle at that commit's K1, from a registered same-queue flag and the
+  registered overdraw. The charge result no longer reaches the K0 pick or
+  the grant credit counter in the same cycle.
+* The cancel of a P3 selection by a squash of the three cycles before is a
+  register loaded from the P2 qid, and the compare of a P2 read against the
+  write-back ahead of it is registered at P1. The write-back valid, which
+  feeds the bank arbiter, the forwarding merge and the re-pick list, is then
+  one gate from registers.
+* The round-robin pointer of the commit pick is the previous pick, held as
+  a one-hot register. The slot allocator and the commit pick search for the
+  lowest set bit in groups of eight.
+
+The ready set's pick loop and the shaper's charge are timed with their own
+units.
+
+The aim is not met yet. With the block synthesized at ``WINDOW_DEPTH`` 32
+(slow corner, RVT and LVT, ABC at 850 ps), fanout repaired without wires and
+ideal clocks, the latest arrivals at flops of these units are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Endpoint
+     - Before the cuts (ps)
+     - After (ps)
+   * - ``commit.grant_credit``
+     - 2,382
+     - 1,221
+   * - ``commit.k1_issued``
+     - 2,322
+     - 1,465
+   * - ``ctx_banks.bank_mask``
+     - 2,223
+     - 1,520
+   * - ``window.committed``
+     - 2,239
+     - 1,361
+   * - ``window.order``
+     - 1,580
+     - 1,453
+   * - ``issue.p3_park``
+     - 1,761
+     - 1,492
+
+The remaining depth is the K0 search itself (oldest-of-queue test, the
+round-robin search and the 43-way slot multiplexer), the debt check at P2,
+whose 13-bit sums are mapped as ripple-carry chains, and the overdraw squash
+from the shaper's charge into the order matrix.
+
+Clocking and floorplan
+----------------------
+
+``clk`` is one tree from the north-centre pin. Clock gates sit on the slot
+entries (one for the fields written at P3, one for the length), the fetch and
+grant queue entries, the snapshot capture register and each macro port.
+The enables of the register gates are forced on while the internal reset is
+asserted, so that every flop behind them sees the reset clock edges. The
+ready set and the order matrix are not gated. ``reg_clk`` drives only the
+register port. The nine macros form one row along the south edge, with the
+snapshot macro at its centre below the issue pipeline. The floorplan, pins
+and power grid are described with the flow.

@@ -1,0 +1,411 @@
+// Ready and parked bits of the 1,024 queues, with the one-cycle round-robin pick.
+module txsch_ready_set (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        pick_allow,
+  input  logic [7:0]  bank_mask,
+  input  logic [2:0]  inflight_valid,
+  input  logic [29:0] inflight_qid,
+
+  input  logic        set_rearm_valid,
+  input  logic [9:0]  set_rearm_qid,
+  input  logic        set_doorbell_valid,
+  input  logic [9:0]  set_doorbell_qid,
+  input  logic        set_restore_valid,
+  input  logic [9:0]  set_restore_qid,
+  input  logic        set_enable_valid,
+  input  logic [9:0]  set_enable_qid,
+
+  input  logic        park_valid,
+  input  logic [9:0]  park_qid,
+  input  logic [4:0]  park_class,
+  input  logic        unpark_valid,
+  input  logic [9:0]  unpark_qid,
+  input  logic        wake_valid,
+  input  logic [4:0]  wake_class,
+  input  logic        wake_all,
+  input  logic        commit_wake_valid,
+  input  logic [9:0]  commit_wake_qid,
+
+  output logic        pick_valid,
+  output logic [9:0]  pick_qid,
+  output logic        pick_repick
+);
+
+  // Queue q sits in group q[9:5] at bit q[4:0], so its bank q[2:0] is the bit index modulo 8.
+
+  // STATE
+  logic [31:0][31:0]      ready;
+  logic [31:0][31:0]      parked;
+  logic [31:0][31:0]      class_mask;           // [group][class] of the parked queues
+
+  logic [31:0]            pointer_group;        // one-hot
+  logic [4:0]             pointer_group_index;
+  logic [31:0]            pointer_later_groups; // groups after the pointer group
+  logic [31:0]            pointer_bits;         // bits at or after the pointer in its group
+
+  // Bits after the first set bit, from two-level OR trees rather than a ripple chain
+  function automatic logic [31:0] after_first(input logic [31:0] v);
+    logic [7:0]  nibble_any;
+    logic [7:0]  nibble_before;
+    logic [31:0] after;
+    for (int n = 0; n < 8; n++) begin
+      nibble_any[n] = |v[4*n +: 4];
+    end
+    for (int n = 0; n < 8; n++) begin
+      nibble_before[n] = |(nibble_any & ((8'd1 << n) - 8'd1));
+    end
+    for (int j = 0; j < 32; j++) begin
+      after[j] = nibble_before[j / 4] | (|(v[4*(j/4) +: 4] & ((4'd1 << (j % 4)) - 4'd1)));
+    end
+    return after;
+  endfunction
+
+  function automatic logic [31:0] decode(input logic valid, input logic [4:0] index);
+    logic [31:0] lines;
+    lines = '0;
+    lines[index] = valid;
+    return lines;
+  endfunction
+
+  function automatic logic [4:0] encode(input logic [31:0] lines);
+    logic [4:0] index;
+    for (int k = 0; k < 5; k++) begin
+      index[k] = 1'b0;
+      for (int j = 0; j < 32; j++) begin
+        if (((j >> k) & 1) == 1) begin
+          index[k] = index[k] | lines[j];
+        end
+      end
+    end
+    return index;
+  endfunction
+
+  // Bits strictly above the given position
+  function automatic logic [31:0] above(input logic [4:0] index);
+    logic [31:0] bits;
+    for (int j = 0; j < 32; j++) begin
+      bits[j] = (5'(j) > index);
+    end
+    return bits;
+  endfunction
+
+  // ELIGIBLE BITS
+  logic [31:0] keep_all;
+  logic [31:0] keep_high;
+
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      keep_all[b] = ~bank_mask[b % 8];
+      keep_high[b] = ~bank_mask[b % 8] & pointer_bits[b];
+    end
+  end
+
+  // PICK IN EVERY GROUP
+  logic [31:0][31:0] eligible;
+  logic [31:0][31:0] after_all;
+  logic [31:0][31:0] first_all;
+  logic [31:0][4:0]  index_all;
+  logic [31:0]       any_all;
+
+  for (genvar g = 0; g < 32; g++) begin : group_pick
+    assign eligible[g] = ready[g] & keep_all;
+    assign any_all[g] = |eligible[g];
+    assign after_all[g] = after_first(eligible[g]);
+    assign first_all[g] = eligible[g] & ~after_all[g];
+    assign index_all[g] = encode(first_all[g]);
+  end
+
+  // PICK AT OR AFTER THE POINTER IN ITS GROUP
+  // The pointer group's row is selected straight from the ready bits, so the masked search
+  // runs beside the group search and exists once instead of in every group.
+  logic [31:0] pointer_row;
+  logic [31:0] high_row;
+  logic [31:0] after_high;
+  logic [31:0] first_high;
+  logic [4:0]  index_high;
+  logic        any_high;
+
+  always_comb begin
+    pointer_row = '0;
+    for (int g = 0; g < 32; g++) begin
+      pointer_row = pointer_row | (ready[g] & {32{pointer_group[g]}});
+    end
+    high_row = pointer_row & keep_high;
+    any_high = |high_row;
+    after_high = after_first(high_row);
+    first_high = high_row & ~after_high;
+    index_high = encode(first_high);
+  end
+
+  // GROUP SEARCH
+  // Later groups first, then every group from 0, which ends with the low part of the
+  // pointer group.
+  logic [31:0] request_later;
+  logic [31:0] after_later;
+  logic [31:0] after_any;
+  logic        found_later;
+  logic        found;
+  logic [31:0] group_wrap;
+  logic [31:0] group_wrap_after;
+  logic [4:0]  index_wrap;
+
+  always_comb begin
+    request_later = pointer_later_groups & any_all;
+    after_later = after_first(request_later);
+    after_any = after_first(any_all);
+    found_later = |request_later;
+    found = |any_all;
+    if (found_later) begin
+      group_wrap = request_later & ~after_later;
+      group_wrap_after = after_later;
+    end else begin
+      group_wrap = any_all & ~after_any;
+      group_wrap_after = after_any;
+    end
+    index_wrap = '0;
+    for (int g = 0; g < 32; g++) begin
+      index_wrap = index_wrap | (index_all[g] & {5{group_wrap[g]}});
+    end
+  end
+
+  // CLEAR OF THE PICKED BIT
+  logic              take_high;
+  logic              take_wrap;
+  logic [31:0]       clear_high;
+  logic [31:0]       clear_wrap;
+  logic [31:0][31:0] clear;
+
+  always_comb begin
+    take_high = pick_allow & any_high;
+    take_wrap = pick_allow & ~any_high;
+    clear_high = pointer_group & {32{take_high}};
+    clear_wrap = group_wrap & {32{take_wrap}};
+    for (int g = 0; g < 32; g++) begin
+      clear[g] = (first_high & {32{clear_high[g]}}) | (first_all[g] & {32{clear_wrap[g]}});
+    end
+  end
+
+  // POINTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer_group <= 32'h0000_0001;
+      pointer_group_index <= '0;
+      pointer_later_groups <= 32'hffff_fffe;
+      pointer_bits <= 32'hffff_ffff;
+    end else if (take_high) begin
+      pointer_bits <= after_high;
+    end else if (take_wrap && found) begin
+      pointer_group <= group_wrap;
+      pointer_group_index <= encode(group_wrap);
+      pointer_later_groups <= group_wrap_after;
+      pointer_bits <= above(index_wrap);
+    end
+  end
+
+  // IN-FLIGHT RE-PICK
+  // Used only when no ready queue is eligible, oldest selection first. The issue unit drops
+  // in-flight selections whose bank is reserved, so the bank mask is not applied here.
+  logic [2:0] repick_eligible;
+  logic [9:0] repick_qid;
+  logic       repick_found;
+
+  always_comb begin
+    repick_eligible = inflight_valid;
+    repick_found = |repick_eligible;
+    if (repick_eligible[2]) begin
+      repick_qid = inflight_qid[29:20];
+    end else if (repick_eligible[1]) begin
+      repick_qid = inflight_qid[19:10];
+    end else begin
+      repick_qid = inflight_qid[9:0];
+    end
+  end
+
+  // PICK REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= pick_allow & (found | repick_found);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_repick <= ~found;
+    if (any_high) begin
+      pick_qid <= {pointer_group_index, index_high};
+    end else if (found) begin
+      pick_qid <= {encode(group_wrap), index_wrap};
+    end else begin
+      pick_qid <= repick_qid;
+    end
+  end
+
+  // RECENT EVENTS
+  // A park is turned into a set when its queue was set, committed or woken in this cycle or
+  // the two before, because the failing check at P2 may have read the state from before that
+  // event, and the event would otherwise be lost.
+  logic [1:0]      rearm_history_valid;
+  logic [1:0][9:0] rearm_history_qid;
+  logic [1:0]      doorbell_history_valid;
+  logic [1:0][9:0] doorbell_history_qid;
+  logic [1:0]      restore_history_valid;
+  logic [1:0][9:0] restore_history_qid;
+  logic [1:0]      enable_history_valid;
+  logic [1:0][9:0] enable_history_qid;
+  logic [1:0]      commit_history_valid;
+  logic [1:0][9:0] commit_history_qid;
+  logic [1:0]      wake_history_valid;
+  logic [1:0][4:0] wake_history_class;
+  logic [1:0]      wake_all_history;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rearm_history_valid <= '0;
+      doorbell_history_valid <= '0;
+      restore_history_valid <= '0;
+      enable_history_valid <= '0;
+      commit_history_valid <= '0;
+      wake_history_valid <= '0;
+      wake_all_history <= '0;
+    end else begin
+      rearm_history_valid <= {rearm_history_valid[0], set_rearm_valid};
+      doorbell_history_valid <= {doorbell_history_valid[0], set_doorbell_valid};
+      restore_history_valid <= {restore_history_valid[0], set_restore_valid};
+      enable_history_valid <= {enable_history_valid[0], set_enable_valid};
+      commit_history_valid <= {commit_history_valid[0], commit_wake_valid};
+      wake_history_valid <= {wake_history_valid[0], wake_valid};
+      wake_all_history <= {wake_all_history[0], wake_all};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rearm_history_qid <= {rearm_history_qid[0], set_rearm_qid};
+    doorbell_history_qid <= {doorbell_history_qid[0], set_doorbell_qid};
+    restore_history_qid <= {restore_history_qid[0], set_restore_qid};
+    enable_history_qid <= {enable_history_qid[0], set_enable_qid};
+    commit_history_qid <= {commit_history_qid[0], commit_wake_qid};
+    wake_history_class <= {wake_history_class[0], wake_class};
+  end
+
+  // PARK OUTCOME
+  // A wake counts when its class equals the park's class, whether or not the group's mask bit
+  // was set at the time, because the queue would have set that bit had it parked earlier.
+  logic set_seen;
+  logic commit_seen;
+  logic wake_seen;
+  logic park_to_ready;
+  logic park_to_parked;
+
+  always_comb begin
+    set_seen = (set_rearm_valid & (set_rearm_qid == park_qid))
+             | (set_doorbell_valid & (set_doorbell_qid == park_qid))
+             | (set_restore_valid & (set_restore_qid == park_qid))
+             | (set_enable_valid & (set_enable_qid == park_qid));
+    commit_seen = commit_wake_valid & (commit_wake_qid == park_qid);
+    wake_seen = wake_all | (wake_valid & (wake_class == park_class));
+    for (int k = 0; k < 2; k++) begin
+      set_seen = set_seen
+               | (rearm_history_valid[k] & (rearm_history_qid[k] == park_qid))
+               | (doorbell_history_valid[k] & (doorbell_history_qid[k] == park_qid))
+               | (restore_history_valid[k] & (restore_history_qid[k] == park_qid))
+               | (enable_history_valid[k] & (enable_history_qid[k] == park_qid));
+      commit_seen = commit_seen | (commit_history_valid[k] & (commit_history_qid[k] == park_qid));
+      wake_seen = wake_seen
+                | wake_all_history[k]
+                | (wake_history_valid[k] & (wake_history_class[k] == park_class));
+    end
+    park_to_ready = park_valid & (set_seen | commit_seen | wake_seen);
+    park_to_parked = park_valid & ~(set_seen | commit_seen | wake_seen)
+                   & ~(unpark_valid & (unpark_qid == park_qid));
+  end
+
+  // REQUEST DECODE
+  logic [31:0] rearm_group;
+  logic [31:0] rearm_bit;
+  logic [31:0] doorbell_group;
+  logic [31:0] doorbell_bit;
+  logic [31:0] restore_group;
+  logic [31:0] restore_bit;
+  logic [31:0] enable_group;
+  logic [31:0] enable_bit;
+  logic [31:0] park_ready_group;
+  logic [31:0] park_group;
+  logic [31:0] park_bit;
+  logic [31:0] park_class_bit;
+  logic [31:0] unpark_group;
+  logic [31:0] unpark_bit;
+  logic [31:0] commit_group;
+  logic [31:0] commit_bit;
+
+  always_comb begin
+    rearm_group = decode(set_rearm_valid, set_rearm_qid[9:5]);
+    rearm_bit = decode(1'b1, set_rearm_qid[4:0]);
+    doorbell_group = decode(set_doorbell_valid, set_doorbell_qid[9:5]);
+    doorbell_bit = decode(1'b1, set_doorbell_qid[4:0]);
+    restore_group = decode(set_restore_valid, set_restore_qid[9:5]);
+    restore_bit = decode(1'b1, set_restore_qid[4:0]);
+    enable_group = decode(set_enable_valid, set_enable_qid[9:5]);
+    enable_bit = decode(1'b1, set_enable_qid[4:0]);
+    park_ready_group = decode(park_to_ready, park_qid[9:5]);
+    park_group = decode(park_to_parked, park_qid[9:5]);
+    park_bit = decode(1'b1, park_qid[4:0]);
+    park_class_bit = decode(1'b1, park_class);
+    unpark_group = decode(unpark_valid, unpark_qid[9:5]);
+    unpark_bit = decode(1'b1, unpark_qid[4:0]);
+    commit_group = decode(commit_wake_valid, commit_wake_qid[9:5]);
+    commit_bit = decode(1'b1, commit_wake_qid[4:0]);
+  end
+
+  // GROUP WAKE
+  // A class wake releases every parked queue of each group that holds a queue parked on that
+  // class. Queues of other classes in those groups are picked once and park again.
+  logic [31:0] woken_group;
+
+  always_comb begin
+    for (int g = 0; g < 32; g++) begin
+      woken_group[g] = wake_all | (wake_valid & class_mask[g][wake_class]);
+    end
+  end
+
+  // NEXT STATE
+  // A set wins over the clear of a pick of the same queue in the same cycle. A park in a group
+  // that is woken in the same cycle stands, and its mask bit is set after the group's clear.
+  logic [31:0][31:0] set;
+  logic [31:0][31:0] park;
+  logic [31:0][31:0] unpark;
+  logic [31:0][31:0] commit_hit;
+
+  for (genvar g = 0; g < 32; g++) begin : queue_group
+    for (genvar b = 0; b < 32; b++) begin : queue_bit
+      assign set[g][b] = (rearm_group[g] & rearm_bit[b])
+                       | (doorbell_group[g] & doorbell_bit[b])
+                       | (restore_group[g] & restore_bit[b])
+                       | (enable_group[g] & enable_bit[b])
+                       | (park_ready_group[g] & park_bit[b]);
+      assign park[g][b] = park_group[g] & park_bit[b];
+      assign unpark[g][b] = unpark_group[g] & unpark_bit[b];
+      assign commit_hit[g][b] = commit_group[g] & commit_bit[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= '0;
+      parked <= '0;
+      class_mask <= '0;
+    end else begin
+      for (int g = 0; g < 32; g++) begin
+        ready[g] <= set[g]
+                  | (parked[g] & {32{woken_group[g]}})
+                  | (commit_hit[g] & parked[g])
+                  | (ready[g] & ~clear[g]);
+        parked[g] <= ((parked[g] & ~{32{woken_group[g]}}) | park[g]) & ~(set[g] | commit_hit[g] | unpark[g]);
+        class_mask[g] <= (class_mask[g] & ~{32{woken_group[g]}}) | (park_class_bit & {32{park_group[g]}});
+      end
+    end
+  end
+
+endmodule
