@@ -132,8 +132,10 @@ module txsch_commit #(
   assign restore_reserve_bank = c0_bank;
 
   always_comb begin
+    logic [9:0] blocked_qid;
     for (int j = 0; j < SLOTS; j++) begin
-      blocked[j] = commit_block[slot_qid[j][2:0]];
+      blocked_qid = slot_qid[j];
+      blocked[j] = commit_block[blocked_qid[2:0]];
     end
   end
 

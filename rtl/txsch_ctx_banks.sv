@@ -246,11 +246,11 @@ module txsch_ctx_banks (
         write_row[b] = config_qid[9:3];
       end
 
-      write_data[b][15:0] = pidx_field;
-      write_data[b][31:16] = (reserved_hit[b] & reserved_restore) ? reserved_fidx : (writeback_fidx & {16{init_done}});
-      write_data[b][44:32] = (reserved_hit[b] & reserved_restore) ? reserved_issued : (writeback_issued & {13{init_done}});
-      write_data[b][57:45] = committed_field;
-      write_data[b][63:58] = config_field;
+      write_data[b] = {config_field,
+                       committed_field,
+                       (reserved_hit[b] & reserved_restore) ? reserved_issued : (writeback_issued & {13{init_done}}),
+                       (reserved_hit[b] & reserved_restore) ? reserved_fidx : (writeback_fidx & {16{init_done}}),
+                       pidx_field};
 
       write_mask[b] = ({64{~init_done}})
                     | ({64{reserved_hit[b]}} & reserved_bits)

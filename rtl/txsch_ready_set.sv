@@ -365,8 +365,10 @@ module txsch_ready_set (
   logic [31:0] woken_group;
 
   always_comb begin
+    logic [31:0] group_classes;
     for (int g = 0; g < 32; g++) begin
-      woken_group[g] = wake_all | (wake_valid & class_mask[g][wake_class]);
+      group_classes = class_mask[g];
+      woken_group[g] = wake_all | (wake_valid & group_classes[wake_class]);
     end
   end
 
