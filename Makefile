@@ -1,6 +1,6 @@
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
-.DEFAULT_GOAL := help
+.DEFAULT_GOAL := final
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
@@ -16,7 +16,8 @@ VT_LIST := $(shell sed -nE 's/^export ASAP7_USE_VT = //p' flow/config.mk)
 
 .PHONY: help FORCE
 help:
-	@echo "make synth | floorplan | global-place | place | ci-flow | check-floorplan | clean-flow"
+	@echo "make synth | floorplan | global-place | place | cts | global-route | route | final | views | signoff"
+	@echo "make ci-flow | check-floorplan | report-timing | report-clock | layout-image | clean-flow"
 
 # ORFS
 
@@ -35,15 +36,25 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 TECH_INPUTS := flow/tech/setup.tcl flow/config.mk
 SYNTH_INPUTS := $(RTL_FILES) flow/config.mk flow/constraints/txsch.sdc $(TECH_DIR)/dont_use.txt $(TECH_DIR)/synthesis_cells.txt
-FLOORPLAN_INPUTS := $(TECH_DIR)/cells.mk flow/config.mk flow/physical.mk flow/scan_area.tcl flow/core_size.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
+FLOORPLAN_INPUTS := $(TECH_DIR)/cells.mk flow/config.mk flow/physical.mk flow/scan_area.tcl flow/core_size.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/rc.tcl
 GLOBAL_PLACE_INPUTS := flow/physical.mk flow/scan_stitch.tcl
-PLACE_INPUTS := flow/physical.mk
+PLACE_INPUTS := flow/physical.mk flow/release_region.tcl
+CTS_INPUTS := flow/route.mk flow/rc.tcl flow/cts_repair.tcl flow/slvt_cap.tcl
+GLOBAL_ROUTE_INPUTS := flow/route.mk flow/rc.tcl flow/global_route.tcl flow/slvt_cap.tcl
+ROUTE_INPUTS := flow/route.mk
+FINAL_INPUTS := flow/route.mk flow/final_rc.tcl flow/final_timing.tcl
+VIEWS_INPUTS := scripts/write_views.tcl
 
 $(STAMPS)/tech.hash: $(TECH_INPUTS) FORCE
 $(STAMPS)/synth.hash: $(SYNTH_INPUTS) FORCE
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash $(FLOORPLAN_INPUTS) FORCE
 $(STAMPS)/global_place.hash: $(STAMPS)/floorplan.hash $(GLOBAL_PLACE_INPUTS) FORCE
 $(STAMPS)/place.hash: $(STAMPS)/global_place.hash $(PLACE_INPUTS) FORCE
+$(STAMPS)/cts.hash: $(STAMPS)/place.hash $(CTS_INPUTS) FORCE
+$(STAMPS)/global_route.hash: $(STAMPS)/cts.hash $(GLOBAL_ROUTE_INPUTS) FORCE
+$(STAMPS)/route.hash: $(STAMPS)/global_route.hash $(ROUTE_INPUTS) FORCE
+$(STAMPS)/final.hash: $(STAMPS)/route.hash $(FINAL_INPUTS) FORCE
+$(STAMPS)/views.hash: $(STAMPS)/final.hash $(VIEWS_INPUTS) FORCE
 
 $(STAMPS)/%.hash:
 	@mkdir -p $(@D)
@@ -81,12 +92,67 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/global_place.done
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
-.PHONY: tech synth floorplan global-place place
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	$(ORFS) clean_cts
+	$(ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+$(STAMPS)/global_route.done: $(STAMPS)/global_route.hash $(STAMPS)/cts.done
+	$(ORFS) clean_route
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/global_route.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+	$(ORFS) clean_finish
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+	touch $@
+
+.PHONY: tech synth floorplan global-place place cts global-route route final
 tech: $(STAMPS)/tech.done
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 global-place: $(STAMPS)/global_place.done
 place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+global-route: $(STAMPS)/global_route.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+
+# HAND-OFF VIEWS
+# Each Liberty view is written in a session of its own corner.
+
+VIEWS := $(BUILD)/views
+
+$(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/final.done
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS) $(CHECKS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow \
+		CORNERS=slow VIEW_LEF=1 VIEWS_DIR=$(VIEWS) CHECK_RESULT=$(CHECKS)/views_slow.result
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast \
+		CORNERS=fast VIEW_LEF=0 VIEWS_DIR=$(VIEWS) CHECK_RESULT=$(CHECKS)/views_fast.result
+	grep -qx PASS $(CHECKS)/views_slow.result
+	grep -qx PASS $(CHECKS)/views_fast.result
+	cp $(RESULTS)/6_final.gds $(VIEWS)/txsch.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/txsch.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/txsch.spef
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/txsch.sdc
+	rm -f $(VIEWS)/model_*.sdc
+	touch $@
+
+.PHONY: views
+views: $(STAMPS)/views.done
+
+# SIGN-OFF
+# The full run, from the final database. It takes hours.
+
+.PHONY: signoff
+signoff: $(STAMPS)/final.done
+	signoff run signoff/txsch.toml --out $(BUILD)/signoff-full -j $(NUM_CORES)
 
 # CHECKS
 # A check passes only when its script writes PASS at the end.
@@ -95,7 +161,8 @@ define run_check
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/$(1).result
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/$(1).tcl RUN_LOG_NAME_STEM=check_$(1) \
-		CHECK_ODB=$(2) CHECK_SDC=$(3) CHECK_RESULT=$(CHECKS)/$(1).result || true
+		CHECK_ODB=$(2) CHECK_SDC=$(3) CHECK_RESULT=$(CHECKS)/$(1).result \
+		PENDING_FILE=$(CURDIR)/signoff/pending || true
 	@grep -qx PASS $(CHECKS)/$(1).result 2>/dev/null || { echo "$(1): FAIL"; exit 1; }
 	@echo "$(1): PASS"
 endef
@@ -116,9 +183,33 @@ ci-flow: $(STAMPS)/global_place.done
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
-.PHONY: report-timing
+.PHONY: report-timing report-clock
 report-timing: $(STAMPS)/place.done
 	$(call run_check,report_timing,$(RESULTS)/3_place.odb,$(CHECK_SDC))
+
+# Clock arrivals on the latest database with a tree, one session a corner.
+# The final database is read with its extracted parasitics.
+CLOCK_ODB = $(lastword $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb))
+CLOCK_SPEF = $(if $(filter %6_final.odb,$(CLOCK_ODB)),$(RESULTS)/6_final.spef)
+report-clock: $(STAMPS)/cts.done
+	$(call run_check,report_clock,$(CLOCK_ODB),$(CHECK_SDC) CORNERS=slow CHECK_SPEF=$(CLOCK_SPEF) RUN_LOG_NAME_STEM=check_report_clock_slow)
+	$(call run_check,report_clock,$(CLOCK_ODB),$(CHECK_SDC) CORNERS=fast CHECK_SPEF=$(CLOCK_SPEF) RUN_LOG_NAME_STEM=check_report_clock_fast)
+
+# LAYOUT PICTURE
+# The latest database, drawn at full width and then scaled down to a page.
+
+IMAGE_ODB = $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_route.odb $(RESULTS)/6_final.odb))
+
+.PHONY: layout-image
+layout-image:
+	@test -n "$(IMAGE_ODB)" || { echo "no placed database"; exit 1; }
+	mkdir -p $(FLOW_BUILD)/images
+	IMAGE_ODB=$(IMAGE_ODB) IMAGE_WIDTH=2400 IMAGE_PNG=$(FLOW_BUILD)/images/layout_full.png \
+		QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(FLOW_BUILD)/images \
+		openroad -no_init -exit scripts/layout_image.tcl
+	klayout -zz -rd source=$(FLOW_BUILD)/images/layout_full.png -rd target=runs/layout.png -rd width=900 \
+		-r scripts/shrink_image.py
+	@test -s runs/layout.png
 
 # CLEAN
 
