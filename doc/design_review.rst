@@ -65,3 +65,113 @@ First review of the plan
      - Scan flop clock-to-output, scan mux setup, skew and OCV leave about 915 ps for the P0 loop, not 950.
      - Budget restated as 915 ps. The ready set uses LVT where needed and a compact region.
      - Placed slack of the P0 loop in CI, and after routing.
+
+Cases against the plan found after the first review
+---------------------------------------------------
+
+These cases were found by reading the plan and the requirements. Each one held for the plan, and the specification now settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - An overdrawing commit of queue Q finds no younger live slot, because Q's next selection is still in P2 and is cancelled. Nothing restores or re-arms Q, so it hangs with posted descriptors until another doorbell.
+     - Every squash re-arms its queue at C4 or K4. With no younger slot the snapshot read and the restore are skipped.
+     - Bench run ``test=shaping``, overdraw with no younger selection. Pipeline model.
+   * - S2
+     - high
+     - A bucket refill lands between a selection's failing P2 check and its park at P3. The wake-up finds no parked bit, the park lands after it, and the queue hangs.
+     - A wake-up of the queue's class, or any set or commit of the queue, in the park's cycle or the two before turns the park into a set of the ready bit.
+     - Bench run ``test=shaping``, refill during the check. Pipeline model.
+   * - S3
+     - medium
+     - A doorbell before the enable write: the pick fails the enable check and nothing re-arms the queue when it is enabled.
+     - A queue that fails the enable check is left clear. A register write with enable set re-arms the queue when it is performed.
+     - Bench run ``test=directed``, doorbell before enable.
+   * - S4
+     - medium
+     - With fewer than four busy queues the ready bit is back only after P3, so one queue gets one selection in four cycles and three queues three in four.
+     - When no ready queue is eligible, P0 picks again a queue that is in P1 to P3, oldest first. The forwarded ring check discards surplus picks.
+     - Bench run ``test=workload``, one, two and three busy queues.
+   * - S5
+     - medium
+     - Each refill of a rarely recovering class wakes all 1,000 parked queues of another class, and unthrottled queues starve.
+     - A 32 x 32 mask per group of 32 queues and per class. A recovery of class c wakes only the groups that hold a queue parked on c. Queues of other classes in such a group park again after one pick each.
+     - Bench run ``test=shaping``, class-tagged wake-up.
+
+Review of the settled cases
+---------------------------
+
+The settled cases change the plan, so they were reviewed again in the same way, against the requirements and the change only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - Queues 5 and 6 are busy. Queue 5 is picked in cycle 0 and re-picked in cycle 2. The write-back of the first selection reaches the bank at the same edge as the second selection's read, and queue 6's selection sits between them in P3, so nothing is forwarded and descriptor f is fetched twice.
+     - The P2 merge covers every context write performed at or after the P1 read edge, from every source. The commit wake fires when the committed write is performed.
+     - Bench run ``test=workload`` (two busy queues) and ``test=random``. Pipeline model.
+   * - C2
+     - high
+     - Per-queue 5-bit park tags cost about 18,000 instances and 3,450 um2, and the ready-set region grows far beyond its plan.
+     - A 32 x 32 group and class mask instead (1,024 flops), as in S5.
+     - Cell count at synthesis, recorded in the runs table.
+   * - C3
+     - high
+     - A failed or cancelled selection returns its slot but not its fetch credit. A drained queue re-picked every cycle uses up all 8 credits and the block hangs.
+     - Every failed or cancelled selection returns its slot and its credit at P3. An assertion holds the credit count.
+     - Bench runs ``test=random`` and ``test=workload`` (drained rings), assertion in the issue unit.
+   * - C4
+     - medium
+     - A drained or disabled queue stays in the re-pick list and is picked every cycle forever.
+     - A ring or enable failure at P2 makes the queue's younger selections not re-pickable.
+     - Bench run ``test=directed`` (idle after drain), selection count read back.
+   * - C5
+     - medium
+     - A set and a park of one queue in the same cycle have no defined outcome, so an enable write with a new class can be lost.
+     - Every set of the queue in the park's cycle or the two before wins over the park. A cancelled selection never parks.
+     - Bench run ``test=shaping``.
+   * - C6
+     - medium
+     - A queue parked on its debt with nothing in flight is never woken when ``DEBT_LIMIT`` is raised.
+     - A write of ``DEBT_LIMIT`` or of any ``CLASS_CFG`` wakes every parked queue.
+     - Bench run ``test=shaping``.
+   * - C7
+     - medium
+     - An aged doorbell keeps meeting commits and restores reserved ahead of it, so the 8-cycle bound fails.
+     - The aged write books its bank in the table that commits read. The bound is 8 cycles plus one per restore of that bank in the wait.
+     - Bench run ``test=resets`` (bank saturated), bound checked at the doorbell port.
+   * - C8
+     - medium
+     - A busy synchronizer that resets to idle lets a late acknowledge of a dropped write complete the next request.
+     - The busy synchronizer resets to busy. The ``clk`` side captures the request when it accepts it.
+     - Bench run ``test=resets``.
+   * - C9
+     - medium
+     - After a reset of ``clk`` alone a completion for a request from before the reset matches a reused tag.
+     - The fetch and transmit engines are reset with ``rst_n``, stated as an integration requirement. A pending grant is withdrawn.
+     - Integration requirement in the interface note. Not testable at the block's ports.
+   * - C10
+     - low
+     - A gated register skips the synchronous reset because its clock gate is off.
+     - Every clock gate is enabled while its domain is in reset.
+     - Gate-level simulation from random starts (sign-off ``gatesim``).
+   * - C11
+     - low
+     - A register read of a queue context blocks the whole pick for a cycle.
+     - It masks only its own bank for one cycle.
+     - Bench run ``test=workload`` (register reads during the measurement).

@@ -22,8 +22,25 @@ content costs nothing.
      - global placement with the scan chains stitched
    * - ``make place``
      - repair and detailed placement
+   * - ``make cts``
+     - clock tree, then setup and hold repair against the built tree
+   * - ``make global-route``
+     - global route with repair on its parasitics
+   * - ``make route``
+     - detailed route and filler cells
+   * - ``make final`` (also plain ``make``)
+     - extraction, final timing per corner and the GDS
+   * - ``make views``
+     - GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC in
+       ``build/views``
+   * - ``make signoff``
+     - the full sign-off run on the final database, into
+       ``build/signoff-full``
    * - ``make ci-flow``
      - global placement, then the constraint and floorplan checks
+   * - ``make report-clock``
+     - clock arrivals at the registers and register files, one session a
+       corner
 
 Constraints
 -----------
@@ -97,6 +114,44 @@ set-up stops. The SLVT share (at most 32% of cells) is measured by the
 floorplan check on every placed database. The platform's LEF and decks are read
 as installed.
 
+Synthesis
+---------
+
+Synthesis runs at the slow corner with LVT first, so flops and clock buffers
+come out in LVT. The stock adder map and the coarse ABC pass are left out,
+because both gave slow carry chains on this kit. ABC maps the whole netlist
+against a delay target of 850 ps (``ABC_CLOCK_PERIOD_IN_PS``) and not against
+the 1,164 ps period, since the period also has to carry the flop overheads and
+the wire. The target is derived from the pick loop, which is the tightest
+register-to-register path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - ``clk`` period
+     - 1,164
+   * - setup uncertainty
+     - -35
+   * - SDFH clock-to-Q
+     - -97
+   * - SDFH setup with the scan mux
+     - -36
+   * - skew allowance
+     - -25
+   * - 5% OCV, late data and early capture clock
+     - -56
+   * - logic and wire
+     - 915
+   * - kept for wire after placement
+     - -65
+   * - ABC target
+     - 850
+
+A unit synthesis of the ready set missed the period when ABC mapped against
+1,164 ps and met it by 164 ps at 850 ps.
+
 Floorplan
 ---------
 
@@ -117,9 +172,21 @@ blockages, so that global placement leaves them free while repair buffers can
 still be put there.
 
 The ready set is held by an inclusive placement region above ctx2 and ctx3,
-clear of the halos. Its cells are found by instance name, and the region's
-width is sized for 50% density after the scan swap at a height of 48 um
-(``READY_SET_DENSITY``, ``READY_SET_HEIGHT``).
+clear of the halos. Synthesis flattens the netlist, so only flops keep the
+unit's name (``READY_SET_PATTERN``). The region takes those flops, the context
+banks' bank-mask flops (``BANK_MASK_PATTERN``), and every gate that drives
+only members of the region, traced back to the next flop, port or macro. The
+bank mask joins because it gates the pick in the cycle after it is
+registered, and a mask flop beside the macro row put several hundred ps of
+wire into the pick loop. Gates shared with other units are left free. The
+region's area is the members' area after the scan swap divided by 45%
+(``READY_SET_DENSITY``), at a width of 1.2 times its height
+(``READY_SET_ASPECT``), the shape of the plan's 44 by 36 um. The height is cut
+back where it would reach the top of the core, and the width grows to keep
+the area. The region's density must stay below the placer's target density
+(``PLACE_DENSITY``, 55%) with room for the timing-driven cell inflation of
+about 13%, or global placement cannot spread the region and diverges
+(``GPL-0305``).
 
 Pins are placed by the same script. ``clk`` sits at the north centre on M5,
 the fetch request pins to its west and the completion pins to its east, the
@@ -149,6 +216,71 @@ strip and back along the upper half, so it starts and ends near the west edge.
 A chain never ends on a flop whose D comes straight from a flop of the other
 clock, which is the first stage of a synchronizer. SDFH has only QN, so every
 chain inverts at each stage.
+
+Clock tree and repair
+---------------------
+
+The tree is built by the flow's tree builder on the buffer list of the
+technology set-up (``BUFx4``, ``BUFx8``, ``BUFx12f`` in LVT), routed on M4 to
+M7. Before routing, clock wires are estimated with the average of M4 and M5
+(``flow/rc.tcl``), which is about a third of the kit's clock estimate, so the
+tree is not overbuffered.
+
+Every register file's read and write clock comes from its own clock gate
+behind ``txsch_clock_gate``, so the macros hang on the register tree below
+their gates and no separate macro tree is built. ``make report-clock`` prints
+the arrival at every register file clock pin against the mean arrival at the
+``clk`` registers, and the insertion delay and skew of each clock, in one
+session a corner.
+
+The tree step's own repair is skipped (``SKIP_CTS_REPAIR_TIMING``). The port
+delays count from the mean clock arrival at the registers, which exists only
+once the tree is built, so ``flow/cts_repair.tcl`` sets ``clock_tree_built``,
+reads the flow SDC again (through ``FLOW_SDC``, because the flow unsets
+``SDC_FILE`` at this stage), and then repairs setup and hold on both corners
+with a hold margin of 20 ps before it legalizes the placement again. Both
+corners carry the register files' Liberty view.
+
+SLVT cap
+--------
+
+Repair may pick SLVT wherever it gains. ``flow/slvt_cap.tcl`` runs after the
+repair of the tree stage and again after global route. If SLVT cells are more
+than 32% of all cells, it moves those with the most setup slack back to LVT,
+or RVT where LVT lacks the cell, in batches. A moved cell left with under
+20 ps of slack goes back to SLVT. The stage stops with ``FLW-931`` if the
+share can't be brought under the cap.
+
+Routing
+-------
+
+Signals route on M2 to M7 and the clock on M4 to M7. M8 and M9 carry only the
+power mesh. ``flow/global_route.tcl`` sets the global router's capacity
+adjustments before global route and not at the floorplan, because the placer
+would read them as congestion. M2 loses 50% and M3 30%, since they carry the
+rails, the pin access and the pin escapes, and M4 to M7 lose 20%. The flow
+then repairs design rules and timing on global-route parasitics. Detailed
+route is started only when global route reports no overflow and timing is
+close to met. The kit's LEF has no antenna rules, so antenna repair finds
+nothing to do here.
+
+Final report and views
+----------------------
+
+The final report extracts the routed block with the kit's OpenRCX rules.
+``flow/final_rc.tcl`` gives M8 and M9 the extraction rules' resistance first,
+because the kit leaves them at zero and the drop analysis stops on that.
+``flow/final_timing.tcl`` reads the SPEF once for each corner and writes the
+worst setup and hold slack of each corner to ``6_timing_by_corner.rpt``. The
+GDS is streamed with the register files left empty (``GDS_ALLOW_EMPTY``),
+since the kit has no layout for them.
+
+``make views`` writes the hand-off views into ``build/views``. Each Liberty
+model is written in a session that loads only its own corner, because with
+both loaded the fast model takes the slow clock-to-output. The model is
+written from the final SDC without its driving cells, which the parent
+replaces with its own. The abstract LEF comes from the slow session. The GDS,
+netlist, SPEF and SDC are copies of the final results.
 
 Checks
 ------

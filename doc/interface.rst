@@ -286,9 +286,11 @@ The register port is a four-phase handshake on ``reg_clk``:
 
 Bucket levels start at 0 after reset. Register fields not listed read as 0 and ignore writes. The three counters ignore writes.
 
-A write of ``QUEUE_CFG`` changes only the queue's enable and class. It is performed when it reaches the queue's context bank, within 8 cycles of reaching the ``clk`` domain. A write with enable set makes the queue eligible for selection, so a queue whose doorbell came before its enable starts without another doorbell. Selections issued before the write keep the class they were issued under, and their commits charge that class. A queue disabled while it has selections in flight completes and grants them, and is then not selected until it is enabled again.
+A write of ``QUEUE_CFG`` changes only the queue's enable and class. It is performed when it reaches the queue's context bank, with the same bound as a doorbell (see Ordering where requests meet). A write with enable set makes the queue eligible for selection, so a queue whose doorbell came before its enable starts without another doorbell. Selections issued before the write keep the class they were issued under, and their commits charge that class. A queue disabled while it has selections in flight completes and grants them, and is then not selected until it is enabled again.
 
-Reads of ``QUEUE_CFG`` and ``QUEUE_STATE`` return the context as a selection would see it in that cycle, including every write performed earlier. Each such read takes the place of one selection.
+Reads of ``QUEUE_CFG`` and ``QUEUE_STATE`` return the context as a selection would see it in that cycle, including every write performed earlier. Each such read keeps the queues of its context bank out of selection for one cycle.
+
+A write of ``DEBT_LIMIT`` or of any ``CLASS_CFG`` makes every parked queue eligible again, because a changed limit or estimate can unblock a queue that has nothing in flight.
 
 Ordering where requests meet
 ----------------------------
@@ -304,7 +306,7 @@ Ordering where requests meet
    * - A doorbell while its queue is being squashed
      - The doorbell's ``pidx`` is kept. The squash restores only ``fidx`` and the credit debt.
    * - Restore, commit, issue write-back, doorbell and register write on one context bank
-     - Restore and commit are never delayed. A write-back never meets them. Doorbells and register writes take free cycles, oldest first, and each is performed within 8 cycles, during which ``db_ready`` may be low.
+     - Restore and commit are never delayed. A write-back never meets them. Doorbells and register writes take free cycles, oldest first. Each is performed within 8 cycles plus one cycle for each restore of that bank that falls in the wait, and ``db_ready`` may be low meanwhile.
    * - A register write of a queue's class or enable while it has selections in flight
      - See ``QUEUE_CFG`` above.
    * - Two completions of one queue with miss or empty on adjacent cycles
@@ -340,7 +342,7 @@ Both resets are synchronous and active low. Each is sampled by a register in its
      - 4 cycles of each clock, overlapping in at least one ``reg_clk`` cycle
      - Both of the above.
 
-While ``rst_n`` is low and during the context clear, ``db_ready``, ``fetch_req_valid`` and ``grant_valid`` are low, completions are ignored, and a register request waits. It is performed and acknowledged after the context clear. The fetch engine must not return completions for requests issued before ``rst_n``.
+While ``rst_n`` is low and during the context clear, ``db_ready``, ``fetch_req_valid`` and ``grant_valid`` are low, completions are ignored, and a register request waits. It is performed and acknowledged after the context clear. A fetch request or grant that was offered when the reset began is withdrawn. The fetch engine and the packet transmit engine must be reset with ``rst_n``, or at least return no completion for a request issued before it, because a tag is reused after the reset.
 
 During and after a reset of ``reg_clk`` alone, the ``clk`` side finishes any access it had started, and the ``reg_clk`` side raises no new request into the ``clk`` domain until that access is over. A request that the master holds up through the reset, or raises after it, is then performed once and acknowledged, so a late acknowledge of the dropped request is never taken for a new one.
 

@@ -34,6 +34,11 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
+# ABC maps against the logic budget of the pick loop, not the period. The
+# period less uncertainty, clock-to-Q, scan setup, skew and OCV leaves about
+# 915 ps for logic and wire, and about 65 ps of that is kept for wire.
+export ABC_CLOCK_PERIOD_IN_PS = 850
+
 # Floorplan, placement and routing settings, kept apart so that editing them
 # does not rerun synthesis.
 include $(FLOW_DIR)/physical.mk

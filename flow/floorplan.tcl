@@ -90,22 +90,79 @@ foreach left_group [lrange $groups 0 end-1] right_group [lrange $groups 1 end] {
 
 # READY-SET REGION
 # Above the second pair, clear of the halos, sized for READY_SET_DENSITY after
-# the scan swap.
+# the scan swap. Synthesis flattens the netlist, so only flops keep their unit
+# name. The region therefore takes the ready set's flops, the context banks'
+# bank-mask flops (the mask gates the pick in the same cycle) and every gate
+# that drives only these, back to the next flop, port or macro. Gates shared
+# with other units stay free, so that the region holds the pick logic alone.
+
+proc is_boundary {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL"}]
+}
 
 set ready_set_insts {}
-set ready_set_area 0.0
+set bank_mask_flops 0
 foreach inst [$block getInsts] {
-    if {[string match $::env(READY_SET_PATTERN) [$inst getName]]} {
-        lappend ready_set_insts $inst
-        set ready_set_area [expr {$ready_set_area + [scan_swapped_area $inst]}]
+    set name [$inst getName]
+    if {[string match $::env(READY_SET_PATTERN) $name] || [string match $::env(BANK_MASK_PATTERN) $name]} {
+        dict set ready_set_insts $name $inst
+        incr bank_mask_flops [string match $::env(BANK_MASK_PATTERN) $name]
     }
 }
-if {![llength $ready_set_insts]} {
+if {![dict size $ready_set_insts]} {
     utl::error FLW 902 "no instance matches READY_SET_PATTERN $::env(READY_SET_PATTERN)"
 }
+if {!$bank_mask_flops} {
+    utl::error FLW 903 "no instance matches BANK_MASK_PATTERN $::env(BANK_MASK_PATTERN)"
+}
+set named_count [dict size $ready_set_insts]
+
+set pending {}
+dict for {name inst} $ready_set_insts {
+    if {[is_boundary $inst]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" && [$iterm getNet] ne "NULL"} {
+                lappend pending [$iterm getNet]
+            }
+        }
+    }
+}
+while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+        continue
+    }
+    set driver ""
+    set exclusive 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {![dict exists $ready_set_insts [[$iterm getInst] getName]]} {
+            set exclusive 0
+        }
+    }
+    if {$driver eq "" || !$exclusive || [dict exists $ready_set_insts [$driver getName]] || [is_boundary $driver]} {
+        continue
+    }
+    dict set ready_set_insts [$driver getName] $driver
+    foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend pending [$input getNet]
+        }
+    }
+}
+
+set ready_set_area 0.0
+dict for {name inst} $ready_set_insts {
+    set ready_set_area [expr {$ready_set_area + [scan_swapped_area $inst]}]
+}
+set ready_set_insts [dict values $ready_set_insts]
 set region_bottom [expr {$macro_top + $halo}]
-set region_height [expr {min($::env(READY_SET_HEIGHT), $core_top - $region_bottom - 1.0)}]
-set region_width [expr {$ready_set_area / ($::env(READY_SET_DENSITY) * $region_height)}]
+set region_area [expr {$ready_set_area / $::env(READY_SET_DENSITY)}]
+set region_height [expr {min(sqrt($region_area / $::env(READY_SET_ASPECT)), $core_top - $region_bottom - 1.0)}]
+set region_width [expr {$region_area / $region_height}]
 set pair_centre [expr {([lindex $groups 1 0] + [lindex $groups 1 1]) / 2}]
 set region_left [snap [expr {max($core_left, $pair_centre - $region_width / 2)}] $site_width]
 set region_right [snap [expr {min($core_right, $region_left + $region_width)}] $site_width]
@@ -118,8 +175,8 @@ set group [odb::dbGroup_create $region ready_set]
 foreach inst $ready_set_insts {
     $group addInst $inst
 }
-puts [format "ready set: %d cells, %.0f um2 with scan flops, region %.1f x %.1f um" \
-    [llength $ready_set_insts] $ready_set_area [expr {$region_right - $region_left}] $region_height]
+puts [format "ready set: %d cells (%d by name, %d bank mask flops), %.0f um2 with scan flops, region %.1f x %.1f um" \
+    [llength $ready_set_insts] $named_count $bank_mask_flops $ready_set_area [expr {$region_right - $region_left}] $region_height]
 
 # PINS
 

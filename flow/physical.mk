@@ -10,21 +10,27 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export READY_SET_PATTERN = *ready_set*
-export READY_SET_DENSITY = 0.50
-export READY_SET_HEIGHT = 48
+export BANK_MASK_PATTERN = ctx_banks.bank_mask*
+export READY_SET_DENSITY = 0.45
+export READY_SET_ASPECT = 1.2
 
 # PLACEMENT
 
-export PLACE_DENSITY = 0.48
+export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/release_region.tcl
 export SCAN_CHAINS = 16
+
+# PARASITICS BEFORE EXTRACTION
+
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
 
 # ROUTING LAYERS
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
 
-# TIMING REPAIR
-
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
+# Clock tree, routing and final settings, kept apart so that editing them
+# does not rerun placement.
+include $(FLOW_DIR)/route.mk

@@ -1,10 +1,12 @@
 Runs
 ====
 
-Every run is of the full RTL at ``WINDOW_DEPTH`` 48, through the flow in
-``flow/``. Slack is at the slow corner with ideal clocks, OCV and
-uncertainty, on placement parasitics. No timing repair has run at these
-stages. Hold is at the fast corner. Area is the cell area with macros.
+Runs r01 to r04 are of the full RTL at ``WINDOW_DEPTH`` 48, and runs from
+r05 on of the full RTL at ``WINDOW_DEPTH`` 32, through the flow in ``flow/``.
+Up to detailed placement, slack is at the slow corner with ideal clocks, OCV
+and uncertainty, on placement parasitics, before any timing repair. After the
+clock tree it is with propagated clocks. Hold is at the fast corner. Area is
+the cell area with macros.
 
 .. list-table::
    :header-rows: 1
@@ -63,6 +65,15 @@ stages. Hold is at the fast corner. Area is the cell area with macros.
      - n/a
      - 20,756
      - ``r04_placed_timing.rst``
+   * - r05
+     - clock-tree repair, stopped
+     - -1,425 (placed), -853 (tree)
+     - -4,562 (placed)
+     - -10.6 (placed)
+     - n/a
+     - n/a
+     - 12,201 (synthesis)
+     - ``r05_ready_set_cone.rst``
 
 Overflow and DRC wait for global and detailed routing, which have not run.
 Every figure rests on the register files' typical-only view and is an

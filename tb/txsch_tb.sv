@@ -598,6 +598,7 @@ module txsch_tb;
 
   // REGISTER MASTER
   bit        reg_master_drop = 1'b0;
+  bit [31:0] read_pattern = 32'h2545_f491;
   realtime   access_ack_time = 0.0;
 
   task automatic reg_access(input bit write, input bit [11:0] addr, input bit [31:0] data, output bit [31:0] result);
@@ -606,7 +607,9 @@ module txsch_tb;
     reg_req = 1'b1;
     reg_we = write;
     reg_addr = addr;
-    reg_wdata = data;
+    // A read carries a changing pattern on reg_wdata, which it must ignore
+    read_pattern = read_pattern * 32'd1103515245 + 32'd12345;
+    reg_wdata = write ? data : read_pattern;
     if (write) begin
       model.write_started(addr, data);
     end
@@ -1575,7 +1578,7 @@ module txsch_tb;
 
     // S1: an overdrawing commit while the next selection of the queue is in P1 to P3
     // The doorbell for the next descriptor sweeps across the commit of the held one.
-    for (int k = 0; k < 14; k++) begin
+    for (int k = 0; k < 20; k++) begin
       hold_queue[queue_h] = 1'b1;
       post_more(queue_h, 1);
       wait_requests(queue_h, 1, 300);
@@ -1589,12 +1592,13 @@ module txsch_tb;
     end
 
     // Doorbell performed in the cycle of a failing bucket check
-    // Class 9 recovers from one 256-byte charge in at most five refill periods.
+    // Class 9 recovers from one 256-byte charge in at most three refill periods. The second
+    // doorbell comes 0 to 29 cycles after the first, as the pick waits behind the busy queues.
     queue_d = 12'h3d5;
-    set_class(9, 1'b1, 1, 64, 0);
+    set_class(9, 1'b1, 1, 128, 0);
     set_queue(queue_d, 1'b1, 9);
     queue_length[queue_d] = 16'd256;
-    for (int k = 0; k < 10; k++) begin
+    for (int k = 0; k < 30; k++) begin
       post_more(queue_d, 1);
       wait_granted(queue_d, 400, "with its class recovering");
       wait_cycles(12);
@@ -1604,7 +1608,7 @@ module txsch_tb;
       end
       wait_cycles(k);
       post_more(queue_d, 1);
-      wait_granted(queue_d, 2 * (5 * 32 + 7 + 40 + 48), "after a doorbell met its failing bucket check");
+      wait_granted(queue_d, 2 * (3 * 32 + 7 + 40 + 48), "after a doorbell met its failing bucket check");
     end
 
     // C5: enable write with a new class while the selection fails its bucket check and parks
@@ -1615,14 +1619,21 @@ module txsch_tb;
     queue_length[queue_e] = 16'd100;
     post_more(queue_e, 1);
     wait_granted(queue_e, 300, "on a class with tokens");
-    for (int k = 0; k < 24; k++) begin
+    reg_expect(ADDR_CLASS_LEVEL + 12'd10, -32'sd100);
+    // The write request rises about 34 cycles after the doorbell branch starts, and the doorbell comes
+    // 7 to 34 cycles ahead of it, three times over, because its pick waits a varying time behind the
+    // busy queues.
+    for (int k = 0; k < 84; k++) begin
       set_queue(queue_e, 1'b1, 10);
       wait_cycles(8);
       fork
-        set_queue(queue_e, 1'b1, 0);
+        begin
+          repeat (3) @(negedge reg_clk);
+          set_queue(queue_e, 1'b1, 0);
+        end
         begin
           @(negedge reg_clk);
-          wait_cycles(k);
+          wait_cycles(k % 28);
           post_more(queue_e, 1);
         end
       join
@@ -1661,6 +1672,7 @@ module txsch_tb;
     int qid;
     int tag;
     int waited;
+    int busy[$];
     int doorbell_latency;
     int race_latency_max;
     longint count;
@@ -1866,7 +1878,93 @@ module txsch_tb;
     post_more(qid, 4);
     wait_drained(1500);
     check_counters();
+
+    // Every class register written and read back
+    for (int c = 0; c < 32; c++) begin
+      reg_write(ADDR_CLASS_CFG + 12'(c), {c[0], 2'b0, 13'(c * 97 + 1), 16'(c * 1031 + 7)});
+      reg_write(ADDR_CLASS_BURST + 12'(c), 32'(c * 40503 + 11));
+    end
+    // Read twice, so a read that disturbs a register shows on the second pass
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int c = 0; c < 32; c++) begin
+        reg_check(ADDR_CLASS_CFG + 12'(c));
+        reg_check(ADDR_CLASS_BURST + 12'(c));
+      end
+    end
+
+    // Every queue parks on its class and is woken by the recovery
+    // Classes 1 to 31 refill 128 bytes every 32 cycles, so each 256-byte commit leaves the class
+    // overdrawn for two refill periods and nearly every pick finds it so. Every queue is enabled
+    // before the doorbells, so the classes meet the whole load at once. Twenty-four unshaped queues in
+    // group 31 keep the picker busy, because an idle picker picks a failing selection again while it
+    // is in flight and would hide a lost wake-up.
+    length_min = 256;
+    length_max = 256;
+    for (int c = 1; c < 32; c++) begin
+      set_class(c, 1'b1, 1, 128, 0);
+    end
+    reg_write(ADDR_CLASS_CFG + 12'd0, 32'h0001_0000);
+    reg_write(ADDR_CLASS_BURST + 12'd0, 32'h0);
+    for (int q = 12'h3e8; q < 1024; q++) begin
+      busy.push_back(q);
+      set_queue(q, 1'b1, 0);
+    end
+    topup_queues = busy;
+    topup_low = 16;
+    topup_high = 48;
+    for (int q = 0; q < 12'h3e8; q++) begin
+      set_queue(q, 1'b1, 1 + q % 31);
+    end
+    for (int q = 0; q < 12'h3e8; q++) begin
+      post_more(q, 2);
+    end
+    waited = 0;
+    while (!all_granted(0, 12'h3e8)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("queues parked on their classes not all granted within 20000 cycles:%s", model.drain_report()));
+      end
+    end
+
+    // One queue per group parks on its debt and is woken by its own commit
+    // An estimate of 2,048 against DEBT_LIMIT 4,095 allows one selection in flight.
+    reg_write(ADDR_CLASS_CFG + 12'd1, {1'b0, 2'b0, 13'd2048, 16'd0});
+    reg_write(ADDR_DEBT_LIMIT, 32'd4095);
+    latency_min = 4;
+    latency_max = 20;
+    for (int g = 0; g < 31; g++) begin
+      set_queue(g * 33, 1'b1, 1);
+      post_more(g * 33, 4);
+    end
+    wait_doorbells();
+    for (int g = 0; g < 31; g++) begin
+      wait_granted(g * 33, 3000, "parked on its debt with one selection in flight");
+    end
+
+    // A ready queue of another group beside eight busy queues of group 31, at a fixed round trip
+    // The commits of the busy queues mask their banks in a fixed pattern, and the ready queue
+    // must still be picked.
+    latency_min = 10;
+    latency_max = 10;
+    for (int k = 0; k < 24; k++) begin
+      wait_cycles(100 + k);
+      post_more(30 * 33, 2);
+      wait_granted(30 * 33, 2000, "beside eight busy queues of group 31");
+    end
+    topup_queues.delete();
+    wait_drained(2000);
+    check_counters();
   endtask
+
+  function automatic bit all_granted(int first, int last);
+    for (int q = first; q < last; q++) begin
+      if (model.granted_next[q] != model.pidx[q]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
 
   // Resets alone and together, at their minimum length, in traffic and across a register transfer
   task automatic start_traffic(ref int queues[$]);
@@ -2050,8 +2148,8 @@ module txsch_tb;
 
   // WATCHDOG
   initial begin
-    #(100000.0);
-    fail("watchdog: run did not finish within 100 us");
+    #(200000.0);
+    fail("watchdog: run did not finish within 200 us");
   end
 
   // MAIN

@@ -1,0 +1,22 @@
+# PORT DELAYS ON THE BUILT TREE
+# The port budgets count from the mean clock arrival at the registers, which
+# exists only now, so the SDC is read again before any repair. SDC_FILE is
+# unset at this stage and FLOW_SDC carries the path instead.
+
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+
+repair_timing_helper
+source $::env(FLOW_DIR)/slvt_cap.tcl
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min

@@ -1,0 +1,27 @@
+# REPORTS
+# The stock metrics report of a stage runs before the hooks' repair, and takes
+# minutes on a design that still misses. Each hook reports its own figures.
+
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The tree step's own repair would time the ports against the ideal clock, so
+# it is skipped and the hook repairs once the SDC has been read again.
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# TIMING REPAIR
+
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 20
+
+# GLOBAL ROUTE
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/slvt_cap.tcl
+
+# FINAL REPORT
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
