@@ -203,9 +203,9 @@ IMAGE_ODB = $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(
 .PHONY: layout-image
 layout-image:
 	@test -n "$(IMAGE_ODB)" || { echo "no placed database"; exit 1; }
-	mkdir -p $(FLOW_BUILD)/images
+	mkdir -p -m 700 $(FLOW_BUILD)/images/runtime
 	IMAGE_ODB=$(IMAGE_ODB) IMAGE_WIDTH=2400 IMAGE_PNG=$(FLOW_BUILD)/images/layout_full.png \
-		QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(FLOW_BUILD)/images \
+		QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(FLOW_BUILD)/images/runtime \
 		openroad -no_init -exit scripts/layout_image.tcl
 	klayout -zz -rd source=$(FLOW_BUILD)/images/layout_full.png -rd target=runs/layout.png -rd width=900 \
 		-r scripts/shrink_image.py
@@ -216,3 +216,10 @@ layout-image:
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# PROTOCOL MODELS
+# Outside CI: each model runs for up to five minutes.
+
+.PHONY: model
+model:
+	$(MAKE) -C model/murphi

@@ -175,3 +175,26 @@ The settled cases change the plan, so they were reviewed again in the same way, 
      - A register read of a queue context blocks the whole pick for a cycle.
      - It masks only its own bank for one cycle.
      - Bench run ``test=workload`` (register reads during the measurement).
+
+Found in verification, open
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - high
+     - Eight queues of group 31 are busy with a fixed round trip of 10 cycles and queue 990 (bank 6) is ready. Each time the round-robin pointer reaches queue 990, a commit has booked bank 6, so the pick takes the next eligible queue and the pointer moves past queue 990. It waited over 3,000 cycles in a bench variant with an instrumented copy of the RTL.
+     - Not fixed yet. The pointer must not move past a ready queue that was skipped only for its bank mask.
+     - No failing run in the bench yet. A directed case exists in a bench variant that is not committed.
+   * - V2
+     - medium
+     - A queue that fails its debt or bucket check stays re-pickable from P1 to P3 (the re-pick stop covers only ring and enable failures), so with nothing else ready it is picked every cycle while parked.
+     - Not fixed yet. The re-pick stop should also cover debt and bucket failures.
+     - Not visible at the ports, because ``SELECT_COUNT`` counts issued selections only.

@@ -74,7 +74,17 @@ the cell area with macros.
      - n/a
      - 12,201 (synthesis)
      - ``r05_ready_set_cone.rst``
+   * - r06
+     - clock-tree repair, stopped at -640 ps
+     - -1,052 (placed), -640 (tree)
+     - -2,860 (placed)
+     - -9.0 (placed)
+     - n/a
+     - n/a
+     - 12,201 (synthesis)
+     - ``r06_placed_cone_region.rst``
 
-Overflow and DRC wait for global and detailed routing, which have not run.
+Overflow and DRC wait for global and detailed routing, which have not yet
+finished on any run.
 Every figure rests on the register files' typical-only view and is an
 estimate.
