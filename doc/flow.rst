@@ -111,7 +111,8 @@ platform's own dont-use patterns and only adds to them:
 
 Every named cell must be present in both the slow and the fast Liberty, or the
 set-up stops. The SLVT share (at most 32% of cells) is measured by the
-floorplan check on every placed database. The platform's LEF and decks are read
+floorplan check on every placed database and enforced after repair (see SLVT
+cap below). The platform's LEF and decks are read
 as installed.
 
 Synthesis
@@ -288,7 +289,9 @@ Checks
 ``make ci-flow`` runs two checks on the globally placed database, and
 ``make check-floorplan`` runs the second on the latest one. Each writes PASS
 only when every item holds, and a missing result counts as a failure.
-``make report-timing`` reports the placed worst paths.
+``make report-timing`` reports the placed worst paths, ``make report-clock``
+the clock arrivals, and ``make layout-image`` draws the latest database into
+``runs/layout.png``.
 
 - ``scripts/check_constraints.tcl`` reads the flow SDC with every object query
   checked, and fails on a query that matches nothing, an unconstrained
@@ -308,8 +311,8 @@ Figures
 -------
 
 The figures below come from the runs recorded in ``runs/``, on the full RTL
-at ``WINDOW_DEPTH`` 48. They rest on the register files' typical-only view and
-are estimates.
+at ``WINDOW_DEPTH`` 32 (r05 and r06). They rest on the register files'
+typical-only view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -318,31 +321,26 @@ are estimates.
      - value
      - run
    * - cells after synthesis
-     - 103,547 (17,946 flops, 250 clock gates)
-     - r01
+     - 74,988 (11,668 flops, 218 clock gates)
+     - r05
    * - core, derived at 48%
-     - 388.21 x 97.20 um
-     - r01
-   * - ready-set region at 50%
-     - 111.1 x 48.0 um for 2,665 um2 of flops
-     - r03
-   * - instances after detailed placement
-     - 131,054
-     - r04
-   * - utilization after detailed placement
-     - 55.0%
-     - r04
+     - 330.37 x 82.62 um
+     - r05
+   * - ready-set region at 45%
+     - 181.4 x 46.0 um for 28,103 cells (3,758 um2)
+     - r06
+   * - utilization after global placement
+     - 50.9%
+     - r06
    * - scan chains
-     - 15 of 1,190 or 1,191 flops on ``clk``, 82 flops on ``reg_clk``
-     - r04
-   * - SLVT share
-     - 15.8% of cells
-     - r04
+     - 15 of 772 or 773 flops on ``clk``
+     - r06
+   * - SLVT share after global placement
+     - 15.1% of cells
+     - r06
    * - setup WNS, placed, before repair
-     - -1,569 ps
-     - r04
+     - -1,052 ps
+     - r06
 
-The core is larger than the plan's 300 x 76 um because the netlist is about
-twice the planned size. The ready set's 7,312 flops need a region of about
-5,300 um2 at 50%, so the region is 48 um tall and not the planned 36, and it is
-wider than the second macro pair. The flow takes both from the netlist.
+The ready set is about 37% of the block's cells, so its region is four times
+the plan's 44 x 36 um and as tall as the core allows above the macro row.

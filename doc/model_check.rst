@@ -317,6 +317,13 @@ Not covered
   commits on one bank was not explored. The liveness property is checked in
   the message model only.
 * A bucket more than one charge below zero, which saturates at -1.
+* The RTL as it stands. The pipeline model was written for restores at C4 and
+  commit writes at K4 with bookings at C0 and K0, and for a round-robin
+  pointer that moves past the pick. The RTL has since moved the restore and
+  the commit write to C5 and K5, books the banks from the C1 and K1
+  registers, and keeps the pointer on a ready queue that was skipped for its
+  bank. The models have not been brought up to that pipeline and rerun, so
+  these rules rest on the testbench alone.
 
 Testbench cases
 ---------------

@@ -43,7 +43,7 @@ Every unit is one module in ``rtl/``.
      - Slot table, ``SLOTS`` x ``SLOTS`` order matrix, slot allocator,
        completion lookup and squash marking
    * - ``txsch_commit``
-     - Stages K0 to K4, the squash restore pipeline and the grant queue
+     - Stages K0 to K5, the squash restore pipeline and the grant queue
    * - ``txsch_shaper``
      - 32 token buckets with refill, charge, overdraw flags and class wake-up
    * - ``txsch_regs``, ``txsch_reg_port``
@@ -125,9 +125,11 @@ its ``fidx`` and ``issued``.
        this slot was filled
 
 A slot is live when it is busy and neither dead nor committed. Row ``i`` of
-the order matrix is written when slot ``i`` is filled, and column ``i`` is
+the order matrix is written when slot ``i`` is at P3, and column ``i`` is
 cleared in every row at the same time, so stale bits of a reused slot never
-survive. A live slot is the oldest of its queue when its row holds no live
+survive. This happens whether or not the slot is filled, because an unfilled
+slot is not busy and its bits are never used, and it keeps the late cancel at
+P3 off the matrix. A live slot is the oldest of its queue when its row holds no live
 slot.
 
 Selection pipeline
@@ -136,8 +138,9 @@ Selection pipeline
 One selection enters per cycle.
 
 * **P0 pick.** The ready set picks the first ready queue at or after its
-  round-robin pointer, clears its bit and moves the pointer past it. Queues
-  whose bank write port is booked three cycles later are masked. The pick is
+  round-robin pointer and clears its bit. Queues whose bank write port is
+  booked three cycles later are masked. The pointer moves as described under
+  Round-robin pointer below. The pick is
   allowed only when a slot and a fetch credit will still be free at P1
   (``pick_allow``), which comes from registered counts and the P1 valid bit.
   When no ready queue is eligible, a queue that is in P1, P2 or P3 is picked
@@ -172,26 +175,59 @@ or at P3 when nothing was issued. The issue unit asserts that the credits in
 use equal the selections in P2 and P3, the queued requests and the request
 whose handshake was in the previous cycle.
 
+Round-robin pointer
+~~~~~~~~~~~~~~~~~~~
+
+We call the first ready queue at or after the pointer the head, whether its
+bank is masked or not. In every cycle with ``pick_allow`` the pointer is
+updated from the head alone:
+
+* If the head's bank is free, the head is the pick, and the pointer moves
+  just past it.
+* If the head's bank is masked, the pick, if any, is another queue further
+  round, and the pointer moves onto the head and stays there.
+
+Moving the pointer past every pick would pass over a ready queue whose bank
+is masked. When the commit bookings run in step with the pointer, such a
+queue beside a few busy queues is passed over at every turn and starves.
+
+The pointer never passes a ready queue without picking it, and it passes
+every other queue position at most once before it reaches a given queue. A
+ready queue is therefore picked within 1,024 cycles with ``pick_allow`` in
+which the head's bank is free. Cycles in which the head's bank is booked only
+delay this. Later queues are still picked during them, so the pick rate is
+unchanged, and a queue after a masked head can be picked more than once while
+the head waits.
+
+The head is found by a second search of the ready bits without the mask,
+with the same pointer row, 64-bit group line and kept prefixes as the pick.
+It reads only the ready and pointer registers, and the mask enters only
+through the one bank bit of the head, so the pointer update is off the
+clear path.
+
 Completion path
 ---------------
 
 Completions are never stalled.
 
 * **C0.** ``fetch_cpl`` is registered at the port. A miss or empty status
-  books the bank of the echoed qid for C4 and stops commits in this cycle.
+  stops commits in this cycle.
   Completions are ignored until the context clear has finished.
 * **C1.** The slot is looked up by tag. A completion is accepted only on a
   busy slot that is neither done nor committed and whose qid equals the echo.
   An ok completion records its length and marks the slot done. A miss or
   empty status squashes the slot and every younger live slot of the queue
   (the column of the order matrix), marks them dead, frees those that have
-  already completed, and clears the queue's parked bit. A completion on a
+  already completed, and clears the queue's parked bit in the next cycle. A
+  completion on a
   dead slot frees it. Anything else is dropped and counted in
-  ``DROP_COUNT``.
-* **C2.** The snapshot macro is read at the completed slot.
-* **C3.** The snapshot word arrives and its ``fidx`` and ``issued`` are
+  ``DROP_COUNT``. A miss or empty status books the bank of the echoed qid
+  for C5, from the C0 register.
+* **C2.** The snapshot read address is registered.
+* **C3.** The snapshot macro is read at the completed slot.
+* **C4.** The snapshot word arrives and its ``fidx`` and ``issued`` are
   registered.
-* **C4.** The restore is written to the queue's bank and the queue's ready
+* **C5.** The restore is written to the queue's bank and the queue's ready
   bit is set.
 
 A squash whose own slot is already dead finds nothing to do, so of two
@@ -203,11 +239,11 @@ Commit path
 
 * **K0.** Among the live, done slots that are the oldest of their queue, the
   first after the previous pick is picked, provided no miss is at C0, a
-  grant entry is free and the slot's bank is not taken by a waiting writer's
-  booking for K4. The pick books the bank for K4 and marks the slot
-  committed, which frees the next slot of its queue to commit in the
-  following cycle.
-* **K1.** The length is charged to the class recorded in the slot and the
+  grant entry is free and the slot's bank is not taken by a waiting writer
+  that can book it in the next cycle. The pick marks the slot committed,
+  which frees the next slot of its queue to commit in the following cycle.
+* **K1.** The bank is booked for K5 from the K1 registers, also for a
+  commit that is dropped in this cycle. The length is charged to the class recorded in the slot and the
   grant is queued. If the charge overdraws the bucket, the queue's live
   slots are squashed as at C1, with the committed slot kept. A slot of the
   same queue that K0 picks in this cycle is among them. Its commit is
@@ -215,11 +251,12 @@ Commit path
   no grant, writes no ``committed`` and returns its grant credit. Every
   overdraw counts in ``SQUASH_COUNT``, also one that finds nothing to
   squash.
-* **K2.** The snapshot of the oldest squashed slot is read. That slot is the
-  one squashed slot whose order row is empty once the committed slot no
-  longer counts.
-* **K3.** The snapshot word is registered.
-* **K4.** ``committed`` is written, merged with the restore when there is
+* **K2.** The slot of the oldest squashed selection is registered as the
+  snapshot address. That slot is the one squashed slot whose order row is
+  empty once the committed slot no longer counts.
+* **K3.** The snapshot is read.
+* **K4.** The snapshot word is registered.
+* **K5.** ``committed`` is written, merged with the restore when there is
   one. The queue's ready bit is set if it was squashed, and a parked queue
   is woken by the commit.
 
@@ -229,7 +266,7 @@ buffer. A slot is freed one cycle after its grant is accepted.
 Squash window
 -------------
 
-From the squash at C1 or K1 until the restore at C4 or K4, a selection of the
+From the squash at C1 or K1 until the restore at C5 or K5, a selection of the
 squashed queue that reaches P3 is cancelled: no fetch, no fill, no re-arm and
 no park. Its slot and credit are returned. Such a selection merged the
 context at P2 before the restore was visible. A selection whose P2 falls in
@@ -237,33 +274,44 @@ the restore cycle or later merges the restore and goes ahead.
 
 The write-back of a selection that is at P3 in the squash cycle itself is
 still performed, because the cancel decision arrives late in that cycle. The
-restore overwrites it three cycles later, and every read of the queue in
+restore overwrites it four cycles later, and every read of the queue in
 between is cancelled. In the later cycles of the window the write-back is
 suppressed.
 
 An overdraw that leaves no younger live slot restores nothing, except when a
 selection of the queue is at P3 in the K1 cycle. Its write-back is then
 undone by restoring from that selection's own snapshot, which was written in
-the same cycle. In every case the squash sets the queue's ready bit at C4 or
-K4.
+the same cycle. In every case the squash sets the queue's ready bit at C5 or
+K5.
+
+The re-arm and the park of a selection at P3 do not wait for a squash of that
+same cycle, which is known only late from the charge. A re-arm then sets the
+ready bit early, and the pick it allows is cancelled inside the window. A park
+is lifted in the next cycle, because the ready set applies the squash's unpark
+one cycle late, and the group's mask bit for the class is left set, which at
+worst wakes the group once more. Such a selection returns its fetch credit one
+cycle after P3, and the credit assertion counts that return.
 
 Context bank write port
 -----------------------
 
 Each bank takes one write per cycle. In order of priority:
 
-#. A restore or commit write (C4, K4). These are booked at C0 and K0, and at
-   most one of them is written per cycle because no commit is picked while
-   C0 holds a miss.
+#. A restore or commit write (C5, K5). These are booked at C1 and K1 from
+   registers, and at most one of them is written per cycle because no
+   commit is picked while C0 holds a miss.
 #. The issue write-back. P0 masks banks booked three cycles ahead, so it
    never meets another queue's restore or commit. It may meet a commit of its
    own queue, and the two are then written as one masked write.
 #. A doorbell or register write, oldest first. Each takes a free cycle. After
    waiting four cycles it books its bank four cycles ahead, through the P0
    mask and the K0 filter, so it is performed at the latest in its eighth
-   cycle. A miss at C0 that books the same bank in that same cycle wins, and
+   cycle. A miss that books the same bank at C1 in that same cycle wins, and
    the writer books again in the next cycle, so each such restore adds one
-   cycle to the bound.
+   cycle to the bound. K0 skips the bank of a writer that can be aged in the
+   next cycle, because that writer's booking and the commit's K1 booking
+   would name the same cycle. The banks assert that an aged writer never
+   meets a K1 booking.
 
 A re-pick of an in-flight queue is allowed on a bank booked by a commit of
 the same queue, because the writes merge. Only the re-pick path knows the
@@ -286,8 +334,8 @@ Parking and wake-up
   mask of those groups is cleared. Queues of other classes in a woken group
   are picked once and park again.
 * A commit of a parked queue wakes it.
-* A squash clears the queue's parked bit at C1 or K1 and sets its ready bit
-  at C4 or K4.
+* A squash clears the queue's parked bit one cycle after C1 or K1 and sets
+  its ready bit at C5 or K5.
 
 Doorbells and register access
 -----------------------------
@@ -321,14 +369,16 @@ Ready and parked bits:
 * Every set of a queue's ready bit clears its parked bit, and a set wins
   over the clear of a pick of the same queue in the same cycle.
 * A park request becomes a set of the ready bit when the queue was set
-  (re-arm, doorbell, restore or enable write), committed at K4 or woken by a
+  (re-arm, doorbell, restore or enable write), committed at K5 or woken by a
   wake-up of its class or a wake-all in the park's P3 cycle or in the two
   cycles before it. The failing check at P2 may have read the context from
   before such an event, and the event would otherwise be lost.
-* A cancelled selection never parks.
-* The commit wake-up of a parked queue is given at K4, when its
+* A selection cancelled from an earlier cycle of a squash window never
+  parks. One cancelled by a squash of its own P3 cycle is parked for one
+  cycle and then unparked with the squash (see Squash window).
+* The commit wake-up of a parked queue is given at K5, when its
   ``committed`` write is performed, so the forwarding merge needs no
-  commits in K1 to K3.
+  commits in K1 to K4.
 * A write of ``DEBT_LIMIT`` or of any ``CLASS_CFG`` register wakes every
   parked queue and clears the whole park mask in one cycle (``wake_all``).
 
@@ -349,8 +399,8 @@ Forwarding and credits:
 
 Squashes and commits:
 
-* C0 books the bank for every miss or empty completion, even when C1 then
-  finds the slot dead and writes nothing.
+* C1 books the bank for every miss or empty completion, even when it finds
+  the slot dead and writes nothing.
 * A squash frees at once its own slot and every victim whose completion has
   already been recorded. The other victims become dead and are freed when
   their completions reach C1, including a completion already at C0.
@@ -360,14 +410,14 @@ Squashes and commits:
 * A charge that leaves the bucket below zero is an overdraw, also when the
   bucket was below zero before.
 * Restores of one queue take effect in the order of their squashes, which
-  the fixed C1 to C4 and K1 to K4 latencies give.
-* Every squash sets the queue's ready bit at C4 or K4, with or without a
+  the fixed C1 to C5 and K1 to K5 latencies give.
+* Every squash sets the queue's ready bit at C5 or K5, with or without a
   restore.
 
 Bank write port and register access:
 
 * A waiting doorbell or register write books its bank in the same table
-  that K0 reads, so commits avoid it. A restore booked at C0 can still take
+  that K0 reads, so commits avoid it. A restore booked at C1 can still take
   the cycle, so the bound is eight cycles plus one for every restore of that
   bank booked meanwhile.
 * A ``QUEUE_CFG`` or ``QUEUE_STATE`` read masks only its own bank in P0, for
@@ -407,10 +457,9 @@ planned 50,000 placed instances. The park tags were then replaced by the
 group and class mask, and the depth is set to 32, the smallest that the
 requirements accept, because even there the count stays above the estimate.
 Our own synthesis of the current RTL at 32 (slow corner, RVT and LVT, before
-any buffering) gives 59,628 cells and 11,668 flops, of which the window holds
-4,121 and the ready set 3,276. Placement adds buffers, taps and hold cells to
-that figure, so 32 is the depth nearest to 50,000 placed instances. The
-depth is a parameter of ``txsch`` and is read back in the ``ID`` register.
+any buffering) gives 61,403 cells and 11,713 flops. Placement adds buffers,
+taps and hold cells to that figure, so 32 is the depth nearest to 50,000
+placed instances. The depth is a parameter of ``txsch`` and is read back in the ``ID`` register.
 
 **Slot overhead.** A slot is held for the fetch round trip ``R`` and for the
 cycles around it. With the request's handshake at the end of cycle 4 and its
@@ -464,8 +513,8 @@ and the clear.
 
 Most of that budget is wire, because the ready bits are spread over a
 cluster of about 44 x 36 um. ``bank_mask`` is therefore a plain flop whose
-value is formed completely in the previous cycle from the C0 miss, the
-register read booking, the K0 pick and the waiting writers, and nothing
+value is formed completely in the previous cycle from the C1 and K1
+registers, the register read booking and the waiting writers, and nothing
 sits between it and the ready set.
 
 **P2.** The macro data arrives 240 ps after the clock, which leaves about
@@ -474,73 +523,120 @@ The forwarding compares and the bank selects come from registers and settle
 during the macro access.
 
 **Squash path.** A completion on the port in cycle ``c`` is at C0 in
-``c + 1``, and the restore and ready bit are written at the end of C4 in
-``c + 5``, so the queue can be picked in ``c + 6``, within the required 7
-cycles. An overdrawing commit picked at K0 in cycle ``k`` sets the ready bit
-at the end of ``k + 4``.
+``c + 1``, and the restore and ready bit are written at the end of C5 in
+``c + 6``, so the queue is eligible and can be picked in ``c + 7``, the last
+cycle the requirement allows. The C5 stage buys a whole cycle for
+``bank_mask``, and no further stage can be added to this path. An overdrawing
+commit picked at K0 in cycle ``k`` sets the ready bit at the end of
+``k + 5``.
 
 Timing structure
 ----------------
 
-The stage boundaries follow the 1,164 ps clock. Every reg-to-reg path in the
-issue, window, commit, context bank and doorbell units is meant to take less
-than about 700 ps of cell delay before placement, which leaves the rest of
-the period to wires. Three cross-unit chains were cut for this:
+The stage boundaries follow the 1,164 ps clock. Every reg-to-reg path is meant
+to take less than about 750 ps of cell delay before placement, which leaves
+the rest of the period to wires and clock skew. The cross-unit chains were cut
+as follows:
 
 * The bank bookings of waiting doorbell and register writes, which the K0
-  pick reads, come from a register (``commit_block``). It is loaded with the
-  writers that will be aged in the next cycle, so a register access address
-  no longer runs through the booking logic into the commit pick.
+  pick reads, come from a register (``commit_block``). It is loaded two
+  cycles ahead with the writers that can be aged in the cycle after K0, so a
+  register access address never runs through the booking logic into the
+  commit pick.
+* The commit write and the restore are performed at K5 and C5 and booked
+  from the K1 and C1 registers. ``bank_mask`` is then formed from registers
+  only, and the K0 search no longer reaches the P0 loop.
 * An overdraw kills the same-queue commit that K0 picks in the overdraw's
   cycle at that commit's K1, from a registered same-queue flag and the
-  registered overdraw. The charge result no longer reaches the K0 pick or
-  the grant credit counter in the same cycle.
-* The cancel of a P3 selection by a squash of the three cycles before is a
+  registered overdraw.
+* The re-arm, the park and the unpark that reach the ready set do not depend
+  on the charge of the same cycle (see Squash window), so the 1,024 ready and
+  parked bits see no overdraw.
+* The cancel of a P3 selection by a squash of the four cycles before is a
   register loaded from the P2 qid, and the compare of a P2 read against the
-  write-back ahead of it is registered at P1. The write-back valid, which
-  feeds the bank arbiter, the forwarding merge and the re-pick list, is then
-  one gate from registers.
-* The round-robin pointer of the commit pick is the previous pick, held as
-  a one-hot register. The slot allocator and the commit pick search for the
-  lowest set bit in groups of eight.
+  write-back ahead of it is registered at P1.
+* The round-robin pointer is updated from an unmasked search of the ready
+  bits, not from the pick, so it does not lengthen the P0 loop.
+* The order matrix is written from the P3 valid bit and slot, not from the
+  fill, so the overdraw does not reach its 1,849 flops.
+* The commit pick searches one line of ``2 x SLOTS`` bits, the slots after
+  the previous pick followed by all slots, with a prefix OR. The mask of the
+  slots after the pick is registered from that same prefix.
+* The P2 debt check is the sign of ``issued + estimate - committed - limit -
+  1 + 8,192 x borrow``, summed in carry-save form with the estimate added
+  last, and ``issued + estimate`` uses its own prefix adder.
 
-The ready set's pick loop and the shaper's charge are timed with their own
-units.
+ABC maps for 850 ps in its own delay model and then recovers area on every
+path that meets it, which turns prefix trees back into ripple chains. After
+fanout repair such a chain is the critical path. The prefix levels of the
+commit search, the ready set's group and row searches, the P2 adders and the
+shaper's overdraw compare are therefore kept as nets.
 
-The aim is not met yet. With the block synthesized at ``WINDOW_DEPTH`` 32
-(slow corner, RVT and LVT, ABC at 850 ps), fanout repaired without wires and
-ideal clocks, the latest arrivals at flops of these units are:
+With the block synthesized at ``WINDOW_DEPTH`` 32 (slow corner, RVT and LVT,
+ABC at 850 ps), fanout repaired without wires and ideal clocks, the latest
+arrivals at the flops of each unit are:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Endpoint
-     - Before the cuts (ps)
+     - Before (ps)
      - After (ps)
-   * - ``commit.grant_credit``
-     - 2,382
-     - 1,221
-   * - ``commit.k1_issued``
-     - 2,322
-     - 1,465
+   * - ``ready_set.ready``
+     - 1,581
+     - 1,083
+   * - ``ready_set.parked``
+     - 1,556
+     - 1,054
+   * - ``ready_set.pointer_bits``
+     - 1,475
+     - 1,189
    * - ``ctx_banks.bank_mask``
-     - 2,223
      - 1,520
-   * - ``window.committed``
-     - 2,239
-     - 1,361
-   * - ``window.order``
-     - 1,580
-     - 1,453
+     - 709
    * - ``issue.p3_park``
-     - 1,761
      - 1,492
+     - 1,339
+   * - ``issue.p3_pass``
+     - 1,485
+     - 1,343
+   * - ``issue.p3_issued``
+     - 1,412
+     - 1,262
+   * - ``issue.fetch_credit``
+     - 1,446
+     - 502
+   * - ``commit.k1_issued``
+     - 1,465
+     - 1,198
+   * - ``commit.grant_credit``
+     - 1,281
+     - 1,025
+   * - ``window.order``
+     - 1,453
+     - 520
+   * - ``window.busy``
+     - 1,378
+     - 1,280
+   * - ``window.column_select``
+     - 1,368
+     - 1,099
+   * - ``window.committed``
+     - 1,361
+     - 1,065
+   * - ``shaper.refilled``
+     - 1,415
+     - 1,335
 
-The remaining depth is the K0 search itself (oldest-of-queue test, the
-round-robin search and the 43-way slot multiplexer), the debt check at P2,
-whose 13-bit sums are mapped as ripple-carry chains, and the overdraw squash
-from the shaper's charge into the order matrix.
+The same logic can come out about 100 ps apart in two syntheses, because
+ABC's area recovery differs from run to run, so single figures are rough.
+
+The aim is not met yet. What is left is the ready set's P0 loop (the group
+search and the 32-way multiplexers of the pick), the overdraw itself (the
+32-way level multiplexer and compare in the shaper), which still feeds the
+fill, the slot frees and the fetch request queue at P3, the forwarding
+control into the P2 checks, and the shaper's refill clamp.
 
 Clocking and floorplan
 ----------------------

@@ -70,35 +70,6 @@ module txsch_commit #(
   localparam int unsigned GRANT_DEPTH  = 4;
   localparam int unsigned BUFFER_DEPTH = GRANT_DEPTH - 1;
 
-  // Bit j is set when any line at or below j is set, in log2(SLOTS) levels
-  function automatic logic [SLOTS-1:0] up_to(input logic [SLOTS-1:0] lines);
-    logic [SLOTS-1:0] seen;
-    seen = lines;
-    for (int step = 1; step < SLOTS; step = step * 2) begin
-      seen = seen | (seen << step);
-    end
-    return seen;
-  endfunction
-
-  // Lowest set bit, searched in groups of eight so that the depth stays fixed
-  function automatic logic [SLOTS-1:0] first_one(input logic [SLOTS-1:0] lines);
-    logic [63:0]      wide;
-    logic [7:0]       group_any;
-    logic [7:0]       group_before;
-    logic [SLOTS-1:0] first;
-    wide = 64'(lines);
-    for (int g = 0; g < 8; g++) begin
-      group_any[g] = |wide[8*g +: 8];
-    end
-    for (int g = 0; g < 8; g++) begin
-      group_before[g] = |(group_any & ((8'd1 << g) - 8'd1));
-    end
-    for (int j = 0; j < SLOTS; j++) begin
-      first[j] = lines[j] & ~group_before[j / 8] & ~|(wide[8*(j/8) +: 8] & ((8'd1 << (j % 8)) - 8'd1));
-    end
-    return first;
-  endfunction
-
   function automatic logic [5:0] slot_encode(input logic [SLOTS-1:0] lines);
     logic [5:0] slot;
     slot = '0;
@@ -114,54 +85,90 @@ module txsch_commit #(
   logic [SLOTS-1:0] blocked;
   logic [SLOTS-1:0] eligible_after;
 
-  // Kept as nets so that synthesis keeps the grouped search instead of a chain
   (* keep *) logic [SLOTS-1:0] eligible;
-  (* keep *) logic [SLOTS-1:0] first_after;
-  (* keep *) logic [SLOTS-1:0] first_any;
-  logic [SLOTS-1:0] last_pick;
   logic [SLOTS-1:0] rotate_mask;       // slots after the last pick
+  logic [SLOTS-1:0] rotate_next;
   logic             k0_valid;
   logic [9:0]       k0_qid;
   logic [4:0]       k0_class;
   logic [12:0]      k0_issued;
   logic [15:0]      k0_length;
 
-  // While C0 holds a miss the snapshot read port and the C4 bank write belong to it
+  // While C0 holds a miss no commit is picked, so the C5 bank write and the snapshot
+  // read belong to it. The booking is made from the C1 register.
   assign c0_miss = c0_valid & (c0_status != 2'd0);
-  assign restore_reserve_valid = c0_miss;
-  assign restore_reserve_bank = c0_bank;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restore_reserve_valid <= 1'b0;
+    end else begin
+      restore_reserve_valid <= c0_miss;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    restore_reserve_bank <= c0_bank;
+  end
+
+  logic [9:0] blocked_qid;
+
+  // The qid is copied out before the bank select, because Icarus does not take a
+  // part select inside a variable row of a packed array in a loop.
   always_comb begin
-    logic [9:0] blocked_qid;
     for (int j = 0; j < SLOTS; j++) begin
       blocked_qid = slot_qid[j];
       blocked[j] = commit_block[blocked_qid[2:0]];
     end
   end
 
-  assign rotate_mask = up_to(last_pick) << 1;
   assign eligible = commit_ready & ~blocked & {SLOTS{~c0_miss & (grant_credit != '0)}};
   assign eligible_after = eligible & rotate_mask;
-  assign first_after = first_one(eligible_after);
-  assign first_any = first_one(eligible);
-  assign commit_pick = (eligible_after != '0) ? first_after : first_any;
-  assign k0_valid = eligible != '0;
 
-  always_comb begin
-    k0_qid = '0;
-    k0_class = '0;
-    k0_issued = '0;
-    k0_length = '0;
-    for (int j = 0; j < SLOTS; j++) begin
-      k0_qid = k0_qid | ({10{commit_pick[j]}} & slot_qid[j]);
-      k0_class = k0_class | ({5{commit_pick[j]}} & slot_class[j]);
-      k0_issued = k0_issued | ({13{commit_pick[j]}} & slot_issued[j]);
-      k0_length = k0_length | ({16{commit_pick[j]}} & slot_length[j]);
-    end
+  // ROUND-ROBIN SEARCH
+  // The slots after the last pick come first, then all slots, as one line of
+  // 2 x SLOTS bits. Each step of the prefix OR is kept as a net, because synthesis
+  // otherwise shares the prefixes as a ripple chain.
+  localparam int SEARCH = 2 * SLOTS;
+  localparam int STEPS = $clog2(SEARCH);
+
+  logic [SEARCH-1:0] search_line;
+  logic [SEARCH-1:0] search_first;
+
+  (* keep *) logic [STEPS:0][SEARCH-1:0] seen_before;
+
+  assign search_line = {eligible, eligible_after};
+  assign seen_before[0] = search_line << 1;
+
+  for (genvar step = 0; step < STEPS; step++) begin : prefix
+    assign seen_before[step + 1] = seen_before[step] | (seen_before[step] << (1 << step));
   end
 
-  assign commit_reserve_valid = k0_valid;
-  assign commit_reserve_qid = k0_qid;
+  assign search_first = search_line & ~seen_before[STEPS];
+  assign commit_pick = search_first[SLOTS-1:0] | search_first[SEARCH-1:SLOTS];
+  assign k0_valid = seen_before[STEPS][SEARCH-1] | search_line[SEARCH-1];
+
+  // The slots after the pick are the prefix of its own half
+  assign rotate_next = seen_before[STEPS][SLOTS] ? seen_before[STEPS][SLOTS-1:0] : seen_before[STEPS][SEARCH-1:SLOTS];
+
+  // SLOT FIELDS
+  // One-hot multiplexer in groups of eight, with the group results kept as nets
+  // to hold the OR tree two levels deep.
+  localparam int GROUPS = (SLOTS + 7) / 8;
+
+  (* keep *) logic [GROUPS-1:0][43:0] group_fields;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_fields[g] = '0;
+      for (int j = 8 * g; j < 8 * g + 8 && j < SLOTS; j++) begin
+        group_fields[g] = group_fields[g] | ({44{commit_pick[j]}} & {slot_qid[j], slot_class[j], slot_issued[j], slot_length[j]});
+      end
+    end
+    {k0_qid, k0_class, k0_issued, k0_length} = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      {k0_qid, k0_class, k0_issued, k0_length} = {k0_qid, k0_class, k0_issued, k0_length} | group_fields[g];
+    end
+  end
 
   // K1 CHARGE
   logic             k1_valid;
@@ -187,12 +194,12 @@ module txsch_commit #(
     if (!rst_n) begin
       k1_valid <= 1'b0;
       overdraw_last <= 1'b0;
-      last_pick <= '0;
+      rotate_mask <= '0;
     end else begin
       k1_valid <= k0_valid;
       overdraw_last <= overdraw_squash;
       if (k0_valid) begin
-        last_pick <= commit_pick;
+        rotate_mask <= rotate_next;
       end
     end
   end
@@ -210,6 +217,11 @@ module txsch_commit #(
   // same cycle. That commit is dropped one cycle later, at its own K1, to keep the
   // charge result out of the K0 pick.
   assign k1_killed = k1_valid & k1_follows & overdraw_last;
+
+  // The K5 write is booked from the K1 registers, so the pick stays off bank_mask.
+  // A commit killed here keeps its booking.
+  assign commit_reserve_valid = k1_valid;
+  assign commit_reserve_qid = k1_qid;
   assign k1_live = k1_valid & ~k1_killed;
   assign charge_valid = k1_live;
   assign overdraw_squash = k1_live & charge_overdraw;
@@ -224,10 +236,11 @@ module txsch_commit #(
   assign squash_qid = c1_squash_valid ? c1_squash_qid : k1_qid;
   assign event_squash = squash_valid;
 
-  // C2 TO C4, K2 TO K4
+  // C2 TO C5, K2 TO K5
   logic        stage2_squash;
   logic        stage2_restore;
   logic        stage2_commit;
+  logic [5:0]  stage2_slot;
   logic [9:0]  stage2_qid;
   logic [12:0] stage2_committed;
   logic        stage3_squash;
@@ -236,6 +249,11 @@ module txsch_commit #(
   logic [9:0]  stage3_qid;
   logic [12:0] stage3_committed;
   logic        stage4_squash;
+  logic        stage4_restore;
+  logic        stage4_commit;
+  logic [9:0]  stage4_qid;
+  logic [12:0] stage4_committed;
+  logic        stage5_squash;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -246,6 +264,9 @@ module txsch_commit #(
       stage3_restore <= 1'b0;
       stage3_commit <= 1'b0;
       stage4_squash <= 1'b0;
+      stage4_restore <= 1'b0;
+      stage4_commit <= 1'b0;
+      stage5_squash <= 1'b0;
       reserved_valid <= 1'b0;
       reserved_restore <= 1'b0;
       reserved_commit <= 1'b0;
@@ -257,20 +278,26 @@ module txsch_commit #(
       stage3_restore <= stage2_restore;
       stage3_commit <= stage2_commit;
       stage4_squash <= stage3_squash;
-      reserved_valid <= stage3_restore | stage3_commit;
-      reserved_restore <= stage3_restore;
-      reserved_commit <= stage3_commit;
+      stage4_restore <= stage3_restore;
+      stage4_commit <= stage3_commit;
+      stage5_squash <= stage4_squash;
+      reserved_valid <= stage4_restore | stage4_commit;
+      reserved_restore <= stage4_restore;
+      reserved_commit <= stage4_commit;
     end
   end
 
   always_ff @(posedge clk) begin
     stage2_qid <= squash_qid;
     stage2_committed <= k1_issued;
-    snapshot_read_slot <= c1_squash_valid ? c1_squash_slot : restore_slot;
+    stage2_slot <= c1_squash_valid ? c1_squash_slot : restore_slot;
+    snapshot_read_slot <= stage2_slot;
     stage3_qid <= stage2_qid;
     stage3_committed <= stage2_committed;
-    reserved_qid <= stage3_qid;
-    reserved_committed <= stage3_committed;
+    stage4_qid <= stage3_qid;
+    stage4_committed <= stage3_committed;
+    reserved_qid <= stage4_qid;
+    reserved_committed <= stage4_committed;
   end
 
   // Only a restore needs the snapshot word, so the capture is gated with it
@@ -278,7 +305,7 @@ module txsch_commit #(
 
   txsch_clock_gate capture_gate (
     .clk         (clk),
-    .enable      (stage3_restore | ~rst_n),
+    .enable      (stage4_restore | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
@@ -288,8 +315,8 @@ module txsch_commit #(
     reserved_issued <= snapshot_issued;
   end
 
-  assign snapshot_read = stage2_restore;
-  assign set_restore_valid = stage4_squash;
+  assign snapshot_read = stage3_restore;
+  assign set_restore_valid = stage5_squash;
   assign set_restore_qid = reserved_qid;
   assign commit_wake_valid = reserved_valid & reserved_commit;
   assign commit_wake_qid = reserved_qid;

@@ -128,15 +128,20 @@ module txsch_ctx_banks (
   assign config_aged = config_request & (config_age >= 3'(AGE_RESERVE)) & (config_hold == '0);
   assign same_bank = doorbell_qid[2:0] == config_qid[2:0];
 
-  // A restore booked at C0 for the same cycle wins, and the writer tries again
+  // A restore booked at C1 for the same cycle wins, and the writer tries again. A
+  // commit booked at K1 never meets an aged writer, because K0 skipped its bank.
   assign doorbell_insert = doorbell_aged & ~doorbell_done
                          & ~(restore_reserve_valid & (restore_reserve_bank == doorbell_qid[2:0]))
+                         & ~(commit_reserve_valid & (commit_reserve_qid[2:0] == doorbell_qid[2:0]))
                          & ~(config_aged & same_bank & ~doorbell_first);
   assign config_insert = config_aged & ~config_done
                        & ~(restore_reserve_valid & (restore_reserve_bank == config_qid[2:0]))
+                       & ~(commit_reserve_valid & (commit_reserve_qid[2:0] == config_qid[2:0]))
                        & ~(doorbell_aged & same_bank & doorbell_first);
 
-  // The commit pick reads the writers that will be aged in its cycle from a register
+  // A commit picked at K0 writes at K5, one cycle after a writer booked in the next
+  // cycle. K0 therefore skips the banks of writers that can be aged in the cycle
+  // after it, read from a register loaded two cycles ahead.
   logic [2:0] doorbell_hold_next;
   logic [2:0] config_hold_next;
   logic       doorbell_aged_next;
@@ -164,8 +169,8 @@ module txsch_ctx_banks (
     end
   end
 
-  assign doorbell_aged_next = doorbell_valid & ~doorbell_done & (doorbell_age >= 3'(AGE_RESERVE - 1)) & (doorbell_hold_next == '0);
-  assign config_aged_next = config_request & ~config_done & (config_age >= 3'(AGE_RESERVE - 1)) & (config_hold_next == '0);
+  assign doorbell_aged_next = doorbell_valid & ~doorbell_done & (doorbell_age >= 3'(AGE_RESERVE - 2)) & (doorbell_hold_next == '0);
+  assign config_aged_next = config_request & ~config_done & (config_age >= 3'(AGE_RESERVE - 2)) & (config_hold_next == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -246,11 +251,17 @@ module txsch_ctx_banks (
         write_row[b] = config_qid[9:3];
       end
 
-      write_data[b] = {config_field,
-                       committed_field,
-                       (reserved_hit[b] & reserved_restore) ? reserved_issued : (writeback_issued & {13{init_done}}),
-                       (reserved_hit[b] & reserved_restore) ? reserved_fidx : (writeback_fidx & {16{init_done}}),
-                       pidx_field};
+      // The word is written whole, because Icarus does not take a part select inside
+      // a variable row of a packed array in a loop.
+      if (reserved_hit[b] && reserved_restore) begin
+        write_data[b] = {config_field, committed_field, reserved_issued, reserved_fidx, pidx_field};
+      end else begin
+        write_data[b] = {config_field,
+                         committed_field,
+                         writeback_issued & {13{init_done}},
+                         writeback_fidx & {16{init_done}},
+                         pidx_field};
+      end
 
       write_mask[b] = ({64{~init_done}})
                     | ({64{reserved_hit[b]}} & reserved_bits)
@@ -416,7 +427,8 @@ module txsch_ctx_banks (
       assert (!(config_request && config_hold == 3'd1) || config_done);
       assert (!writeback_valid || reader[0].behind_writeback == (writeback_qid == reader[0].late_qid));
       assert (!writeback_valid || reader[1].behind_writeback == (writeback_qid == reader[1].late_qid));
-      assert (commit_block == (bank_decode(doorbell_aged, doorbell_qid[2:0]) | bank_decode(config_aged, config_qid[2:0])));
+      assert (!(doorbell_aged && !doorbell_done && commit_reserve_valid && commit_reserve_qid[2:0] == doorbell_qid[2:0]));
+      assert (!(config_aged && !config_done && commit_reserve_valid && commit_reserve_qid[2:0] == config_qid[2:0]));
     end
   end
 

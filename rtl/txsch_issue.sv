@@ -104,8 +104,6 @@ module txsch_issue (
   logic [4:0]  class_id;
   logic        enable;
   logic [12:0] estimate;
-  logic [12:0] debt;
-  logic [13:0] debt_needed;
   logic        ring_ok;
   logic        debt_ok;
   logic        bucket_ok;
@@ -120,10 +118,86 @@ module txsch_issue (
   assign enable = ctx_read_data[63];
 
   assign estimate = cfg_estimate[13 * class_id +: 13];
-  assign debt = issued - committed;
-  assign debt_needed = {1'b0, debt} + {1'b0, estimate};
   assign ring_ok = pidx != fidx;
-  assign debt_ok = debt_needed <= {1'b0, debt_limit};
+
+  // DEBT CHECK
+  // The debt is issued - committed modulo 8,192, so debt + estimate <= limit is
+  // tested as the sign of issued + estimate - committed - limit - 1 + 8,192 x borrow,
+  // summed in carry-save form. The estimate joins late because its class comes
+  // from the same read.
+  logic [15:0] debt_sum;
+  logic [15:0] debt_carry;
+  logic [15:0] estimate_sum;
+  logic [15:0] estimate_carry;
+  logic [15:0] borrow_sum;
+  logic [15:0] borrow_carry;
+  logic        debt_borrow;
+
+  // Unsigned a < b in four levels
+  function automatic logic less_than(input logic [12:0] a, input logic [12:0] b);
+    logic [15:0] lower;
+    logic [15:0] equal;
+    lower = {3'b000, ~a & b};
+    equal = {3'b111, ~(a ^ b)};
+    for (int width = 1; width < 16; width = width * 2) begin
+      for (int j = 0; j < 16; j = j + 2 * width) begin
+        lower[j] = lower[j + width] | (equal[j + width] & lower[j]);
+        equal[j] = equal[j + width] & equal[j];
+      end
+    end
+    return lower[0];
+  endfunction
+
+  always_comb begin
+    debt_sum = {3'd0, issued} ^ ~{3'd0, committed} ^ ~{3'd0, debt_limit};
+    debt_carry = (({3'd0, issued} & ~{3'd0, committed}) | ({3'd0, issued} & ~{3'd0, debt_limit}) | (~{3'd0, committed} & ~{3'd0, debt_limit})) << 1;
+    estimate_sum = debt_sum ^ debt_carry ^ {3'd0, estimate};
+    estimate_carry = ((debt_sum & debt_carry) | (debt_sum & {3'd0, estimate}) | (debt_carry & {3'd0, estimate})) << 1;
+    borrow_sum = estimate_sum ^ estimate_carry ^ {2'd0, debt_borrow, 13'd0};
+    borrow_carry = ((estimate_sum & estimate_carry) | (estimate_sum & {2'd0, debt_borrow, 13'd0}) | (estimate_carry & {2'd0, debt_borrow, 13'd0})) << 1;
+  end
+
+  assign debt_borrow = less_than(issued, committed);
+
+  // PREFIX CARRIES
+  // The sign of the debt sum (carry-in 1) and issued + estimate take their carries
+  // from Kogge-Stone trees. Every level is kept as a net, because synthesis
+  // otherwise folds the trees back into ripple chains.
+  (* keep *) logic [4:0][15:0] sign_generate;
+  (* keep *) logic [4:0][15:0] sign_propagate;
+  (* keep *) logic [4:0][12:0] issued_generate;
+  (* keep *) logic [4:0][12:0] issued_propagate;
+
+  assign sign_generate[0] = (borrow_sum & borrow_carry) | {15'd0, borrow_sum[0] | borrow_carry[0]};
+  assign sign_propagate[0] = {borrow_sum[15:1] ^ borrow_carry[15:1], 1'b0};
+  assign issued_generate[0] = issued & estimate;
+  assign issued_propagate[0] = issued ^ estimate;
+
+  for (genvar level = 0; level < 4; level++) begin : carry_level
+    localparam int DISTANCE = 1 << level;
+
+    for (genvar j = 0; j < 16; j++) begin : sign_bit
+      if (j < DISTANCE) begin : pass
+        assign sign_generate[level + 1][j] = sign_generate[level][j];
+        assign sign_propagate[level + 1][j] = sign_propagate[level][j];
+      end else begin : merge
+        assign sign_generate[level + 1][j] = sign_generate[level][j] | (sign_propagate[level][j] & sign_generate[level][j - DISTANCE]);
+        assign sign_propagate[level + 1][j] = sign_propagate[level][j] & sign_propagate[level][j - DISTANCE];
+      end
+    end
+
+    for (genvar j = 0; j < 13; j++) begin : issued_bit
+      if (j < DISTANCE) begin : pass
+        assign issued_generate[level + 1][j] = issued_generate[level][j];
+        assign issued_propagate[level + 1][j] = issued_propagate[level][j];
+      end else begin : merge
+        assign issued_generate[level + 1][j] = issued_generate[level][j] | (issued_propagate[level][j] & issued_generate[level][j - DISTANCE]);
+        assign issued_propagate[level + 1][j] = issued_propagate[level][j] & issued_propagate[level][j - DISTANCE];
+      end
+    end
+  end
+
+  assign debt_ok = borrow_sum[15] ^ borrow_carry[15] ^ sign_generate[4][14];
   assign bucket_ok = ~overdrawn[class_id];
   assign fidx_next = fidx + 16'd1;
   assign dry = p2_valid & ~(enable & ring_ok);
@@ -182,26 +256,26 @@ module txsch_issue (
     p2_no_repick <= p1_no_repick | (dry & (p2_qid == pick_qid));
     p3_no_repick <= p2_no_repick;
     p3_fidx_next <= fidx_next;
-    p3_issued <= issued + estimate;
+    p3_issued <= (issued ^ estimate) ^ {issued_generate[4][11:0], 1'b0};
   end
 
   // SQUASH WINDOW
   // A squash at C1 or K1 cancels every selection of its queue that reaches P3 in
-  // that cycle or in the three cycles up to the restore. Those read the context
+  // that cycle or in the four cycles up to the restore. Those read the context
   // before the restore was visible. A write-back in the squash cycle itself is let
   // through, because the restore overwrites it.
-  logic [2:0]      window_valid;
-  logic [2:0][9:0] window_qid;
+  logic [3:0]      window_valid;
+  logic [3:0][9:0] window_qid;
   logic            p1_in_window;
   logic            p2_in_window;
   logic            p3_cancel_held;
   logic            p3_cancel_now;
   logic            selection_issued;
 
-  function automatic logic in_window(input logic [2:0] valid, input logic [2:0][9:0] qid, input logic [9:0] match);
+  function automatic logic in_window(input logic [3:0] valid, input logic [3:0][9:0] qid, input logic [9:0] match);
     logic hit;
     hit = 1'b0;
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 4; k++) begin
       hit = hit | (valid[k] & (qid[k] == match));
     end
     return hit;
@@ -214,15 +288,16 @@ module txsch_issue (
       window_valid <= '0;
       p3_cancel_held <= 1'b0;
     end else begin
-      window_valid <= {window_valid[1:0], squash_valid};
+      window_valid <= {window_valid[2:0], squash_valid};
       p3_cancel_held <= (squash_valid & (squash_qid == p2_qid))
                       | (window_valid[0] & (window_qid[0] == p2_qid))
-                      | (window_valid[1] & (window_qid[1] == p2_qid));
+                      | (window_valid[1] & (window_qid[1] == p2_qid))
+                      | (window_valid[2] & (window_qid[2] == p2_qid));
     end
   end
 
   always_ff @(posedge clk) begin
-    window_qid <= {window_qid[1:0], squash_qid};
+    window_qid <= {window_qid[2:0], squash_qid};
   end
 
   assign p1_in_window = in_window(window_valid, window_qid, pick_qid);
@@ -240,9 +315,12 @@ module txsch_issue (
   assign snapshot_write = writeback_valid;
   assign snapshot_word = p3_word;
 
-  assign set_rearm_valid = selection_issued & p3_rearm;
+  // The re-arm and the park ignore a squash of this same cycle, which comes late
+  // from the charge. An early ready bit only yields a pick that is cancelled in
+  // the window, and the ready set lifts the park one cycle later.
+  assign set_rearm_valid = writeback_valid & p3_rearm;
   assign set_rearm_qid = p3_qid;
-  assign park_valid = p3_valid & p3_park & ~p3_cancel_held & ~p3_cancel_now;
+  assign park_valid = p3_valid & p3_park & ~p3_cancel_held;
   assign park_qid = p3_qid;
   assign park_class = p3_class;
 
@@ -269,6 +347,7 @@ module txsch_issue (
   logic [47:0]                    push_data;
   logic                           pop;
   logic                           pop_last;
+  logic                           cancel_return;   // credit of a P3 selection cancelled by a squash of its cycle
   logic                           head_free;
   logic                           head_load;
   logic                           push_to_buffer;
@@ -296,6 +375,7 @@ module txsch_issue (
       write_pointer <= '0;
       read_pointer <= '0;
       fetch_credit <= 4'(FETCH_DEPTH);
+      cancel_return <= 1'b0;
       pop_last <= 1'b0;
     end else begin
       if (head_free) begin
@@ -308,7 +388,8 @@ module txsch_issue (
         write_pointer <= ring_next(write_pointer);
       end
       buffer_count <= buffer_count + {2'd0, push_to_buffer} - {2'd0, head_free & (buffer_count != '0)};
-      fetch_credit <= fetch_credit - {3'd0, pick_valid} + {3'd0, p3_valid & ~selection_issued} + {3'd0, pop_last};
+      fetch_credit <= fetch_credit - {3'd0, pick_valid} + {3'd0, p3_valid & ~writeback_valid} + {3'd0, cancel_return} + {3'd0, pop_last};
+      cancel_return <= writeback_valid & p3_cancel_now;
       pop_last <= pop;
     end
   end
@@ -348,7 +429,7 @@ module txsch_issue (
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (4'(FETCH_DEPTH) - fetch_credit == {3'd0, p2_valid} + {3'd0, p3_valid} + {3'd0, fetch_req_valid} + {1'b0, buffer_count} + {3'd0, pop_last});
+      assert (4'(FETCH_DEPTH) - fetch_credit == {3'd0, p2_valid} + {3'd0, p3_valid} + {3'd0, fetch_req_valid} + {1'b0, buffer_count} + {3'd0, pop_last} + {3'd0, cancel_return});
       assert (fetch_credit <= 4'(FETCH_DEPTH));
       assert (p3_cancel_held == in_window(window_valid, window_qid, p3_qid));
       assert (!(selection_issued && !head_free && buffer_count == 3'(BUFFER_DEPTH)));

@@ -45,23 +45,6 @@ module txsch_ready_set (
   logic [31:0]            pointer_later_groups; // groups after the pointer group
   logic [31:0]            pointer_bits;         // bits at or after the pointer in its group
 
-  // Bits after the first set bit, from two-level OR trees rather than a ripple chain
-  function automatic logic [31:0] after_first(input logic [31:0] v);
-    logic [7:0]  nibble_any;
-    logic [7:0]  nibble_before;
-    logic [31:0] after;
-    for (int n = 0; n < 8; n++) begin
-      nibble_any[n] = |v[4*n +: 4];
-    end
-    for (int n = 0; n < 8; n++) begin
-      nibble_before[n] = |(nibble_any & ((8'd1 << n) - 8'd1));
-    end
-    for (int j = 0; j < 32; j++) begin
-      after[j] = nibble_before[j / 4] | (|(v[4*(j/4) +: 4] & ((4'd1 << (j % 4)) - 4'd1)));
-    end
-    return after;
-  endfunction
-
   function automatic logic [31:0] decode(input logic valid, input logic [4:0] index);
     logic [31:0] lines;
     lines = '0;
@@ -82,15 +65,6 @@ module txsch_ready_set (
     return index;
   endfunction
 
-  // Bits strictly above the given position
-  function automatic logic [31:0] above(input logic [4:0] index);
-    logic [31:0] bits;
-    for (int j = 0; j < 32; j++) begin
-      bits[j] = (5'(j) > index);
-    end
-    return bits;
-  endfunction
-
   // ELIGIBLE BITS
   logic [31:0] keep_all;
   logic [31:0] keep_high;
@@ -104,16 +78,35 @@ module txsch_ready_set (
 
   // PICK IN EVERY GROUP
   logic [31:0][31:0] eligible;
-  logic [31:0][31:0] after_all;
   logic [31:0][31:0] first_all;
   logic [31:0][4:0]  index_all;
   logic [31:0]       any_all;
 
+  // The nibble ORs and their prefix are kept as nets in every group, so that
+  // synthesis does not chain them across the group.
   for (genvar g = 0; g < 32; g++) begin : group_pick
+    (* keep *) logic [7:0]      nibble_any;
+    (* keep *) logic [3:0][7:0] nibble_seen;
+    logic [31:0]                after;
+
     assign eligible[g] = ready[g] & keep_all;
-    assign any_all[g] = |eligible[g];
-    assign after_all[g] = after_first(eligible[g]);
-    assign first_all[g] = eligible[g] & ~after_all[g];
+
+    for (genvar n = 0; n < 8; n++) begin : nibble
+      assign nibble_any[n] = |eligible[g][4*n +: 4];
+    end
+
+    assign nibble_seen[0] = nibble_any << 1;
+
+    for (genvar step = 0; step < 3; step++) begin : nibble_prefix
+      assign nibble_seen[step + 1] = nibble_seen[step] | (nibble_seen[step] << (1 << step));
+    end
+
+    for (genvar j = 0; j < 32; j++) begin : bit_after
+      assign after[j] = nibble_seen[3][j / 4] | (|(eligible[g][4*(j/4) +: 4] & 4'((4'd1 << (j % 4)) - 4'd1)));
+    end
+
+    assign any_all[g] = nibble_seen[3][7] | nibble_any[7];
+    assign first_all[g] = eligible[g] & ~after;
     assign index_all[g] = encode(first_all[g]);
   end
 
@@ -133,37 +126,37 @@ module txsch_ready_set (
       pointer_row = pointer_row | (ready[g] & {32{pointer_group[g]}});
     end
     high_row = pointer_row & keep_high;
-    any_high = |high_row;
-    after_high = after_first(high_row);
-    first_high = high_row & ~after_high;
-    index_high = encode(first_high);
   end
+
+  assign any_high = |high_row;
+  assign first_high = high_row & ~after_high;
+  assign index_high = encode(first_high);
 
   // GROUP SEARCH
   // Later groups first, then every group from 0, which ends with the low part of the
-  // pointer group.
+  // pointer group. Both are searched as one line of 64 bits, and every step of its
+  // prefix OR is kept as a net so that synthesis does not fold it into a chain.
   logic [31:0] request_later;
-  logic [31:0] after_later;
-  logic [31:0] after_any;
-  logic        found_later;
+  logic [63:0] group_line;
+  logic [63:0] group_first;
   logic        found;
   logic [31:0] group_wrap;
-  logic [31:0] group_wrap_after;
   logic [4:0]  index_wrap;
 
+  (* keep *) logic [6:0][63:0] group_seen;
+
+  assign request_later = pointer_later_groups & any_all;
+  assign group_line = {any_all, request_later};
+  assign group_seen[0] = group_line << 1;
+
+  for (genvar step = 0; step < 6; step++) begin : group_prefix
+    assign group_seen[step + 1] = group_seen[step] | (group_seen[step] << (1 << step));
+  end
+
   always_comb begin
-    request_later = pointer_later_groups & any_all;
-    after_later = after_first(request_later);
-    after_any = after_first(any_all);
-    found_later = |request_later;
-    found = |any_all;
-    if (found_later) begin
-      group_wrap = request_later & ~after_later;
-      group_wrap_after = after_later;
-    end else begin
-      group_wrap = any_all & ~after_any;
-      group_wrap_after = after_any;
-    end
+    group_first = group_line & ~group_seen[6];
+    found = group_seen[6][63] | any_all[31];
+    group_wrap = group_first[31:0] | group_first[63:32];
     index_wrap = '0;
     for (int g = 0; g < 32; g++) begin
       index_wrap = index_wrap | (index_all[g] & {5{group_wrap[g]}});
@@ -187,6 +180,92 @@ module txsch_ready_set (
     end
   end
 
+  // POINTER SEARCH
+  // The pointer follows the first ready queue at or after it, masked or not. It moves past
+  // that queue when it is picked, and stops on it when its bank is booked, so a booked queue
+  // is never passed over. The search reads only registers and stays off the clear.
+  logic [31:0] ready_any;
+  logic [31:0] waiting_high;
+  logic [31:0] waiting_high_after;
+  logic [31:0] waiting_high_first;
+  logic        waiting_high_any;
+  logic [63:0] waiting_line;
+  logic [63:0] waiting_first;
+  logic        waiting_later;
+  logic        waiting_found;
+  logic [31:0] waiting_group;
+  logic [31:0] waiting_group_after;
+  logic [31:0] waiting_row;
+  logic [31:0] waiting_row_after;
+  logic [31:0] waiting_row_first;
+  logic        waiting_high_booked;
+  logic        waiting_row_booked;
+
+  (* keep *) logic [6:0][63:0] waiting_seen;
+
+  always_comb begin
+    for (int g = 0; g < 32; g++) begin
+      ready_any[g] = |ready[g];
+    end
+  end
+
+  assign waiting_line = {ready_any, pointer_later_groups & ready_any};
+  assign waiting_seen[0] = waiting_line << 1;
+
+  for (genvar step = 0; step < 6; step++) begin : waiting_prefix
+    assign waiting_seen[step + 1] = waiting_seen[step] | (waiting_seen[step] << (1 << step));
+  end
+
+  assign waiting_high = pointer_row & pointer_bits;
+  assign waiting_high_any = |waiting_high;
+  assign waiting_high_first = waiting_high & ~waiting_high_after;
+  assign waiting_high_booked = |(waiting_high_first & ~keep_all);
+
+  always_comb begin
+    waiting_first = waiting_line & ~waiting_seen[6];
+    waiting_later = waiting_seen[6][32];
+    waiting_found = waiting_seen[6][63] | ready_any[31];
+    waiting_group = waiting_first[31:0] | waiting_first[63:32];
+    waiting_group_after = waiting_later ? waiting_seen[6][31:0] : waiting_seen[6][63:32];
+    waiting_row = '0;
+    for (int g = 0; g < 32; g++) begin
+      waiting_row = waiting_row | (ready[g] & {32{waiting_group[g]}});
+    end
+  end
+
+  assign waiting_row_first = waiting_row & ~waiting_row_after;
+  assign waiting_row_booked = |(waiting_row_first & ~keep_all);
+
+  // ROW SEARCHES
+  // The bits after the first set bit of the masked pointer row and of the two rows of the
+  // pointer search, with the nibble ORs and their prefix kept as in the group pick.
+  logic [2:0][31:0] search_row;
+  logic [2:0][31:0] search_after;
+
+  assign search_row = {waiting_row, waiting_high, high_row};
+  assign after_high = search_after[0];
+  assign waiting_high_after = search_after[1];
+  assign waiting_row_after = search_after[2];
+
+  for (genvar r = 0; r < 3; r++) begin : row_search
+    (* keep *) logic [7:0]      nibble_any;
+    (* keep *) logic [3:0][7:0] nibble_seen;
+
+    for (genvar n = 0; n < 8; n++) begin : nibble
+      assign nibble_any[n] = |search_row[r][4*n +: 4];
+    end
+
+    assign nibble_seen[0] = nibble_any << 1;
+
+    for (genvar step = 0; step < 3; step++) begin : nibble_prefix
+      assign nibble_seen[step + 1] = nibble_seen[step] | (nibble_seen[step] << (1 << step));
+    end
+
+    for (genvar j = 0; j < 32; j++) begin : bit_after
+      assign search_after[r][j] = nibble_seen[3][j / 4] | (|(search_row[r][4*(j/4) +: 4] & 4'((4'd1 << (j % 4)) - 4'd1)));
+    end
+  end
+
   // POINTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -194,13 +273,13 @@ module txsch_ready_set (
       pointer_group_index <= '0;
       pointer_later_groups <= 32'hffff_fffe;
       pointer_bits <= 32'hffff_ffff;
-    end else if (take_high) begin
-      pointer_bits <= after_high;
-    end else if (take_wrap && found) begin
-      pointer_group <= group_wrap;
-      pointer_group_index <= encode(group_wrap);
-      pointer_later_groups <= group_wrap_after;
-      pointer_bits <= above(index_wrap);
+    end else if (pick_allow && waiting_high_any) begin
+      pointer_bits <= waiting_high_after | (waiting_high_first & {32{waiting_high_booked}});
+    end else if (pick_allow && waiting_found) begin
+      pointer_group <= waiting_group;
+      pointer_group_index <= encode(waiting_group);
+      pointer_later_groups <= waiting_group_after;
+      pointer_bits <= waiting_row_after | (waiting_row_first & {32{waiting_row_booked}});
     end
   end
 
@@ -290,6 +369,24 @@ module txsch_ready_set (
     wake_history_class <= {wake_history_class[0], wake_class};
   end
 
+  // UNPARK
+  // A squash clears the parked bit one cycle late, so the charge result stays off
+  // the 1,024 parked bits. A park of the squash cycle is lifted with it.
+  logic       unpark_late_valid;
+  logic [9:0] unpark_late_qid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unpark_late_valid <= 1'b0;
+    end else begin
+      unpark_late_valid <= unpark_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    unpark_late_qid <= unpark_qid;
+  end
+
   // PARK OUTCOME
   // A wake counts when its class equals the park's class, whether or not the group's mask bit
   // was set at the time, because the queue would have set that bit had it parked earlier.
@@ -318,8 +415,7 @@ module txsch_ready_set (
                 | (wake_history_valid[k] & (wake_history_class[k] == park_class));
     end
     park_to_ready = park_valid & (set_seen | commit_seen | wake_seen);
-    park_to_parked = park_valid & ~(set_seen | commit_seen | wake_seen)
-                   & ~(unpark_valid & (unpark_qid == park_qid));
+    park_to_parked = park_valid & ~(set_seen | commit_seen | wake_seen);
   end
 
   // REQUEST DECODE
@@ -353,8 +449,8 @@ module txsch_ready_set (
     park_group = decode(park_to_parked, park_qid[9:5]);
     park_bit = decode(1'b1, park_qid[4:0]);
     park_class_bit = decode(1'b1, park_class);
-    unpark_group = decode(unpark_valid, unpark_qid[9:5]);
-    unpark_bit = decode(1'b1, unpark_qid[4:0]);
+    unpark_group = decode(unpark_late_valid, unpark_late_qid[9:5]);
+    unpark_bit = decode(1'b1, unpark_late_qid[4:0]);
     commit_group = decode(commit_wake_valid, commit_wake_qid[9:5]);
     commit_bit = decode(1'b1, commit_wake_qid[4:0]);
   end
@@ -363,9 +459,11 @@ module txsch_ready_set (
   // A class wake releases every parked queue of each group that holds a queue parked on that
   // class. Queues of other classes in those groups are picked once and park again.
   logic [31:0] woken_group;
+  logic [31:0] group_classes;
 
+  // The row is copied out before the class select, because Icarus does not take a
+  // variable select inside a variable row of a packed array in a loop.
   always_comb begin
-    logic [31:0] group_classes;
     for (int g = 0; g < 32; g++) begin
       group_classes = class_mask[g];
       woken_group[g] = wake_all | (wake_valid & group_classes[wake_class]);

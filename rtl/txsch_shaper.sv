@@ -101,8 +101,30 @@ module txsch_shaper (
   // the commit unit squashes on this flag in the same cycle.
   logic charged_below;
 
+  // The 16-bit compare is merged pairwise from the top in four levels. Each level
+  // is kept as a net, because synthesis otherwise folds the tree into a chain.
+  (* keep *) logic [4:0][15:0] compare_lower;
+  (* keep *) logic [4:0][15:0] compare_equal;
+
+  assign compare_lower[0] = ~charged_level[15:0] & charge_bytes;
+  assign compare_equal[0] = ~(charged_level[15:0] ^ charge_bytes);
+
+  for (genvar level = 0; level < 4; level++) begin : compare_level
+    localparam int WIDTH = 1 << level;
+
+    for (genvar j = 0; j < 16; j++) begin : compare_bit
+      if (j % (2 * WIDTH) == 0) begin : merge
+        assign compare_lower[level + 1][j] = compare_lower[level][j + WIDTH] | (compare_equal[level][j + WIDTH] & compare_lower[level][j]);
+        assign compare_equal[level + 1][j] = compare_equal[level][j + WIDTH] & compare_equal[level][j];
+      end else begin : pass
+        assign compare_lower[level + 1][j] = compare_lower[level][j];
+        assign compare_equal[level + 1][j] = compare_equal[level][j];
+      end
+    end
+  end
+
   always_comb begin
-    charged_below = charged_level[24] | (~(|charged_level[23:16]) & (charged_level[15:0] < charge_bytes));
+    charged_below = charged_level[24] | (~(|charged_level[23:16]) & compare_lower[4][0]);
     charge_overdraw = charge_taken & charged_below;
   end
 

@@ -194,6 +194,7 @@ module txsch_window #(
 
   // UPDATE
   logic [SLOTS-1:0] fill_line;
+  logic [SLOTS-1:0] p3_line;         // the slot at P3, filled or not
   logic [SLOTS-1:0] free_line;
   logic [SLOTS-1:0] early_free_line;
   logic [SLOTS-1:0] held_next;
@@ -202,6 +203,7 @@ module txsch_window #(
   logic [1:0]       avail_count;
 
   assign fill_line = slot_decode(fill_valid, p3_slot);
+  assign p3_line = slot_decode(p3_valid, p3_slot);
   assign early_free_line = slot_decode(free_valid, free_slot)
                          | ({SLOTS{dead_complete | c1_squash_valid}} & c1_line);
   assign free_line = early_free_line | (squash_set & done);
@@ -223,9 +225,9 @@ module txsch_window #(
       slot_ge2 <= 1'b0;
     end else begin
       busy <= (busy & ~free_line) | fill_line;
-      dead <= (dead | squash_set) & ~fill_line;
-      done <= (done | ({SLOTS{ok_complete}} & c1_line)) & ~fill_line;
-      committed <= (committed | commit_pick) & ~fill_line;
+      dead <= (dead | squash_set) & ~p3_line;
+      done <= (done | ({SLOTS{ok_complete}} & c1_line)) & ~p3_line;
+      committed <= (committed | commit_pick) & ~p3_line;
       held <= held_next;
       slot_ge1 <= avail_count[0];
       slot_ge2 <= avail_count[1];
@@ -243,12 +245,15 @@ module txsch_window #(
     end
   end
 
+  // The row and column of the P3 slot are written whether or not it is filled. An
+  // unfilled slot is not busy, so its bits are never used, and the cancel at P3
+  // stays off the matrix.
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
-      if (fill_line[i]) begin
-        order[i] <= same_queue & live & ~fill_line;
+      if (p3_line[i]) begin
+        order[i] <= same_queue & live & ~p3_line;
       end else begin
-        order[i] <= order[i] & ~fill_line;
+        order[i] <= order[i] & ~p3_line;
       end
     end
   end

@@ -48,6 +48,8 @@ module ready_set_tb;
   bit [9:0] history_commit_qid [2];
   bit       history_set [4][2];           // rearm, doorbell, restore, enable
   bit [9:0] history_set_qid [4][2];
+  bit       unpark_late;                  // unpark of the previous cycle
+  bit [9:0] unpark_late_qid;
 
   int errors = 0;
   int picks = 0;
@@ -90,6 +92,7 @@ module ready_set_tb;
     int q;
     int g;
     bit seen;
+    int waiting;
     found = 1'b0;
     next_ready = model_ready;
     next_parked = model_parked;
@@ -97,16 +100,28 @@ module ready_set_tb;
 
     model_pick_valid = 1'b0;
     if (pick_allow) begin
+      // The pointer goes past the first ready queue when it is picked, and onto it when its
+      // bank is masked
+      waiting = -1;
+      for (int k = 0; k < 1024; k++) begin
+        q = (model_pointer + k) % 1024;
+        if (waiting < 0 && model_ready[q]) begin
+          waiting = q;
+        end
+      end
+
       for (int k = 0; k < 1024; k++) begin
         q = (model_pointer + k) % 1024;
         if (!found && model_ready[q] && !bank_mask[q % 8]) begin
           found = 1'b1;
           next_ready[q] = 1'b0;
-          model_pointer = (q + 1) % 1024;
           model_pick_valid = 1'b1;
           model_pick_qid = q;
           model_pick_repick = 1'b0;
         end
+      end
+      if (waiting >= 0) begin
+        model_pointer = bank_mask[waiting % 8] ? waiting : (waiting + 1) % 1024;
       end
       if (!found) begin
         for (int i = 2; i >= 0; i--) begin
@@ -143,8 +158,8 @@ module ready_set_tb;
       end
       next_parked[commit_wake_qid] = 1'b0;
     end
-    if (unpark_valid) begin
-      next_parked[unpark_qid] = 1'b0;
+    if (unpark_late) begin
+      next_parked[unpark_late_qid] = 1'b0;
     end
 
     // Park, or a set when anything that could unblock the queue came in the last three cycles
@@ -167,10 +182,11 @@ module ready_set_tb;
         next_ready[park_qid] = 1'b1;
         next_parked[park_qid] = 1'b0;
         park_conversions++;
-      end else if (!(unpark_valid && unpark_qid == park_qid)) begin
+      end else begin
         g = int'(park_qid) / 32;
         next_mask[g][park_class] = 1'b1;
-        if (!(commit_wake_valid && commit_wake_qid == park_qid)) begin
+        if (!(commit_wake_valid && commit_wake_qid == park_qid)
+            && !(unpark_late && unpark_late_qid == park_qid)) begin
           next_parked[park_qid] = 1'b1;
         end
       end
@@ -218,6 +234,8 @@ module ready_set_tb;
     history_set_qid[2][0] = set_restore_qid;
     history_set[3][0] = set_enable_valid;
     history_set_qid[3][0] = set_enable_qid;
+    unpark_late = unpark_valid;
+    unpark_late_qid = unpark_qid;
     model_ready = next_ready;
     model_parked = next_parked;
     model_mask = next_mask;
@@ -292,6 +310,7 @@ module ready_set_tb;
     idle_inputs();
     model_pointer = 0;
     model_pick_valid = 1'b0;
+    unpark_late = 1'b0;
     for (int k = 0; k < 2; k++) begin
       history_wake[k] = 1'b0;
       history_wake_all[k] = 1'b0;
@@ -371,6 +390,25 @@ module ready_set_tb;
     pick_allow = 1'b1;
     step();
     expect_pick(66);
+
+    // MASKED QUEUE KEEPS ITS TURN
+    set_doorbell_valid = 1'b1;
+    set_doorbell_qid = 10'd130;
+    set_rearm_valid = 1'b1;
+    set_rearm_qid = 10'd135;
+    set_enable_valid = 1'b1;
+    set_enable_qid = 10'd140;
+    step();
+    pick_allow = 1'b1;
+    bank_mask = 8'b0000_0100;
+    step();
+    expect_pick(135);
+    pick_allow = 1'b1;
+    step();
+    expect_pick(130);
+    pick_allow = 1'b1;
+    step();
+    expect_pick(140);
 
     // PARK, CLASS WAKE AND COMMIT WAKE
     repeat (3) step();
