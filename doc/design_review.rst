@@ -176,8 +176,8 @@ The settled cases change the plan, so they were reviewed again in the same way, 
      - It masks only its own bank for one cycle.
      - Bench run ``test=workload`` (register reads during the measurement).
 
-Found in verification, open
----------------------------
+Found in verification
+---------------------
 
 .. list-table::
    :header-rows: 1
@@ -190,9 +190,9 @@ Found in verification, open
      - Covered by
    * - V1
      - high
-     - Eight queues of group 31 are busy with a fixed round trip of 10 cycles and queue 990 (bank 6) is ready. Each time the round-robin pointer reaches queue 990, a commit has booked bank 6, so the pick takes the next eligible queue and the pointer moves past queue 990. It waited over 3,000 cycles in a bench variant with an instrumented copy of the RTL.
-     - Not fixed yet. The pointer must not move past a ready queue that was skipped only for its bank mask.
-     - No failing run in the bench yet. A directed case exists in a bench variant that is not committed.
+     - Eight queues of group 31 are busy with a fixed round trip of 10 cycles and queue 990 (bank 6) is ready. Each time the round-robin pointer reaches queue 990, a commit has booked bank 6, so the pick takes the next eligible queue and the pointer moves past queue 990, which waited over 3,000 cycles.
+     - The pointer stays on the first ready queue at or after it when that queue's bank is booked, and moves past the pick otherwise. A ready queue is picked within 1,024 cycles in which that queue's bank is free.
+     - Bench run ``test=directed`` (queue 990 beside eight busy queues of group 31). Unit bench of the ready set (a masked queue keeps its turn).
    * - V2
      - medium
      - A queue that fails its debt or bucket check stays re-pickable from P1 to P3 (the re-pick stop covers only ring and enable failures), so with nothing else ready it is picked every cycle while parked.

@@ -39,7 +39,8 @@ Open (`signoff/pending` lists those that the sign-off command or the project's s
 - Timing. The pick loop (`ctx_banks.bank_mask` to `ready_set.pointer_bits`, about 30 levels) and the register read into `issue.p3_pass` (27 levels) must be cut in the RTL before routing.
 - Mutants at 23 of 30.
 - Four unit regions above 55% density after placement.
-- Round-robin starvation of a ready queue whose bank is booked each time the pointer reaches it, and re-picks of a parked queue (`doc/design_review.rst`, V1 and V2).
+- Re-picks of a parked queue while nothing else is ready (`doc/design_review.rst`, V2).
+- The Murphi models describe the pipeline before the restore and commit write moved to C5 and K5, and have not been rerun on it (`doc/model_check.rst`).
 - Routing, GDS, views, power, IR drop, RC correlation and the full sign-off run.
 
 ## Use
