@@ -83,8 +83,19 @@ the cell area with macros.
      - n/a
      - 12,201 (synthesis)
      - ``r06_placed_cone_region.rst``
+   * - r07
+     - detailed placement
+     - -687
+     - -924
+     - -8.0
+     - n/a
+     - n/a
+     - 12,759 (synthesis)
+     - ``r07_placed_timing_round3.rst``
 
 Overflow and DRC wait for global and detailed routing, which have not yet
 finished on any run.
+The scan shift and four-state reset simulations are recorded in
+``scan_and_reset_sims.rst``.
 Every figure rests on the register files' typical-only view and is an
 estimate.

@@ -75,7 +75,7 @@ set aspect [expr {double([$core dx]) / [$core dy]}]
 puts [format "utilization %.1f%% starting (target %s%%), %.1f%% now, %d cells, core %.1f x %.1f um, aspect %.2f" \
     $starting $::env(UTILIZATION_TARGET) $utilization [llength $cells] [um [$core dx]] [um [$core dy]] $aspect]
 if {$starting > $::env(UTILIZATION_TARGET) + 0.5 || $starting < $::env(UTILIZATION_TARGET) - 3.0} {
-    fail [format "starting utilization %.1f%% is off the %s%% target" $starting $::env(UTILIZATION_TARGET)]
+    miss floorplan_starting_utilization [format "starting utilization %.1f%% is off the %s%% target" $starting $::env(UTILIZATION_TARGET)]
 }
 # Above 60% the clock tree and hold repair have no room left.
 if {$utilization > 60.0} {
