@@ -17,7 +17,7 @@ VT_LIST := $(shell sed -nE 's/^export ASAP7_USE_VT = //p' flow/config.mk)
 .PHONY: help FORCE
 help:
 	@echo "make synth | floorplan | global-place | place | cts | global-route | route | final | views | signoff"
-	@echo "make ci-flow | check-floorplan | report-timing | report-clock | layout-image | clean-flow"
+	@echo "make ci-flow | check-floorplan | report-timing | report-endpoints | report-clock | layout-image | clean-flow"
 
 # ORFS
 
@@ -35,12 +35,12 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # cell lists that it reads in place of the set-up script.
 
 TECH_INPUTS := flow/tech/setup.tcl flow/config.mk
-SYNTH_INPUTS := $(RTL_FILES) flow/config.mk flow/constraints/txsch.sdc $(TECH_DIR)/dont_use.txt $(TECH_DIR)/synthesis_cells.txt
+SYNTH_INPUTS := $(RTL_FILES) flow/config.mk flow/constraints/txsch.sdc flow/constraints/flow.sdc $(TECH_DIR)/dont_use.txt $(TECH_DIR)/synthesis_cells.txt
 FLOORPLAN_INPUTS := $(TECH_DIR)/cells.mk flow/config.mk flow/physical.mk flow/scan_area.tcl flow/core_size.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/rc.tcl
 GLOBAL_PLACE_INPUTS := flow/physical.mk flow/scan_stitch.tcl
 PLACE_INPUTS := flow/physical.mk flow/release_region.tcl
-CTS_INPUTS := flow/route.mk flow/rc.tcl flow/cts_repair.tcl flow/slvt_cap.tcl
-GLOBAL_ROUTE_INPUTS := flow/route.mk flow/rc.tcl flow/global_route.tcl flow/slvt_cap.tcl
+CTS_INPUTS := flow/route.mk flow/rc.tcl flow/cts_repair.tcl flow/slvt_cap.tcl flow/repair_bound.tcl
+GLOBAL_ROUTE_INPUTS := flow/route.mk flow/rc.tcl flow/global_route.tcl flow/slvt_cap.tcl flow/repair_bound.tcl
 ROUTE_INPUTS := flow/route.mk
 FINAL_INPUTS := flow/route.mk flow/final_rc.tcl flow/final_timing.tcl
 VIEWS_INPUTS := scripts/write_views.tcl
@@ -167,7 +167,7 @@ define run_check
 	@echo "$(1): PASS"
 endef
 
-CHECK_SDC ?= $(CURDIR)/flow/constraints/txsch.sdc
+CHECK_SDC ?= $(CURDIR)/flow/constraints/flow.sdc
 
 .PHONY: check-constraints check-floorplan ci-flow
 check-constraints: $(STAMPS)/global_place.done
@@ -183,9 +183,14 @@ ci-flow: $(STAMPS)/global_place.done
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
-.PHONY: report-timing report-clock
+.PHONY: report-timing report-clock report-endpoints
 report-timing: $(STAMPS)/place.done
 	$(call run_check,report_timing,$(RESULTS)/3_place.odb,$(CHECK_SDC))
+
+# Failing setup endpoints of the placed design, grouped by register name.
+report-endpoints: $(STAMPS)/place.done
+	$(call run_check,endpoint_groups,$(RESULTS)/3_place.odb,$(CHECK_SDC) CHECK_REPORT=$(FLOW_BUILD)/reports/endpoint_groups.rpt)
+	head -30 $(FLOW_BUILD)/reports/endpoint_groups.rpt
 
 # Clock arrivals on the latest database with a tree, one session a corner.
 # The final database is read with its extracted parasitics.

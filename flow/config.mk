@@ -8,7 +8,7 @@ export DESIGN_NICKNAME = txsch
 export PLATFORM = asap7
 export VERILOG_FILES = $(RTL_FILES)
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(FLOW_DIR)/constraints/txsch.sdc
+export SDC_FILE = $(FLOW_DIR)/constraints/flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 
 # Cell lists written by flow/tech/setup.tcl at build time.
