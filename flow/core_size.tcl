@@ -1,5 +1,9 @@
 source $::env(FLOW_DIR)/scan_area.tcl
 
+# The flow drops dead logic right after this hook, so it is dropped first
+# here and the core is sized on what stays.
+eliminate_dead_logic
+
 # CELL AREA AFTER THE SCAN SWAP
 
 set block [ord::get_db_block]

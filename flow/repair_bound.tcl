@@ -1,7 +1,7 @@
 # BOUNDED REPAIR
-# A repair that has stopped gaining can run for an hour at this size. Each
-# timing repair of the flow is limited to REPAIR_MAX_ITERATIONS moves; the
-# stage then goes on with what it reached, and its log shows the slack left.
+# A repair that has stopped gaining can run for an hour at this size. This
+# OpenROAD counts -max_iterations per endpoint, so the bound holds for each
+# endpoint's repair, and TNS_END_PERCENT limits how many endpoints are taken.
 
 if {[llength [info procs ::orfs_repair_timing_helper]] == 0} {
     rename ::repair_timing_helper ::orfs_repair_timing_helper

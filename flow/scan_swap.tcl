@@ -50,3 +50,22 @@ if {[llength $plain_left]} {
     utl::error FLW 912 "[llength $plain_left] flops have no scan twin: [lrange $plain_left 0 9]"
 }
 puts "scan swap: $swapped flops replaced"
+
+# STARTING UTILIZATION
+# Taken here, with the scan flops in and before placement repair trades
+# synthesis buffers for its own, and read again by the floorplan check.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set start_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set start_area [expr {$start_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+set starting [expr {100.0 * $start_area / $core_area}]
+set record [open $::env(RESULTS_DIR)/starting_utilization.txt w]
+puts $record [format "%.2f" $starting]
+close $record
+puts [format "starting utilization %.2f%%" $starting]

@@ -44,10 +44,10 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
 # UTILIZATION AND OUTLINE
 
-# The starting utilization counts the synthesized cells only. Cells that the
-# flow adds (ties, port and repair buffers, taps) carry the resizer's names.
-# The floorplan's repair removes some synthesis buffers, so 3 points below the
-# target are accepted.
+# The starting utilization is the floorplan stage's own figure, with the scan
+# flops in and before placement. Placement repair then trades synthesis
+# buffers for its own, which carry the resizer's names, so the synthesized
+# cells that are left are reported beside it.
 
 set added_pattern {^(place|input|output|rebuffer|split|clone|wire|hold|TAP_|PHY_|tie)[0-9_]}
 set cell_area 0.0
@@ -69,12 +69,24 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set starting [expr {100.0 * ($start_area + $macro_area) / $core_area}]
+set remaining [expr {100.0 * ($start_area + $macro_area) / $core_area}]
+set starting_file [file join [file dirname $::env(CHECK_ODB)] starting_utilization.txt]
+set starting 0.0
+if {![file exists $starting_file]} {
+    fail "no starting utilization from the floorplan stage in $starting_file"
+} else {
+    set record [open $starting_file]
+    set text [read $record]
+    close $record
+    if {![regexp {^\s*([0-9.]+)\s*$} $text -> starting]} {
+        fail "unreadable starting utilization in $starting_file"
+    }
+}
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-puts [format "utilization %.1f%% starting (target %s%%), %.1f%% now, %d cells, core %.1f x %.1f um, aspect %.2f" \
-    $starting $::env(UTILIZATION_TARGET) $utilization [llength $cells] [um [$core dx]] [um [$core dy]] $aspect]
-if {$starting > $::env(UTILIZATION_TARGET) + 0.5 || $starting < $::env(UTILIZATION_TARGET) - 3.0} {
+puts [format "utilization %.1f%% starting (target %s%%), %.1f%% now, %.1f%% in synthesized cells, %d cells, core %.1f x %.1f um, aspect %.2f" \
+    $starting $::env(UTILIZATION_TARGET) $utilization $remaining [llength $cells] [um [$core dx]] [um [$core dy]] $aspect]
+if {abs($starting - $::env(UTILIZATION_TARGET)) > 0.5} {
     miss floorplan_starting_utilization [format "starting utilization %.1f%% is off the %s%% target" $starting $::env(UTILIZATION_TARGET)]
 }
 # Above 60% the clock tree and hold repair have no room left.
