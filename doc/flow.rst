@@ -45,10 +45,15 @@ content costs nothing.
 Constraints
 -----------
 
-The SDC is written in ps and fF. ``flow/constraints/txsch.sdc`` is what the
-flow reads. It leaves ``scan_en`` free, so that the repair steps also see the
-shift paths. Sign-off reads it followed by ``func.sdc`` for the functional
-mode, and ``shift.sdc`` alone for scan shift.
+The SDC is written in ps and fF. ``flow/constraints/txsch.sdc`` holds the
+block's constraints. Sign-off reads it followed by ``func.sdc`` for the
+functional mode, and ``shift.sdc`` alone for scan shift. The flow reads
+``flow.sdc``, which sources ``txsch.sdc`` and leaves ``scan_en`` free, so that
+the repair steps also see the shift paths. Because ``scan_en`` changes only
+between shift and capture and both modes hold it constant, ``flow.sdc`` gives
+it an input delay of 0 instead of the west budget. With the west budget its
+tree to the 11,700 scan flops failed about 9,000 scan-enable pins after
+placement (run r07).
 
 .. list-table:: Constraints by mode
    :header-rows: 1
@@ -157,9 +162,12 @@ Floorplan
 ---------
 
 ``flow/core_size.tcl`` derives the core from the synthesized netlist before
-the floorplan is initialized. The cell area is counted with every flop at the
-size of its scan twin, the macros are added, and the sum is divided by the 48%
-starting utilization. The core is then cut at 4:1 to whole rows and sites,
+the floorplan is initialized. It first removes dead logic, as the flow does
+right after it (2,017 cells in run r07). The cell area is counted with every
+flop at the size of its scan twin, the macros are added, and the sum is
+divided by the 48% starting utilization. The floorplan stage records the
+utilization it reaches after the scan swap in
+``starting_utilization.txt`` beside its database. The core is then cut at 4:1 to whole rows and sites,
 with a margin of 2.16 um to the die.
 
 ``flow/floorplan.tcl`` places the nine register files in one row on the south
@@ -242,6 +250,12 @@ reads the flow SDC again (through ``FLOW_SDC``, because the flow unsets
 with a hold margin of 20 ps before it legalizes the placement again. Both
 corners carry the register files' Liberty view.
 
+Setup repair after the tree and after global route is bounded by
+``flow/repair_bound.tcl``. The installed resizer counts ``-max_iterations``
+per endpoint, so each endpoint gets at most ``REPAIR_MAX_ITERATIONS`` (1,500)
+moves. Without the bound, the repair of run r06 sat at -640 ps for 550
+iterations and did not end.
+
 SLVT cap
 --------
 
@@ -299,8 +313,9 @@ the clock arrivals, and ``make layout-image`` draws the latest database into
   that is not fixed, off the site grid, outside the core or overlapping
   another, and an unconnected supply pin or grid.
 - ``scripts/check_floorplan.tcl`` holds the design to the floorplan and scan
-  targets: starting utilization from 45% to 48.5% (the floorplan's repair
-  removes some synthesis buffers), at most 60% in all, aspect 4:1, the macro
+  targets: the floorplan's starting utilization within half a point of 48%
+  (placement repair then trades synthesis buffers for its own, and the share
+  of synthesized cells left is reported beside it), at most 60% in all, aspect 4:1, the macro
   row and its pairs, the soft blockages, no cell in a halo once placement is
   legal, pin sides and layers,
   routing layers M2 to M7, 16 complete chains with clean clocks and the
