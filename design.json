@@ -61,7 +61,8 @@
       "+test=shaping",
       "+test=directed",
       "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=wake"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1675,7 +1675,9 @@ module txsch_tb;
     int busy[$];
     int doorbell_latency;
     int race_latency_max;
+    int other;
     longint count;
+    int batch[$];
     bit [31:0] data;
     bit [31:0] squashes;
     bit [11:0] unlisted[6] = '{12'h003, 12'h0ff, 12'h1a0, 12'h3ff, 12'hc00, 12'hfff};
@@ -1811,6 +1813,39 @@ module txsch_tb;
     $display("FIGURE doorbell_beside_pick_cycles %0d", race_latency_max);
     check_idle(200, "after the doorbells that repeat pidx");
 
+    // Doorbells to the bank of a queue picked every cycle, while another queue commits a burst
+    // The busy queue leaves its bank no free write cycle, so each of its doorbells books one. Its own
+    // completions are held, so the held selections of the other queue, released as it starts,
+    // commit in a burst with a K1 booking in every cycle. The other queue takes each bank in turn.
+    latency_min = 8;
+    latency_max = 8;
+    set_queue(12'h0c5, 1'b1, 0);
+    for (int b = 0; b < 8; b++) begin
+      if (b == 5) begin
+        continue;
+      end
+      other = 12'h0d0 + b;
+      set_queue(other, 1'b1, 0);
+      hold_queue[other] = 1'b1;
+      post_more(other, 12);
+      wait_requests(other, 12, 300);
+      hold_queue[12'h0c5] = 1'b1;
+      count = queue_request_count[12'h0c5];
+      post_more(12'h0c5, 40);
+      while (queue_request_count[12'h0c5] == count) begin
+        @(posedge clk);
+      end
+      hold_queue[other] = 1'b0;
+      release_held(other);
+      for (int i = 0; i < 12; i++) begin
+        post_more(12'h0c5, 1);
+      end
+      wait_doorbells();
+      hold_queue[12'h0c5] = 1'b0;
+      release_held(12'h0c5);
+      wait_drained(1000);
+    end
+
     // Completions for a free tag and with a wrong qid echo
     latency_min = 10;
     latency_max = 10;
@@ -1893,11 +1928,16 @@ module txsch_tb;
     end
 
     // Every queue parks on its class and is woken by the recovery
-    // Classes 1 to 31 refill 128 bytes every 32 cycles, so each 256-byte commit leaves the class
-    // overdrawn for two refill periods and nearly every pick finds it so. Every queue is enabled
-    // before the doorbells, so the classes meet the whole load at once. Twenty-four unshaped queues in
-    // group 31 keep the picker busy, because an idle picker picks a failing selection again while it
-    // is in flight and would hide a lost wake-up.
+    // Classes 1 to 31 refill 128 bytes every 32 cycles. Each is first charged 16,384 bytes by one
+    // of its queues, which keeps it overdrawn for 4,096 cycles, longer than the doorbells of all
+    // queues take, so the first pick of every queue parks it. After that each 256-byte commit leaves
+    // the class overdrawn for two refill periods. Twenty-four unshaped queues in group 31 keep the
+    // picker busy, because an idle picker picks a failing selection again while it is in flight and
+    // would hide a lost wake-up.
+    // A reset first brings every bucket to zero, because the register writes above let some classes
+    // refill far above any burst set here.
+    clk_reset(4);
+    wait_clear();
     length_min = 256;
     length_max = 256;
     for (int c = 1; c < 32; c++) begin
@@ -1915,11 +1955,19 @@ module txsch_tb;
     for (int q = 0; q < 12'h3e8; q++) begin
       set_queue(q, 1'b1, 1 + q % 31);
     end
+    for (int q = 0; q < 31; q++) begin
+      queue_length[q] = 16'd16384;
+      post_more(q, 1);
+    end
+    for (int q = 0; q < 31; q++) begin
+      wait_granted(q, 500, "charging its class");
+      queue_length[q] = '0;
+    end
     for (int q = 0; q < 12'h3e8; q++) begin
       post_more(q, 2);
     end
     waited = 0;
-    while (!all_granted(0, 12'h3e8)) begin
+    while (doorbell_fifo.size() != 0 || !all_granted(0, 12'h3e8)) begin
       @(posedge clk);
       waited++;
       if (waited > 20000) begin
@@ -1927,20 +1975,44 @@ module txsch_tb;
       end
     end
 
-    // One queue per group parks on its debt and is woken by its own commit
-    // An estimate of 2,048 against DEBT_LIMIT 4,095 allows one selection in flight.
-    reg_write(ADDR_CLASS_CFG + 12'd1, {1'b0, 2'b0, 13'd2048, 16'd0});
-    reg_write(ADDR_DEBT_LIMIT, 32'd4095);
-    latency_min = 4;
-    latency_max = 20;
-    for (int g = 0; g < 31; g++) begin
-      set_queue(g * 33, 1'b1, 1);
-      post_more(g * 33, 4);
+    // Every queue parks on its debt and is woken by its own commit
+    // An estimate of 2,048 against DEBT_LIMIT 4,095 allows one selection in flight, which is held
+    // until the second selection has parked. A batch holds one queue of every group and the busy
+    // queues are drained first, so no other commit in the group is near, and 32 batches take every
+    // queue position once.
+    topup_queues.delete();
+    wait_drained(20000);
+    latency_min = 16;
+    latency_max = 16;
+    for (int c = 0; c < 32; c++) begin
+      reg_write(ADDR_CLASS_CFG + 12'(c), {1'b0, 2'b0, 13'd2048, 16'd0});
     end
-    wait_doorbells();
-    for (int g = 0; g < 31; g++) begin
-      wait_granted(g * 33, 3000, "parked on its debt with one selection in flight");
+    for (int k = 0; k < 32; k++) begin
+      batch.delete();
+      for (int g = 0; g < 32; g++) begin
+        batch.push_back(g * 32 + (g + k) % 32);
+      end
+      foreach (batch[i]) begin
+        hold_queue[batch[i]] = 1'b1;
+        post_more(batch[i], 2);
+      end
+      wait_doorbells();
+      foreach (batch[i]) begin
+        wait_requests(batch[i], 1, 300);
+      end
+      wait_cycles(40);
+      foreach (batch[i]) begin
+        hold_queue[batch[i]] = 1'b0;
+        release_held(batch[i]);
+      end
+      foreach (batch[i]) begin
+        wait_granted(batch[i], 400, "after its own commit, parked on its debt");
+      end
     end
+    for (int c = 0; c < 32; c++) begin
+      reg_write(ADDR_CLASS_CFG + 12'(c), 32'h0001_0000);
+    end
+    topup_queues = busy;
 
     // A ready queue of another group beside eight busy queues of group 31, at a fixed round trip
     // The commits of the busy queues mask their banks in a fixed pattern, and the ready queue
@@ -1965,6 +2037,70 @@ module txsch_tb;
     end
     return 1'b1;
   endfunction
+
+  // Wake-ups of parked queues, lost and spurious
+  // A parked queue is released only by its own commit, its class's recovery or a wake of every
+  // queue. Spurious releases are seen as picks lost by one queue that runs at one selection per cycle.
+  task automatic test_wake();
+    int chargers[$];
+    int recovery_order[9] = '{29, 25, 21, 17, 13, 9, 5, 31, 28};
+    int busy_queue;
+    int parked_queue;
+    longint first;
+    longint count;
+
+    set_quiet_traffic();
+    latency_min = 16;
+    latency_max = 16;
+    length_min = 64;
+    length_max = 512;
+
+    // A class 0 queue parked on its debt while nine classes recover, and one queue picked every cycle
+    // The classes are charged so that they recover about two refill periods apart in the order
+    // given, which steps the wake-up order through every part of the class range. No queue is
+    // parked on them, so their recoveries must cost no pick.
+    busy_queue = 12'h041;
+    parked_queue = 12'h1c2;
+    reg_write(ADDR_CLASS_CFG + 12'd0, {1'b0, 2'b0, 13'd3000, 16'd0});
+    set_queue(parked_queue, 1'b1, 0);
+    hold_queue[parked_queue] = 1'b1;
+    post_more(parked_queue, 2);
+    wait_requests(parked_queue, 1, 300);
+    foreach (recovery_order[k]) begin
+      chargers.push_back(recovery_order[k] * 32 + 3);
+      set_class(recovery_order[k], 1'b1, 1, 100, 0);
+      set_queue(recovery_order[k] * 32 + 3, 1'b1, recovery_order[k]);
+      queue_length[recovery_order[k] * 32 + 3] = 16'(100 * (2 * k + 1));
+    end
+    set_queue(busy_queue, 1'b1, 20);
+    post_more(busy_queue, 2500);
+    wait_doorbells();
+    wait_cycles(100);
+    foreach (chargers[i]) begin
+      post_more(chargers[i], 1);
+    end
+    wait_doorbells();
+    foreach (chargers[i]) begin
+      wait_granted(chargers[i], 300, "charging its class");
+    end
+    // The overdraw of each charge sets its queue's ready bit at K5, and that pick finds the ring empty
+    wait_cycles(20);
+    first = queue_request_count[busy_queue];
+    wait_cycles(640);
+    count = queue_request_count[busy_queue] - first;
+    $display("FIGURE recovery_window_selections %0d", count);
+    if (count != 640) begin
+      fail($sformatf("queue %0d got %0d selections in 640 cycles while classes recovered with no queue parked on them", busy_queue, count));
+    end
+
+    // The parked queue's commit releases it
+    hold_queue[parked_queue] = 1'b0;
+    release_held(parked_queue);
+    wait_granted(parked_queue, 300, "after its own commit, parked on its debt");
+    reg_write(ADDR_CLASS_CFG + 12'd0, 32'h0001_0000);
+    wait_drained(3000);
+    check_counters();
+  endtask
 
   // Resets alone and together, at their minimum length, in traffic and across a register transfer
   task automatic start_traffic(ref int queues[$]);
@@ -2175,6 +2311,7 @@ module txsch_tb;
       "shaping": test_shaping();
       "directed": test_directed();
       "resets": test_resets();
+      "wake": test_wake();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_pass();
