@@ -176,6 +176,78 @@ The settled cases change the plan, so they were reviewed again in the same way, 
      - It masks only its own bank for one cycle.
      - Bench run ``test=workload`` (register reads during the measurement).
 
+Review of the overdraw squash at K2
+-----------------------------------
+
+The overdraw decision at K1 was the longest path of the block after
+placement (run r07), so the squash of an overdraw moved to K2, applied from a
+registered overdraw, and a miss or empty completion on the port now stops the
+K0 pick of its cycle. The change was reviewed against the requirements and
+the change only, case by case, before it was designed in. The cases that hold
+(completion squash eligibility in 7 cycles, two overdraws of different queues
+in consecutive cycles, an overdraw of a parked queue, a doorbell during K1 to
+K5) are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - high
+     - "The queue's live slots other than the committed one" either leaves the dropped commits B and C unfreed or frees an older held slot of the queue.
+     - The K2 squash takes the committed slot's column of the order matrix as of K1, plus a slot of the queue filled at K1, limited to busy and not dead slots.
+     - Bench runs ``test=shaping`` and ``test=random`` (overdraws with queued commits of one queue); no directed case.
+   * - K2
+     - high
+     - A dropped commit registers an overdraw of its own, and the second squash restores a younger snapshot over the right one.
+     - A dropped commit registers no overdraw and counts no squash. Its bank booking for K5 stays, because it comes from registers, and costs one write cycle.
+     - As K1.
+   * - K3
+     - high
+     - The oldest squashed slot is freed at K2 and reallocated while K3 reads its snapshot.
+     - No change. A freed slot is taken at P1 and its snapshot written at P3, two cycles later, so the write cannot meet the K3 or C3 read.
+     - Argument only.
+   * - K4
+     - high
+     - An ok completion of a slot at C1 in the K2 cycle leaves the slot dead and done, never freed.
+     - A completion accepted on a slot in the squash cycle frees it.
+     - As K1.
+   * - K5
+     - high
+     - A miss that reaches C1 after K2 has marked its slot dead squashes again.
+     - Already held: a completion of a dead slot frees it and squashes nothing.
+     - Bench run ``test=squash``.
+   * - K6
+     - high
+     - The K1 fallback to the snapshot of a selection at P3 also counts a selection that another open window cancels.
+     - Already held: only a P3 selection that fills its slot counts.
+     - As K1.
+   * - K7
+     - medium
+     - The third commit C is picked at K0 in the K2 cycle while K2 frees its slot.
+     - K0 skips the slots being squashed in the K2 cycle, so C is not picked.
+     - As K1.
+   * - K8
+     - medium
+     - A register write of the queue's class during the overdraw.
+     - Already held: the charge uses the class recorded in the slot. Bucket levels are read-only from the register port.
+     - Bench run ``test=directed`` (class writes with selections in flight).
+   * - K9 to K11
+     - medium
+     - A restore over a doorbell's pidx, P2 forwarding from a cancelled P3 selection, and the last cycle of the window.
+     - Already held: the restore writes only ``fidx`` and ``issued`` with a mask, forwarding takes only performed writes, and the window includes K5.
+     - Bench runs ``test=squash`` and ``test=directed``.
+   * - K12
+     - low
+     - The port's completion status now reaches the K0 pick enable without a register.
+     - None in the RTL. The path has about 605 ps after the north input budget and is read in the placed timing.
+     - Placed timing of each flow run.
+
 Found in verification
 ---------------------
 
@@ -196,5 +268,5 @@ Found in verification
    * - V2
      - medium
      - A queue that fails its debt or bucket check stays re-pickable from P1 to P3 (the re-pick stop covers only ring and enable failures), so with nothing else ready it is picked every cycle while parked.
-     - Not fixed yet. The re-pick stop should also cover debt and bucket failures.
-     - Not visible at the ports, because ``SELECT_COUNT`` counts issued selections only.
+     - A failure of any P2 check (ring, enable, debt or bucket) makes the queue's younger in-flight selections not re-pickable.
+     - Not visible at the ports, because ``SELECT_COUNT`` counts issued selections only. The ten bench runs pass with the fix; no check observes the re-pick itself.

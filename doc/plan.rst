@@ -146,7 +146,7 @@ One selection enters per cycle.
   When no ready queue is eligible, a queue that is in P1, P2 or P3 is picked
   again, oldest first, and the ready bits are left alone. A selection is not
   offered for a re-pick while its queue is in a squash window, or once an
-  older selection of its queue has failed the ring or enable check.
+  older selection of its queue has failed any of the P2 checks.
 * **P1 read.** The row address goes to the queue's bank and the lowest free
   slot is taken from the allocator. Writes performed on the bank in this
   cycle are not in the read data, so those of the same queue are captured
@@ -211,16 +211,18 @@ Completion path
 Completions are never stalled.
 
 * **C0.** ``fetch_cpl`` is registered at the port. A miss or empty status
-  stops commits in this cycle.
-  Completions are ignored until the context clear has finished.
+  stops commits in this cycle, and also in the cycle before, when it is on
+  the port. The qid echo is compared with the qid that the slot will hold
+  at C1. Completions are ignored until the context clear has finished.
 * **C1.** The slot is looked up by tag. A completion is accepted only on a
   busy slot that is neither done nor committed and whose qid equals the echo.
   An ok completion records its length and marks the slot done. A miss or
   empty status squashes the slot and every younger live slot of the queue
   (the column of the order matrix), marks them dead, frees those that have
   already completed, and clears the queue's parked bit in the next cycle. A
-  completion on a
-  dead slot frees it. Anything else is dropped and counted in
+  completion on a dead slot frees it and squashes nothing, whatever its
+  status. An accepted completion of a slot that an overdraw squashes in the
+  same cycle frees the slot. Anything else is dropped and counted in
   ``DROP_COUNT``. A miss or empty status books the bank of the echoed qid
   for C5, from the C0 register.
 * **C2.** The snapshot read address is registered.
@@ -238,27 +240,38 @@ Commit path
 -----------
 
 * **K0.** Among the live, done slots that are the oldest of their queue, the
-  first after the previous pick is picked, provided no miss is at C0, a
-  grant entry is free and the slot's bank is not taken by a waiting writer
-  that can book it in the next cycle. The pick marks the slot committed,
-  which frees the next slot of its queue to commit in the following cycle.
+  first after the previous pick is picked, provided no miss is at C0 or on the
+  port, a grant entry is free and the slot's bank is not taken by a waiting
+  writer that can book it in the next cycle. Slots squashed by an overdraw
+  in this cycle are skipped. The pick marks the slot committed, which frees
+  the next slot of its queue to commit in the following cycle.
 * **K1.** The bank is booked for K5 from the K1 registers, also for a
-  commit that is dropped in this cycle. The length is charged to the class recorded in the slot and the
-  grant is queued. If the charge overdraws the bucket, the queue's live
-  slots are squashed as at C1, with the committed slot kept. A slot of the
-  same queue that K0 picks in this cycle is among them. Its commit is
-  dropped one cycle later, at its own K1, where it charges nothing, queues
-  no grant, writes no ``committed`` and returns its grant credit. Every
-  overdraw counts in ``SQUASH_COUNT``, also one that finds nothing to
-  squash.
-* **K2.** The slot of the oldest squashed selection is registered as the
-  snapshot address. That slot is the one squashed slot whose order row is
-  empty once the committed slot no longer counts.
+  commit that is dropped in this cycle. The length is charged to the class
+  recorded in the slot and the grant is queued. A charge that overdraws the
+  bucket is registered with the queue. The slot of the oldest selection that
+  the squash will take is found here and registered as the snapshot
+  address. That slot is the one live slot after the committed one whose
+  order row is empty once the committed slot no longer counts. Failing
+  that, a selection of the queue that fills its slot at P3 in this cycle
+  is restored from its own snapshot, which is written in the same cycle.
+* **K2.** The overdraw squashes the queue's slots after the committed one:
+  the column of the committed slot as it was at K1, and a slot of the queue
+  filled at P3 in the K1 cycle, whose order row was written without the
+  committed slot. The victims that are busy and not dead are marked dead,
+  and those completed are freed. A slot of the queue that K0 picked in the
+  K1 cycle is among them, and its commit is dropped in this cycle, at its
+  own K1, where it charges nothing, queues no grant, writes no
+  ``committed`` and returns its grant credit. Every overdraw counts in
+  ``SQUASH_COUNT``, also one that finds nothing to squash.
 * **K3.** The snapshot is read.
 * **K4.** The snapshot word is registered.
 * **K5.** ``committed`` is written, merged with the restore when there is
   one. The queue's ready bit is set if it was squashed, and a parked queue
   is woken by the commit.
+
+A C1 squash and a K2 squash never fall in one cycle, because a miss on the
+port stops the K0 pick two cycles before its C1. The C0 rule keeps the K3
+snapshot read and the K5 write off the C3 read and the C5 write.
 
 The grant queue has four entries, the port register and a three-entry ring
 buffer. A slot is freed one cycle after its grant is accepted.
@@ -266,31 +279,33 @@ buffer. A slot is freed one cycle after its grant is accepted.
 Squash window
 -------------
 
-From the squash at C1 or K1 until the restore at C5 or K5, a selection of the
-squashed queue that reaches P3 is cancelled: no fetch, no fill, no re-arm and
-no park. Its slot and credit are returned. Such a selection merged the
-context at P2 before the restore was visible. A selection whose P2 falls in
-the restore cycle or later merges the restore and goes ahead.
+From the squash at C1 until the restore at C5, and from K2 until K5 for an
+overdraw, a selection of the squashed queue that reaches P3 is cancelled: no
+fetch, no fill, no re-arm and no park. Its slot and credit are returned. Such
+a selection merged the context at P2 before the restore was visible. A
+selection whose P2 falls in the restore cycle or later merges the restore and
+goes ahead.
 
-The write-back of a selection that is at P3 in the squash cycle itself is
-still performed, because the cancel decision arrives late in that cycle. The
-restore overwrites it four cycles later, and every read of the queue in
-between is cancelled. In the later cycles of the window the write-back is
-suppressed.
+The write-back of a selection that is at P3 in the C1 cycle itself is still
+performed, because the squash is known only late in that cycle. The restore
+overwrites it four cycles later, and every read of the queue in between is
+cancelled. In the later cycles of the window the write-back is suppressed.
+The overdraw is registered at K1, so the P3 selection of the K2 cycle is
+cancelled whole, write-back included. A selection at P3 in the K1 cycle
+fills its slot and writes back, and is squashed at K2.
 
-An overdraw that leaves no younger live slot restores nothing, except when a
-selection of the queue is at P3 in the K1 cycle. Its write-back is then
-undone by restoring from that selection's own snapshot, which was written in
-the same cycle. In every case the squash sets the queue's ready bit at C5 or
-K5.
+An overdraw that leaves no younger slot restores nothing, except when a
+selection of the queue fills its slot at P3 in the K1 cycle. Its write-back
+is then undone by restoring from that selection's own snapshot. In every
+case the squash sets the queue's ready bit at C5 or K5.
 
-The re-arm and the park of a selection at P3 do not wait for a squash of that
-same cycle, which is known only late from the charge. A re-arm then sets the
-ready bit early, and the pick it allows is cancelled inside the window. A park
-is lifted in the next cycle, because the ready set applies the squash's unpark
-one cycle late, and the group's mask bit for the class is left set, which at
-worst wakes the group once more. Such a selection returns its fetch credit one
-cycle after P3, and the credit assertion counts that return.
+The re-arm and the park of a selection at P3 do not wait for a C1 squash of
+that same cycle, which is known only late from the lookup. A re-arm then sets
+the ready bit early, and the pick it allows is cancelled inside the window. A
+park is lifted in the next cycle, because the ready set applies the squash's
+unpark one cycle late, and the group's mask bit for the class is left set,
+which at worst wakes the group once more. Such a selection returns its fetch
+credit one cycle after P3, and the credit assertion counts that return.
 
 Context bank write port
 -----------------------
@@ -303,7 +318,10 @@ Each bank takes one write per cycle. In order of priority:
 #. The issue write-back. P0 masks banks booked three cycles ahead, so it
    never meets another queue's restore or commit. It may meet a commit of its
    own queue, and the two are then written as one masked write.
-#. A doorbell or register write, oldest first. Each takes a free cycle. After
+#. A doorbell or register write, oldest first. Each takes a free cycle. A
+   register write also gives way to a selection at P3 that writes nothing,
+   because it is decided from the P3 valid bit before the checks of that
+   selection are known. After
    waiting four cycles it books its bank four cycles ahead, through the P0
    mask and the K0 filter, so it is performed at the latest in its eighth
    cycle. A miss that books the same bank at C1 in that same cycle wins, and
@@ -334,7 +352,7 @@ Parking and wake-up
   mask of those groups is cleared. Queues of other classes in a woken group
   are picked once and park again.
 * A commit of a parked queue wakes it.
-* A squash clears the queue's parked bit one cycle after C1 or K1 and sets
+* A squash clears the queue's parked bit one cycle after C1 or K2 and sets
   its ready bit at C5 or K5.
 
 Doorbells and register access
@@ -374,8 +392,9 @@ Ready and parked bits:
   cycles before it. The failing check at P2 may have read the context from
   before such an event, and the event would otherwise be lost.
 * A selection cancelled from an earlier cycle of a squash window never
-  parks. One cancelled by a squash of its own P3 cycle is parked for one
-  cycle and then unparked with the squash (see Squash window).
+  parks, nor does one cancelled by an overdraw at K2. One cancelled by a C1
+  squash of its own P3 cycle is parked for one cycle and then unparked with
+  the squash (see Squash window).
 * The commit wake-up of a parked queue is given at K5, when its
   ``committed`` write is performed, so the forwarding merge needs no
   commits in K1 to K4.
@@ -393,9 +412,10 @@ Forwarding and credits:
   equal the queued requests plus the selections in P2 and P3 plus the
   request handshaken in the previous cycle.
 * A selection can be re-picked only while it is not cancelled, its queue is
-  in no squash window, and no selection of its queue has failed the ring or
-  enable check since it was picked. A drained or disabled queue therefore
-  stops being picked.
+  in no squash window, and no selection of its queue has failed a P2 check
+  since it was picked. A drained, disabled or parked queue therefore stops
+  being picked. A debt or bucket failure is known only from the P3
+  register, so the selection one stage behind it is stopped from P2 on.
 
 Squashes and commits:
 
@@ -404,13 +424,16 @@ Squashes and commits:
 * A squash frees at once its own slot and every victim whose completion has
   already been recorded. The other victims become dead and are freed when
   their completions reach C1, including a completion already at C0.
-* A commit leaves the order matrix at K0, so an overdraw at K1 squashes
-  every live slot of the queue, including a slot of the queue that K0 picks
-  in the same cycle, which is then the oldest squashed slot.
+* A commit leaves the order matrix at K0, so an overdraw squashes every
+  slot of the queue after the committed one, including a slot of the queue
+  that K0 picks in the K1 cycle, which is then the oldest squashed slot.
+  The squashed slots are taken from the committed slot's column, not from
+  the live bits, so a dropped commit is squashed and freed too.
 * A charge that leaves the bucket below zero is an overdraw, also when the
   bucket was below zero before.
 * Restores of one queue take effect in the order of their squashes, which
-  the fixed C1 to C5 and K1 to K5 latencies give.
+  the fixed C1 to C5 and K1 to K5 latencies give. The snapshot address of
+  an overdraw is registered at K1, like that of a miss at C1.
 * Every squash sets the queue's ready bit at C5 or K5, with or without a
   restore.
 
@@ -457,7 +480,7 @@ planned 50,000 placed instances. The park tags were then replaced by the
 group and class mask, and the depth is set to 32, the smallest that the
 requirements accept, because even there the count stays above the estimate.
 Our own synthesis of the current RTL at 32 (slow corner, RVT and LVT, before
-any buffering) gives 61,403 cells and 11,713 flops. Placement adds buffers,
+any buffering) gives 69,504 cells and 11,840 flops. Placement adds buffers,
 taps and hold cells to that figure, so 32 is the depth nearest to 50,000
 placed instances. The depth is a parameter of ``txsch`` and is read back in the ``ID`` register.
 
@@ -515,7 +538,9 @@ Most of that budget is wire, because the ready bits are spread over a
 cluster of about 44 x 36 um. ``bank_mask`` is therefore a plain flop whose
 value is formed completely in the previous cycle from the C1 and K1
 registers, the register read booking and the waiting writers, and nothing
-sits between it and the ready set.
+sits between it and the ready set. It is held in nine copies, one for every
+128 queues and one for the pointer searches, so that each copy drives at most
+128 ready bits and can be placed beside them.
 
 **P2.** The macro data arrives 240 ps after the clock, which leaves about
 770 ps for the bank multiplexer, the two forwarding merges and the checks.
@@ -546,9 +571,28 @@ as follows:
 * The commit write and the restore are performed at K5 and C5 and booked
   from the K1 and C1 registers. ``bank_mask`` is then formed from registers
   only, and the K0 search no longer reaches the P0 loop.
-* An overdraw kills the same-queue commit that K0 picks in the overdraw's
-  cycle at that commit's K1, from a registered same-queue flag and the
-  registered overdraw.
+* The overdraw is registered at K1 and squashes at K2. The slot marking,
+  the P3 cancel, the fetch request queue, the unpark and ``SQUASH_COUNT``
+  are driven from that register. Only the restore flag, the snapshot
+  address and the cancel of the K2 cycle's P3 selection are loaded from the
+  overdraw itself, each through one gate.
+* The dropped commit of a slot picked in the K1 cycle comes from a
+  registered same-queue flag and the registered overdraw, and K0 skips the
+  victims of the K2 squash, which are registered at K1.
+* The charge class is a one-hot register loaded at K0. Every class
+  compares its own level with the charge, so the overdraw is an AND-OR of
+  32 single bits, and the level for the charge subtract is an AND-OR of
+  flops. The overdrawn flag of the charged class takes the same compare.
+* The refill clamp compares registers only. The burst less the rate is
+  formed a stage early, and the clamp's three outcomes are formed with and
+  without the charge of the clamp cycle, which picks between them last.
+* The completion's qid echo is compared at C0 with the qid that the slot
+  will hold at C1, so the C1 squash no longer waits for a 43-way qid
+  multiplexer.
+* The allocator keeps the free slot one-hot for the held bits and the slot
+  counts, and encodes it only for P2.
+* The shaper's wake pointer is taken from the prefixes that choose the
+  class, not from the chosen class.
 * The re-arm, the park and the unpark that reach the ready set do not depend
   on the charge of the same cycle (see Squash window), so the 1,024 ready and
   parked bits see no overdraw.
@@ -565,16 +609,134 @@ as follows:
 * The P2 debt check is the sign of ``issued + estimate - committed - limit -
   1 + 8,192 x borrow``, summed in carry-save form with the estimate added
   last, and ``issued + estimate`` uses its own prefix adder.
+* A register write is decided from the P3 valid bit, not from the P3 pass,
+  and its bank and queue compares against the P1 and P3 selections are
+  registered while its address is held. ``config_done`` and the enable and
+  class that it forwards into the P2 checks then come from registers, and the
+  register access address reaches no P2 path. The doorbell still takes the
+  cycle of a failed selection, because its eight-cycle bound needs those
+  cycles, and the write-back enters its done flag at the last gate.
+* A set of a queue in the cycle of its park already sets the ready bit and
+  clears the parked bit, so only the class mask waits for the doorbell and
+  enable sets of that cycle. The park decode of the ready and parked bits
+  reads only registers (the P3 stage, the commit write and the event
+  history).
+* The ready set's group search uses a radix-4 prefix OR (three levels for 64
+  bits) and the row searches a radix-4 prefix over the eight nibbles. The
+  queue number of a pick after the pointer group is selected from four kept
+  partial selects of eight groups each.
+* ``bank_mask`` is held in nine copies (see P0 loop), kept apart in synthesis.
+* A register read takes one more cycle (state ``READ``) before the
+  acknowledge. The class fields are selected by a one-hot copy of the address
+  taken with the request, and the ``QUEUE_STATE`` debt is subtracted in
+  ``READ`` with a prefix adder.
+* The event counters count one cycle after their events, which are
+  registered before they reach the counter clock gates, and the increment
+  uses a prefix AND.
 
 ABC maps for 850 ps in its own delay model and then recovers area on every
 path that meets it, which turns prefix trees back into ripple chains. After
 fanout repair such a chain is the critical path. The prefix levels of the
-commit search, the ready set's group and row searches, the P2 adders and the
-shaper's overdraw compare are therefore kept as nets.
+commit search, the ready set's group and row searches, the P2 adders, the
+shaper's per-class compares and its adders are therefore kept as nets.
 
 With the block synthesized at ``WINDOW_DEPTH`` 32 (slow corner, RVT and LVT,
 ABC at 850 ps), fanout repaired without wires and ideal clocks, the latest
-arrivals at the flops of each unit are:
+arrivals at the flops are given in two tables, one for each set of changes.
+Both were measured on the units' own RTL with the other units as before, so
+the issue rows of the second table stop at the register-write side.
+
+The commit, window, issue and shaper units, before and after the overdraw
+moved to K2 and the shaper was reworked:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Endpoint
+     - Before (ps)
+     - After (ps)
+   * - ``window.busy``
+     - 1,348
+     - 807
+   * - ``window.dead``
+     - 1,241
+     - 700
+   * - ``window.committed``
+     - 1,018
+     - 956
+   * - ``window.slot_ge2``
+     - 1,162
+     - 1,135
+   * - ``window.held``
+     - 983
+     - 868
+   * - ``issue.buffer_count``
+     - 1,378
+     - 838
+   * - ``issue.write_pointer``
+     - 1,375
+     - 825
+   * - ``issue.fetch_req_valid``
+     - 1,323
+     - 767
+   * - ``issue.p3_cancel_held``
+     - 1,224
+     - 750
+   * - ``issue.cancel_return``
+     - 1,238
+     - 769
+   * - ``issue.window_valid``
+     - 1,220
+     - 590
+   * - ``issue.p3_pass``
+     - 1,353
+     - 1,282
+   * - ``issue.p3_park``
+     - 1,311
+     - 1,308
+   * - ``issue.p3_issued``
+     - 1,249
+     - 1,210
+   * - ``issue.p2_no_repick``
+     - 1,017
+     - 945
+   * - ``commit.stage2_restore``
+     - 1,224
+     - 781
+   * - ``commit.overdraw_last``
+     - 1,095
+     - 743
+   * - ``commit.k1_issued``
+     - 1,131
+     - 1,105
+   * - ``commit.charge_select``
+     - 1,112
+     - 1,132
+   * - ``commit.grant_credit``
+     - 1,045
+     - 990
+   * - ``shaper.refilled``
+     - 1,308
+     - 697
+   * - ``shaper.bucket.stored``
+     - 1,203
+     - 929
+   * - ``shaper.selected_level``
+     - 1,199
+     - 929
+   * - ``shaper.pending``
+     - 1,278
+     - 911
+   * - ``shaper.overdrawn``
+     - 1,243
+     - 638
+   * - ``shaper.wake_after``
+     - 1,175
+     - 908
+
+The ready set, register block and context banks, before and after the
+register-write, park, read-data and bank mask changes:
 
 .. list-table::
    :header-rows: 1
@@ -584,59 +746,87 @@ arrivals at the flops of each unit are:
      - Before (ps)
      - After (ps)
    * - ``ready_set.ready``
-     - 1,581
      - 1,083
+     - 1,111
    * - ``ready_set.parked``
-     - 1,556
-     - 1,054
+     - 1,081
+     - 891
+   * - ``ready_set.class_mask``
+     - 1,032
+     - 771
    * - ``ready_set.pointer_bits``
-     - 1,475
      - 1,189
+     - 1,207
+   * - ``ready_set.pick_qid``
+     - 1,217
+     - 1,216
    * - ``ctx_banks.bank_mask``
-     - 1,520
-     - 709
+     - 757
+     - 659
+   * - ``regs.cdc_rdata``
+     - 794
+     - 652
+   * - ``regs.counters.value``
+     - 1,156
+     - 434
    * - ``issue.p3_park``
-     - 1,492
-     - 1,339
+     - 1,311
+     - 1,238
    * - ``issue.p3_pass``
-     - 1,485
-     - 1,343
+     - 1,353
+     - 1,225
    * - ``issue.p3_issued``
-     - 1,412
-     - 1,262
+     - 1,249
+     - 1,117
+   * - ``issue.p2_no_repick``
+     - 1,017
+     - 873
+   * - ``issue.p3_rearm``
+     - 1,071
+     - 1,136
    * - ``issue.fetch_credit``
-     - 1,446
-     - 502
+     - 494
+     - 501
    * - ``commit.k1_issued``
-     - 1,465
-     - 1,198
+     - 1,131
+     - 1,179
    * - ``commit.grant_credit``
-     - 1,281
-     - 1,025
+     - 1,045
+     - 999
    * - ``window.order``
-     - 1,453
-     - 520
+     - 546
+     - 532
    * - ``window.busy``
-     - 1,378
-     - 1,280
+     - 1,348
+     - 1,370
    * - ``window.column_select``
-     - 1,368
-     - 1,099
+     - 1,005
+     - 1,036
    * - ``window.committed``
-     - 1,361
-     - 1,065
+     - 1,018
+     - 1,012
    * - ``shaper.refilled``
-     - 1,415
-     - 1,335
+     - 1,308
+     - 1,374
 
-The same logic can come out about 100 ps apart in two syntheses, because
-ABC's area recovery differs from run to run, so single figures are rough.
+Before the rework ``commit.charge_select`` was the binary class register
+``commit.charge_class``. The same logic can come out about 100 ps apart in
+two syntheses, because ABC's area recovery differs from run to run, so single
+figures are rough. The rework adds about 7,000 cells (69,504 against 62,500
+before), mostly the 32 per-class compares and the kept prefix adders of the
+shaper.
 
-The aim is not met yet. What is left is the ready set's P0 loop (the group
-search and the 32-way multiplexers of the pick), the overdraw itself (the
-32-way level multiplexer and compare in the shaper), which still feeds the
-fill, the slot frees and the fetch request queue at P3, the forwarding
-control into the P2 checks, and the shaper's refill clamp.
+The aim is not met yet. What is left in these units is the K0 pick into the
+K1 registers and the ``committed`` bits (about 1,000 to 1,130 ps), the
+allocator's slot counts (about 1,000 to 1,140 ps), the P2 checks behind the
+forwarding merge (about 1,200 to 1,300 ps, which start at the forwarding
+selects), and the charged level into the 800 bucket flops, the refill
+selection and the wake queue (about 900 to 930 ps).
+
+In the ready set and register block, what is left is the P0 loop (the group
+search, the pointer row search and the 32-way multiplexers of the pick, with
+the fan-out of the clear to the 1,024 ready bits). The forwarding merge
+itself now settles about 500 ps after the clock.
 
 Clocking and floorplan
 ----------------------

@@ -69,12 +69,14 @@ module txsch #(
   logic [63:0] register_read_data;
 
   // COMPLETION PORT REGISTER
+  // A miss on the port also stops the commit pick in its own cycle
   logic        init_done;
   logic        c0_valid;
   logic [5:0]  c0_tag;
   logic [1:0]  c0_status;
   logic [15:0] c0_length;
   logic [9:0]  c0_qid;
+  logic        port_miss;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -83,6 +85,8 @@ module txsch #(
       c0_valid <= fetch_cpl_valid & init_done;
     end
   end
+
+  assign port_miss = fetch_cpl_valid & init_done & (fetch_cpl_data[7:6] != 2'd0);
 
   always_ff @(posedge clk) begin
     c0_tag <= fetch_cpl_data[5:0];
@@ -93,7 +97,7 @@ module txsch #(
 
   // READY SET
   logic        pick_allow;
-  logic [7:0]  bank_mask;
+  logic [8:0][7:0] bank_mask;
   logic [2:0]  inflight_valid;
   logic [29:0] inflight_qid;
   logic        set_rearm_valid;
@@ -108,6 +112,7 @@ module txsch #(
   logic [4:0]  park_class;
   logic        squash_valid;
   logic [9:0]  squash_qid;
+  logic        squash_charge;
   logic        wake_valid;
   logic [4:0]  wake_class;
   logic        wake_all;
@@ -255,6 +260,8 @@ module txsch #(
   logic         snapshot_write;
   logic [63:0]  snapshot_word;
   logic         event_select;
+  logic         overdraw_found;
+  logic [9:0]   overdraw_qid;
 
   txsch_issue issue (
     .clk              (clk),
@@ -304,6 +311,9 @@ module txsch #(
     .fill_valid       (fill_valid),
     .squash_valid     (squash_valid),
     .squash_qid       (squash_qid),
+    .squash_charge    (squash_charge),
+    .overdraw_valid   (overdraw_found),
+    .overdraw_qid     (overdraw_qid),
     .snapshot_write   (snapshot_write),
     .snapshot_word    (snapshot_word),
     .fetch_req_valid  (fetch_req_valid),
@@ -320,6 +330,7 @@ module txsch #(
   logic [SLOTS-1:0][15:0] slot_length;
   logic [SLOTS-1:0]       commit_pick;
   logic                   overdraw_squash;
+  logic                   writeback_same;
   logic                   oldest_squashed_valid;
   logic [5:0]             oldest_squashed_slot;
   logic                   free_valid;
@@ -358,6 +369,7 @@ module txsch #(
     .slot_issued           (slot_issued),
     .slot_length           (slot_length),
     .commit_pick           (commit_pick),
+    .fill_same             (writeback_same),
     .overdraw_squash       (overdraw_squash),
     .oldest_squashed_valid (oldest_squashed_valid),
     .oldest_squashed_slot  (oldest_squashed_slot),
@@ -371,7 +383,7 @@ module txsch #(
 
   // COMMIT
   logic         charge_valid;
-  logic [4:0]   charge_class;
+  logic [31:0]  charge_select;
   logic [15:0]  charge_bytes;
   logic         charge_overdraw;
   logic         snapshot_read;
@@ -389,13 +401,16 @@ module txsch #(
     .c0_valid              (c0_valid),
     .c0_status             (c0_status),
     .c0_bank               (c0_qid[2:0]),
+    .port_miss             (port_miss),
     .commit_ready          (commit_ready),
     .slot_qid              (slot_qid),
     .slot_class            (slot_class),
     .slot_issued           (slot_issued),
     .slot_length           (slot_length),
     .commit_pick           (commit_pick),
+    .overdraw_found        (overdraw_found),
     .overdraw_squash       (overdraw_squash),
+    .overdraw_qid          (overdraw_qid),
     .oldest_squashed_valid (oldest_squashed_valid),
     .oldest_squashed_slot  (oldest_squashed_slot),
     .c1_squash_valid       (c1_squash_valid),
@@ -418,12 +433,14 @@ module txsch #(
     .writeback_valid       (writeback_valid),
     .writeback_qid         (writeback_qid),
     .writeback_slot        (p3_slot),
+    .writeback_same        (writeback_same),
     .charge_valid          (charge_valid),
-    .charge_class          (charge_class),
+    .charge_select         (charge_select),
     .charge_bytes          (charge_bytes),
     .charge_overdraw       (charge_overdraw),
     .squash_valid          (squash_valid),
     .squash_qid            (squash_qid),
+    .squash_charge         (squash_charge),
     .set_restore_valid     (set_restore_valid),
     .set_restore_qid       (set_restore_qid),
     .commit_wake_valid     (commit_wake_valid),
@@ -466,7 +483,7 @@ module txsch #(
     .cfg_rate        (cfg_rate),
     .cfg_burst       (cfg_burst),
     .charge_valid    (charge_valid),
-    .charge_class    (charge_class),
+    .charge_select   (charge_select),
     .charge_bytes    (charge_bytes),
     .charge_overdraw (charge_overdraw),
     .overdrawn       (overdrawn),

@@ -8,6 +8,7 @@ module txsch_commit #(
 
   input  logic                   c0_valid,
   input  logic [1:0]             c0_status,
+  input  logic                   port_miss,
   input  logic [2:0]             c0_bank,
 
   input  logic [SLOTS-1:0]       commit_ready,
@@ -16,7 +17,9 @@ module txsch_commit #(
   input  logic [SLOTS-1:0][12:0] slot_issued,
   input  logic [SLOTS-1:0][15:0] slot_length,
   output logic [SLOTS-1:0]       commit_pick,
+  output logic                   overdraw_found,
   output logic                   overdraw_squash,
+  output logic [9:0]             overdraw_qid,
   input  logic                   oldest_squashed_valid,
   input  logic [5:0]             oldest_squashed_slot,
   input  logic                   c1_squash_valid,
@@ -41,14 +44,16 @@ module txsch_commit #(
   input  logic                   writeback_valid,
   input  logic [9:0]             writeback_qid,
   input  logic [5:0]             writeback_slot,
+  output logic                   writeback_same,
 
   output logic                   charge_valid,
-  output logic [4:0]             charge_class,
+  output logic [31:0]            charge_select,
   output logic [15:0]            charge_bytes,
   input  logic                   charge_overdraw,
 
   output logic                   squash_valid,
   output logic [9:0]             squash_qid,
+  output logic                   squash_charge,
   output logic                   set_restore_valid,
   output logic [9:0]             set_restore_qid,
   output logic                   commit_wake_valid,
@@ -143,9 +148,14 @@ module txsch_commit #(
     assign seen_before[step + 1] = seen_before[step] | (seen_before[step] << (1 << step));
   end
 
+  // A miss on the port stops the pick at its end. Its C1 squash then never meets the K2
+  // squash of an overdraw, because no commit is at K0 two cycles earlier.
+  logic [SLOTS-1:0] pick_line;
+
   assign search_first = search_line & ~seen_before[STEPS];
-  assign commit_pick = search_first[SLOTS-1:0] | search_first[SEARCH-1:SLOTS];
-  assign k0_valid = seen_before[STEPS][SEARCH-1] | search_line[SEARCH-1];
+  assign pick_line = search_first[SLOTS-1:0] | search_first[SEARCH-1:SLOTS];
+  assign commit_pick = pick_line & {SLOTS{~port_miss}};
+  assign k0_valid = (seen_before[STEPS][SEARCH-1] | search_line[SEARCH-1]) & ~port_miss;
 
   // The slots after the pick are the prefix of its own half
   assign rotate_next = seen_before[STEPS][SLOTS] ? seen_before[STEPS][SLOTS-1:0] : seen_before[STEPS][SEARCH-1:SLOTS];
@@ -161,7 +171,7 @@ module txsch_commit #(
     for (int g = 0; g < GROUPS; g++) begin
       group_fields[g] = '0;
       for (int j = 8 * g; j < 8 * g + 8 && j < SLOTS; j++) begin
-        group_fields[g] = group_fields[g] | ({44{commit_pick[j]}} & {slot_qid[j], slot_class[j], slot_issued[j], slot_length[j]});
+        group_fields[g] = group_fields[g] | ({44{pick_line[j]}} & {slot_qid[j], slot_class[j], slot_issued[j], slot_length[j]});
       end
     end
     {k0_qid, k0_class, k0_issued, k0_length} = '0;
@@ -180,7 +190,6 @@ module txsch_commit #(
   logic [5:0]       k1_slot;
   logic [9:0]       k1_qid;
   logic [12:0]      k1_issued;
-  logic             writeback_same;
   logic             restore_needed;
   logic [5:0]       restore_slot;
 
@@ -197,7 +206,7 @@ module txsch_commit #(
       rotate_mask <= '0;
     end else begin
       k1_valid <= k0_valid;
-      overdraw_last <= overdraw_squash;
+      overdraw_last <= overdraw_found;
       if (k0_valid) begin
         rotate_mask <= rotate_next;
       end
@@ -205,17 +214,18 @@ module txsch_commit #(
   end
 
   always_ff @(posedge clk) begin
-    k1_follows <= |(commit_pick & follows);
-    k1_slot <= slot_encode(commit_pick);
+    k1_follows <= |(pick_line & follows);
+    k1_slot <= slot_encode(pick_line);
     k1_qid <= k0_qid;
-    charge_class <= k0_class;
+    charge_select <= 32'd1 << k0_class;
     k1_issued <= k0_issued;
     charge_bytes <= k0_length;
   end
 
-  // An overdraw squashes the next slot of its queue even when K0 picks it in the
-  // same cycle. That commit is dropped one cycle later, at its own K1, to keep the
-  // charge result out of the K0 pick.
+  // An overdraw is registered at K1 and squashes at K2. The next slot of its queue
+  // that K0 picks in the K1 cycle is among the squashed slots, and its commit is
+  // dropped at its own K1, in the K2 cycle. K0 skips the squashed slots in the K2
+  // cycle, so no later commit of the queue needs dropping.
   assign k1_killed = k1_valid & k1_follows & overdraw_last;
 
   // The K5 write is booked from the K1 registers, so the pick stays off bank_mask.
@@ -224,19 +234,25 @@ module txsch_commit #(
   assign commit_reserve_qid = k1_qid;
   assign k1_live = k1_valid & ~k1_killed;
   assign charge_valid = k1_live;
-  assign overdraw_squash = k1_live & charge_overdraw;
+  // The late inputs are kept as nets, so that synthesis leaves the overdraw at the
+  // last gate rather than folding it into the wide OR of the oldest squashed slot.
+  (* keep *) logic charge_result;
+  (* keep *) logic restore_source;
+
+  assign charge_result = charge_overdraw;
+  assign overdraw_found = k1_live & charge_result;
+  assign overdraw_qid = k1_qid;
 
   // With no younger live slot, a write-back of the queue in this same cycle is the
-  // only thing to undo, and its own snapshot holds the values to restore.
+  // only thing to undo, and its own snapshot holds the values to restore. A
+  // write-back in the K1 cycle is never cancelled later in that cycle, because no
+  // C1 squash falls on a K1 cycle.
   assign writeback_same = writeback_valid & (writeback_qid == k1_qid);
-  assign restore_needed = overdraw_squash & (oldest_squashed_valid | writeback_same);
+  assign restore_source = oldest_squashed_valid | writeback_same;
+  assign restore_needed = overdraw_found & restore_source;
   assign restore_slot = oldest_squashed_valid ? oldest_squashed_slot : writeback_slot;
 
-  assign squash_valid = c1_squash_valid | overdraw_squash;
-  assign squash_qid = c1_squash_valid ? c1_squash_qid : k1_qid;
-  assign event_squash = squash_valid;
-
-  // C2 TO C5, K2 TO K5
+  // C2 TO C5, K1 TO K5
   logic        stage2_squash;
   logic        stage2_restore;
   logic        stage2_commit;
@@ -271,7 +287,7 @@ module txsch_commit #(
       reserved_restore <= 1'b0;
       reserved_commit <= 1'b0;
     end else begin
-      stage2_squash <= squash_valid;
+      stage2_squash <= c1_squash_valid | overdraw_found;
       stage2_restore <= c1_squash_valid | restore_needed;
       stage2_commit <= k1_live;
       stage3_squash <= stage2_squash;
@@ -288,7 +304,7 @@ module txsch_commit #(
   end
 
   always_ff @(posedge clk) begin
-    stage2_qid <= squash_qid;
+    stage2_qid <= c1_squash_valid ? c1_squash_qid : k1_qid;
     stage2_committed <= k1_issued;
     stage2_slot <= c1_squash_valid ? c1_squash_slot : restore_slot;
     snapshot_read_slot <= stage2_slot;
@@ -314,6 +330,15 @@ module txsch_commit #(
     reserved_fidx <= snapshot_fidx;
     reserved_issued <= snapshot_issued;
   end
+
+  // SQUASH
+  // A C1 squash acts in its own cycle and an overdraw one cycle later, from the
+  // K2 registers. The two never fall in one cycle.
+  assign overdraw_squash = overdraw_last;
+  assign squash_valid = c1_squash_valid | overdraw_last;
+  assign squash_qid = overdraw_last ? stage2_qid : c1_squash_qid;
+  assign squash_charge = overdraw_last;
+  assign event_squash = squash_valid;
 
   assign snapshot_read = stage3_restore;
   assign set_restore_valid = stage5_squash;
@@ -419,6 +444,7 @@ module txsch_commit #(
     if (rst_n) begin
       assert (!(push && !head_free && buffer_count == 2'(BUFFER_DEPTH)));
       assert (!(c1_squash_valid && k1_valid));
+      assert (!(c1_squash_valid && overdraw_last));
       assert (grant_credit <= 3'(GRANT_DEPTH));
     end
   end

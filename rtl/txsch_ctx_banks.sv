@@ -42,7 +42,7 @@ module txsch_ctx_banks (
   input  logic [2:0]  restore_reserve_bank,
   input  logic        commit_reserve_valid,
   input  logic [9:0]  commit_reserve_qid,
-  output logic [7:0]  bank_mask,
+  output logic [8:0][7:0] bank_mask,  // copies for the ready set
   output logic [7:0]  exclusive_mask,
   output logic        commit_mask_valid,
   output logic [9:0]  commit_mask_qid,
@@ -87,6 +87,7 @@ module txsch_ctx_banks (
   logic       doorbell_first;
   logic [7:0] reserved_hit;
   logic [7:0] writeback_hit;
+  logic [7:0] selection_bank;
   logic       merged;
   logic [7:0] doorbell_request;
   logic [7:0] config_bank_request;
@@ -100,19 +101,60 @@ module txsch_ctx_banks (
   // A commit write and the write-back of the same queue share one masked write
   assign merged = reserved_valid & ~reserved_restore & writeback_valid & (reserved_qid == writeback_qid);
 
+  // A register write gives way to every selection at P3, not only to one that writes
+  // back, so that config_done and the enable and class it forwards into the P2 checks
+  // come from registers. The P3 valid bit and bank are copied here from P1, and the
+  // bank compares of the register write are registered, since its address is held.
+  logic       p2_selection_valid;
+  logic [9:0] p2_read_qid;       // selection now in P2, at P3 in the next cycle
+  logic       p3_selection_valid;
+  logic [2:0] p3_selection_bank;
+  logic [7:0] config_line;
+  logic       config_meets_selection;
+  logic       config_meets_reserved;
+  logic       doorbell_meets_config;
+  logic       doorbell_meets_reserved;
+  logic       doorbell_meets_writeback;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p2_selection_valid <= 1'b0;
+      p3_selection_valid <= 1'b0;
+    end else begin
+      p2_selection_valid <= read_valid;
+      p3_selection_valid <= p2_selection_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    p2_read_qid <= read_qid;
+    p3_selection_bank <= p2_read_qid[2:0];
+    config_line <= bank_decode(1'b1, config_qid[2:0]);
+    config_meets_selection <= p2_selection_valid & (p2_read_qid[2:0] == config_qid[2:0]);
+  end
+
+  assign config_meets_reserved = reserved_valid & config_line[reserved_qid[2:0]];
+  assign doorbell_meets_config = doorbell_valid & config_line[doorbell_qid[2:0]];
+  assign doorbell_meets_reserved = reserved_valid & (reserved_qid[2:0] == doorbell_qid[2:0]);
+  assign doorbell_meets_writeback = writeback_valid & (p3_selection_bank == doorbell_qid[2:0]);
+
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       reserved_hit[b] = reserved_valid & (reserved_qid[2:0] == b[2:0]);
       writeback_hit[b] = writeback_valid & (writeback_qid[2:0] == b[2:0]);
       doorbell_request[b] = doorbell_valid & (doorbell_qid[2:0] == b[2:0]);
-      config_bank_request[b] = config_request & (config_qid[2:0] == b[2:0]);
-      doorbell_go[b] = doorbell_request[b] & ~reserved_hit[b] & ~writeback_hit[b] & (~config_bank_request[b] | doorbell_first);
-      config_go[b] = config_bank_request[b] & ~reserved_hit[b] & ~writeback_hit[b] & (~doorbell_request[b] | ~doorbell_first);
+      config_bank_request[b] = config_request & config_line[b];
+      selection_bank[b] = p3_selection_valid & (p3_selection_bank == b[2:0]);
+      doorbell_go[b] = doorbell_request[b] & ~reserved_hit[b] & ~writeback_hit[b] & (~config_bank_request[b] | doorbell_first | selection_bank[b]);
+      config_go[b] = config_bank_request[b] & ~reserved_hit[b] & ~selection_bank[b] & (~doorbell_request[b] | ~doorbell_first);
     end
   end
 
-  assign doorbell_done = |doorbell_go;
-  assign config_done = |config_go;
+  // The done flags are the OR of the go lines above, formed per writer so that the
+  // write-back enters only at the last gate
+  assign config_done = config_request & ~config_meets_selection & ~config_meets_reserved & ~(doorbell_meets_config & doorbell_first);
+  assign doorbell_done = doorbell_valid & ~doorbell_meets_reserved & ~doorbell_meets_writeback
+                       & ~(config_request & doorbell_meets_config & ~doorbell_first & ~config_meets_selection);
 
   // RESERVATIONS
   // A doorbell or register write that has waited four cycles books its bank four
@@ -180,7 +222,6 @@ module txsch_ctx_banks (
       doorbell_hold <= '0;
       config_hold <= '0;
       commit_block <= '0;
-      bank_mask <= '0;
       exclusive_mask <= '0;
       commit_mask_valid <= 1'b0;
     end else begin
@@ -202,11 +243,6 @@ module txsch_ctx_banks (
       config_hold <= config_hold_next;
       commit_block <= bank_decode(doorbell_aged_next, doorbell_qid[2:0]) | bank_decode(config_aged_next, config_qid[2:0]);
 
-      bank_mask <= bank_decode(restore_reserve_valid, restore_reserve_bank)
-                 | bank_decode(read_reserve_valid, read_reserve_bank)
-                 | bank_decode(commit_reserve_valid, commit_reserve_qid[2:0])
-                 | bank_decode(doorbell_insert, doorbell_qid[2:0])
-                 | bank_decode(config_insert, config_qid[2:0]);
       exclusive_mask <= bank_decode(restore_reserve_valid, restore_reserve_bank)
                       | bank_decode(read_reserve_valid, read_reserve_bank)
                       | bank_decode(doorbell_insert, doorbell_qid[2:0])
@@ -217,6 +253,29 @@ module txsch_ctx_banks (
 
   always_ff @(posedge clk) begin
     commit_mask_qid <= commit_reserve_qid;
+  end
+
+  // P0 MASK
+  // The mask is held in nine copies, one for every 128 queues of the ready set and one
+  // for its pointer searches, so that each copy can be placed beside the bits it masks.
+  // The keep attribute stops synthesis from merging the copies back into one flop.
+  logic [7:0] bank_mask_next;
+
+  assign bank_mask_next = bank_decode(restore_reserve_valid, restore_reserve_bank)
+                        | bank_decode(read_reserve_valid, read_reserve_bank)
+                        | bank_decode(commit_reserve_valid, commit_reserve_qid[2:0])
+                        | bank_decode(doorbell_insert, doorbell_qid[2:0])
+                        | bank_decode(config_insert, config_qid[2:0]);
+
+  for (genvar c = 0; c < 9; c++) begin : bank_mask_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_mask[c] <= '0;
+      end else begin
+        bank_mask[c] <= bank_mask_next;
+      end
+    end
   end
 
   // WRITE PORTS
@@ -308,12 +367,6 @@ module txsch_ctx_banks (
   logic [1:0][9:0]  reader_qid;
   logic [1:0][63:0] reader_data;
 
-  logic [9:0] p2_read_qid;       // selection now in P2, at P3 in the next cycle
-
-  always_ff @(posedge clk) begin
-    p2_read_qid <= read_qid;
-  end
-
   assign reader_valid = {register_read_valid, read_valid};
   assign reader_qid = {register_read_qid, read_qid};
   assign read_data = reader_data[0];
@@ -337,6 +390,7 @@ module txsch_ctx_banks (
     logic        p1_commit_hit;
     logic        p1_config_hit;
     logic        behind_writeback;
+    logic        behind_config;
     logic        p2_doorbell_hit;
     logic        p2_writeback_hit;
     logic        p2_restore_hit;
@@ -354,6 +408,7 @@ module txsch_ctx_banks (
     always_ff @(posedge clk) begin
       late_qid <= reader_qid[r];
       behind_writeback <= reader_qid[r] == p2_read_qid;
+      behind_config <= reader_qid[r] == config_qid;
       late_bank <= bank_decode(reader_valid[r], reader_qid[r][2:0]);
       early_pidx_valid <= p1_doorbell_hit;
       early_pidx <= doorbell_pidx;
@@ -370,7 +425,7 @@ module txsch_ctx_banks (
     assign p2_writeback_hit = writeback_valid & behind_writeback;
     assign p2_restore_hit = reserved_valid & reserved_restore & (reserved_qid == late_qid);
     assign p2_commit_hit = reserved_valid & reserved_commit & (reserved_qid == late_qid);
-    assign p2_config_hit = config_done & (config_qid == late_qid);
+    assign p2_config_hit = config_done & behind_config;
 
     always_comb begin
       macro_word = '0;
@@ -427,6 +482,12 @@ module txsch_ctx_banks (
       assert (!(config_request && config_hold == 3'd1) || config_done);
       assert (!writeback_valid || reader[0].behind_writeback == (writeback_qid == reader[0].late_qid));
       assert (!writeback_valid || reader[1].behind_writeback == (writeback_qid == reader[1].late_qid));
+      assert (!config_done || reader[0].behind_config == (config_qid == reader[0].late_qid));
+      assert (!config_done || reader[1].behind_config == (config_qid == reader[1].late_qid));
+      assert ((writeback_hit & ~selection_bank) == '0);
+      assert (doorbell_done == |doorbell_go);
+      assert (config_done == |config_go);
+      assert (!config_valid || config_line == bank_decode(1'b1, config_qid[2:0]));
       assert (!(doorbell_aged && !doorbell_done && commit_reserve_valid && commit_reserve_qid[2:0] == doorbell_qid[2:0]));
       assert (!(config_aged && !config_done && commit_reserve_valid && commit_reserve_qid[2:0] == config_qid[2:0]));
     end

@@ -53,6 +53,9 @@ module txsch_issue (
 
   input  logic         squash_valid,
   input  logic [9:0]   squash_qid,
+  input  logic         squash_charge,
+  input  logic         overdraw_valid,
+  input  logic [9:0]   overdraw_qid,
 
   output logic         snapshot_write,
   output logic [63:0]  snapshot_word,
@@ -207,7 +210,8 @@ module txsch_issue (
   logic        p3_pass;
   logic        p3_park;
   logic        p3_rearm;
-  logic        p3_dry;
+  logic        p3_failed;
+  logic        p2_failed_behind;
   logic        p2_no_repick;
   logic        p3_no_repick;
   logic        p1_no_repick;
@@ -252,19 +256,21 @@ module txsch_issue (
     p3_pass <= enable & ring_ok & debt_ok & bucket_ok;
     p3_park <= enable & ring_ok & ~(debt_ok & bucket_ok);
     p3_rearm <= pidx != fidx_next;
-    p3_dry <= dry;
     p2_no_repick <= p1_no_repick | (dry & (p2_qid == pick_qid));
-    p3_no_repick <= p2_no_repick;
+    p3_no_repick <= p2_no_repick | p2_failed_behind;
     p3_fidx_next <= fidx_next;
     p3_issued <= (issued ^ estimate) ^ {issued_generate[4][11:0], 1'b0};
   end
 
   // SQUASH WINDOW
-  // A squash at C1 or K1 cancels every selection of its queue that reaches P3 in
-  // that cycle or in the four cycles up to the restore. Those read the context
+  // A squash at C1 cancels every selection of its queue that reaches P3 in that
+  // cycle or in the four cycles up to the restore at C5. Those read the context
   // before the restore was visible. A write-back in the squash cycle itself is let
-  // through, because the restore overwrites it.
+  // through, because the restore overwrites it. An overdraw is found at K1 and
+  // squashes at K2, and its window is K2 to K5. The P3 selection of K2 is cancelled
+  // whole, write-back included, from the overdraw registered at K1.
   logic [3:0]      window_valid;
+  logic [3:0]      window_charge;
   logic [3:0][9:0] window_qid;
   logic            p1_in_window;
   logic            p2_in_window;
@@ -289,15 +295,17 @@ module txsch_issue (
       p3_cancel_held <= 1'b0;
     end else begin
       window_valid <= {window_valid[2:0], squash_valid};
-      p3_cancel_held <= (squash_valid & (squash_qid == p2_qid))
+      p3_cancel_held <= (overdraw_valid & (overdraw_qid == p2_qid))
+                      | (squash_valid & (squash_qid == p2_qid))
                       | (window_valid[0] & (window_qid[0] == p2_qid))
                       | (window_valid[1] & (window_qid[1] == p2_qid))
-                      | (window_valid[2] & (window_qid[2] == p2_qid));
+                      | (window_valid[2] & ~window_charge[2] & (window_qid[2] == p2_qid));
     end
   end
 
   always_ff @(posedge clk) begin
     window_qid <= {window_qid[2:0], squash_qid};
+    window_charge <= {window_charge[2:0], squash_charge};
   end
 
   assign p1_in_window = in_window(window_valid, window_qid, pick_qid);
@@ -324,9 +332,12 @@ module txsch_issue (
   assign park_qid = p3_qid;
   assign park_class = p3_class;
 
-  // A queue that has just failed its ring or enable check is not picked again
-  // through its younger selections
-  assign p1_no_repick = p3_valid & p3_dry & (p3_qid == pick_qid);
+  // A queue that has just failed a check is not picked again through its younger
+  // selections. A debt or bucket failure is known only from the P3 register, so
+  // the selection right behind it is stopped at P2 and marked for P3 from there.
+  assign p3_failed = p3_valid & ~p3_pass;
+  assign p1_no_repick = p3_failed & (p3_qid == pick_qid);
+  assign p2_failed_behind = p3_failed & (p3_qid == p2_qid);
 
   // A re-pick may share its bank with a commit of its own queue, since the two
   // writes merge, but not with a restore, a waiting writer or another queue's commit.
@@ -335,7 +346,7 @@ module txsch_issue (
   endfunction
 
   assign inflight_valid[0] = pick_valid & ~p1_in_window & ~p1_no_repick & ~repick_blocked(pick_qid);
-  assign inflight_valid[1] = p2_valid & ~p2_in_window & ~p2_no_repick & ~repick_blocked(p2_qid);
+  assign inflight_valid[1] = p2_valid & ~p2_in_window & ~p2_no_repick & ~p2_failed_behind & ~repick_blocked(p2_qid);
   assign inflight_valid[2] = writeback_valid & ~p3_no_repick & ~repick_blocked(p3_qid);
   assign inflight_qid = {p3_qid, p2_qid, pick_qid};
 
@@ -431,7 +442,11 @@ module txsch_issue (
     if (rst_n) begin
       assert (4'(FETCH_DEPTH) - fetch_credit == {3'd0, p2_valid} + {3'd0, p3_valid} + {3'd0, fetch_req_valid} + {1'b0, buffer_count} + {3'd0, pop_last} + {3'd0, cancel_return});
       assert (fetch_credit <= 4'(FETCH_DEPTH));
-      assert (p3_cancel_held == in_window(window_valid, window_qid, p3_qid));
+      assert (p3_cancel_held == ((squash_valid & squash_charge & (squash_qid == p3_qid))
+                                 | (window_valid[0] & (window_qid[0] == p3_qid))
+                                 | (window_valid[1] & (window_qid[1] == p3_qid))
+                                 | (window_valid[2] & (window_qid[2] == p3_qid))
+                                 | (window_valid[3] & ~window_charge[3] & (window_qid[3] == p3_qid))));
       assert (!(selection_issued && !head_free && buffer_count == 3'(BUFFER_DEPTH)));
     end
   end

@@ -4,7 +4,7 @@ module txsch_ready_set (
   input  logic        rst_n,
 
   input  logic        pick_allow,
-  input  logic [7:0]  bank_mask,
+  input  logic [8:0][7:0] bank_mask,  // copy k for groups 4k to 4k+3, copy 8 for the pointer searches
   input  logic [2:0]  inflight_valid,
   input  logic [29:0] inflight_qid,
 
@@ -66,15 +66,17 @@ module txsch_ready_set (
   endfunction
 
   // ELIGIBLE BITS
-  logic [31:0] keep_all;
-  logic [31:0] keep_high;
+  logic [7:0][31:0] keep_quarter;
+  logic [31:0]      keep_all;
+  logic [31:0]      keep_high;
 
-  always_comb begin
-    for (int b = 0; b < 32; b++) begin
-      keep_all[b] = ~bank_mask[b % 8];
-      keep_high[b] = ~bank_mask[b % 8] & pointer_bits[b];
-    end
+  // Bit b of a group belongs to bank b modulo 8
+  for (genvar k = 0; k < 8; k++) begin : quarter
+    assign keep_quarter[k] = ~{4{bank_mask[k]}};
   end
+
+  assign keep_all = ~{4{bank_mask[8]}};
+  assign keep_high = keep_all & pointer_bits;
 
   // PICK IN EVERY GROUP
   logic [31:0][31:0] eligible;
@@ -86,10 +88,10 @@ module txsch_ready_set (
   // synthesis does not chain them across the group.
   for (genvar g = 0; g < 32; g++) begin : group_pick
     (* keep *) logic [7:0]      nibble_any;
-    (* keep *) logic [3:0][7:0] nibble_seen;
+    (* keep *) logic [2:0][7:0] nibble_seen;
     logic [31:0]                after;
 
-    assign eligible[g] = ready[g] & keep_all;
+    assign eligible[g] = ready[g] & keep_quarter[g / 4];
 
     for (genvar n = 0; n < 8; n++) begin : nibble
       assign nibble_any[n] = |eligible[g][4*n +: 4];
@@ -97,15 +99,14 @@ module txsch_ready_set (
 
     assign nibble_seen[0] = nibble_any << 1;
 
-    for (genvar step = 0; step < 3; step++) begin : nibble_prefix
-      assign nibble_seen[step + 1] = nibble_seen[step] | (nibble_seen[step] << (1 << step));
-    end
+    assign nibble_seen[1] = nibble_seen[0] | (nibble_seen[0] << 1) | (nibble_seen[0] << 2) | (nibble_seen[0] << 3);
+    assign nibble_seen[2] = nibble_seen[1] | (nibble_seen[1] << 4);
 
     for (genvar j = 0; j < 32; j++) begin : bit_after
-      assign after[j] = nibble_seen[3][j / 4] | (|(eligible[g][4*(j/4) +: 4] & 4'((4'd1 << (j % 4)) - 4'd1)));
+      assign after[j] = nibble_seen[2][j / 4] | (|(eligible[g][4*(j/4) +: 4] & 4'((4'd1 << (j % 4)) - 4'd1)));
     end
 
-    assign any_all[g] = nibble_seen[3][7] | nibble_any[7];
+    assign any_all[g] = |nibble_any;
     assign first_all[g] = eligible[g] & ~after;
     assign index_all[g] = encode(first_all[g]);
   end
@@ -134,34 +135,50 @@ module txsch_ready_set (
 
   // GROUP SEARCH
   // Later groups first, then every group from 0, which ends with the low part of the
-  // pointer group. Both are searched as one line of 64 bits, and every step of its
-  // prefix OR is kept as a net so that synthesis does not fold it into a chain.
+  // pointer group. Both are searched as one line of 64 bits with a radix-4 prefix OR,
+  // and every step is kept as a net so that synthesis does not fold it into a chain.
   logic [31:0] request_later;
   logic [63:0] group_line;
   logic [63:0] group_first;
   logic        found;
   logic [31:0] group_wrap;
-  logic [4:0]  index_wrap;
+  logic [9:0]  index_wrap;       // group and bit of the wrapped pick
 
-  (* keep *) logic [6:0][63:0] group_seen;
+  (* keep *) logic [3:0][63:0] group_seen;
 
   assign request_later = pointer_later_groups & any_all;
   assign group_line = {any_all, request_later};
   assign group_seen[0] = group_line << 1;
 
-  for (genvar step = 0; step < 6; step++) begin : group_prefix
-    assign group_seen[step + 1] = group_seen[step] | (group_seen[step] << (1 << step));
+  for (genvar step = 0; step < 3; step++) begin : group_prefix
+    localparam int DISTANCE = 1 << (2 * step);
+
+    assign group_seen[step + 1] = group_seen[step]
+                                | (group_seen[step] << DISTANCE)
+                                | (group_seen[step] << (2 * DISTANCE))
+                                | (group_seen[step] << (3 * DISTANCE));
   end
 
   always_comb begin
-    group_first = group_line & ~group_seen[6];
-    found = group_seen[6][63] | any_all[31];
+    group_first = group_line & ~group_seen[3];
+    found = group_seen[3][63] | any_all[31];
     group_wrap = group_first[31:0] | group_first[63:32];
-    index_wrap = '0;
-    for (int g = 0; g < 32; g++) begin
-      index_wrap = index_wrap | (index_all[g] & {5{group_wrap[g]}});
+  end
+
+  // The index multiplexer is an OR of four kept partial selects of eight groups each,
+  // because synthesis otherwise builds it as a chain of wide ORs.
+  (* keep *) logic [3:0][9:0] wrap_partial;
+
+  for (genvar q = 0; q < 4; q++) begin : wrap_select
+    always_comb begin
+      wrap_partial[q] = '0;
+      for (int g = 8 * q; g < 8 * q + 8; g++) begin
+        wrap_partial[q] = wrap_partial[q] | ({5'(g), index_all[g]} & {10{group_wrap[g]}});
+      end
     end
   end
+
+  assign index_wrap = wrap_partial[0] | wrap_partial[1] | wrap_partial[2] | wrap_partial[3];
 
   // CLEAR OF THE PICKED BIT
   logic              take_high;
@@ -201,7 +218,7 @@ module txsch_ready_set (
   logic        waiting_high_booked;
   logic        waiting_row_booked;
 
-  (* keep *) logic [6:0][63:0] waiting_seen;
+  (* keep *) logic [3:0][63:0] waiting_seen;
 
   always_comb begin
     for (int g = 0; g < 32; g++) begin
@@ -212,8 +229,13 @@ module txsch_ready_set (
   assign waiting_line = {ready_any, pointer_later_groups & ready_any};
   assign waiting_seen[0] = waiting_line << 1;
 
-  for (genvar step = 0; step < 6; step++) begin : waiting_prefix
-    assign waiting_seen[step + 1] = waiting_seen[step] | (waiting_seen[step] << (1 << step));
+  for (genvar step = 0; step < 3; step++) begin : waiting_prefix
+    localparam int DISTANCE = 1 << (2 * step);
+
+    assign waiting_seen[step + 1] = waiting_seen[step]
+                                  | (waiting_seen[step] << DISTANCE)
+                                  | (waiting_seen[step] << (2 * DISTANCE))
+                                  | (waiting_seen[step] << (3 * DISTANCE));
   end
 
   assign waiting_high = pointer_row & pointer_bits;
@@ -222,11 +244,11 @@ module txsch_ready_set (
   assign waiting_high_booked = |(waiting_high_first & ~keep_all);
 
   always_comb begin
-    waiting_first = waiting_line & ~waiting_seen[6];
-    waiting_later = waiting_seen[6][32];
-    waiting_found = waiting_seen[6][63] | ready_any[31];
+    waiting_first = waiting_line & ~waiting_seen[3];
+    waiting_later = waiting_seen[3][32];
+    waiting_found = waiting_seen[3][63] | ready_any[31];
     waiting_group = waiting_first[31:0] | waiting_first[63:32];
-    waiting_group_after = waiting_later ? waiting_seen[6][31:0] : waiting_seen[6][63:32];
+    waiting_group_after = waiting_later ? waiting_seen[3][31:0] : waiting_seen[3][63:32];
     waiting_row = '0;
     for (int g = 0; g < 32; g++) begin
       waiting_row = waiting_row | (ready[g] & {32{waiting_group[g]}});
@@ -249,7 +271,7 @@ module txsch_ready_set (
 
   for (genvar r = 0; r < 3; r++) begin : row_search
     (* keep *) logic [7:0]      nibble_any;
-    (* keep *) logic [3:0][7:0] nibble_seen;
+    (* keep *) logic [2:0][7:0] nibble_seen;
 
     for (genvar n = 0; n < 8; n++) begin : nibble
       assign nibble_any[n] = |search_row[r][4*n +: 4];
@@ -257,12 +279,11 @@ module txsch_ready_set (
 
     assign nibble_seen[0] = nibble_any << 1;
 
-    for (genvar step = 0; step < 3; step++) begin : nibble_prefix
-      assign nibble_seen[step + 1] = nibble_seen[step] | (nibble_seen[step] << (1 << step));
-    end
+    assign nibble_seen[1] = nibble_seen[0] | (nibble_seen[0] << 1) | (nibble_seen[0] << 2) | (nibble_seen[0] << 3);
+    assign nibble_seen[2] = nibble_seen[1] | (nibble_seen[1] << 4);
 
     for (genvar j = 0; j < 32; j++) begin : bit_after
-      assign search_after[r][j] = nibble_seen[3][j / 4] | (|(search_row[r][4*(j/4) +: 4] & 4'((4'd1 << (j % 4)) - 4'd1)));
+      assign search_after[r][j] = nibble_seen[2][j / 4] | (|(search_row[r][4*(j/4) +: 4] & 4'((4'd1 << (j % 4)) - 4'd1)));
     end
   end
 
@@ -316,7 +337,7 @@ module txsch_ready_set (
     if (any_high) begin
       pick_qid <= {pointer_group_index, index_high};
     end else if (found) begin
-      pick_qid <= {encode(group_wrap), index_wrap};
+      pick_qid <= index_wrap;
     end else begin
       pick_qid <= repick_qid;
     end
@@ -390,17 +411,23 @@ module txsch_ready_set (
   // PARK OUTCOME
   // A wake counts when its class equals the park's class, whether or not the group's mask bit
   // was set at the time, because the queue would have set that bit had it parked earlier.
+  // A set of the park's own cycle already sets the ready bit and clears the parked bit, so
+  // it is left out of the ready and parked decode and only keeps the park off the class
+  // mask. The doorbell and enable sets come late from the bank arbiter.
   logic set_seen;
+  logic set_now;
   logic commit_seen;
   logic wake_seen;
   logic park_to_ready;
   logic park_to_parked;
+  logic park_to_mask;
 
   always_comb begin
-    set_seen = (set_rearm_valid & (set_rearm_qid == park_qid))
-             | (set_doorbell_valid & (set_doorbell_qid == park_qid))
-             | (set_restore_valid & (set_restore_qid == park_qid))
-             | (set_enable_valid & (set_enable_qid == park_qid));
+    set_now = (set_rearm_valid & (set_rearm_qid == park_qid))
+            | (set_doorbell_valid & (set_doorbell_qid == park_qid))
+            | (set_restore_valid & (set_restore_qid == park_qid))
+            | (set_enable_valid & (set_enable_qid == park_qid));
+    set_seen = 1'b0;
     commit_seen = commit_wake_valid & (commit_wake_qid == park_qid);
     wake_seen = wake_all | (wake_valid & (wake_class == park_class));
     for (int k = 0; k < 2; k++) begin
@@ -416,6 +443,7 @@ module txsch_ready_set (
     end
     park_to_ready = park_valid & (set_seen | commit_seen | wake_seen);
     park_to_parked = park_valid & ~(set_seen | commit_seen | wake_seen);
+    park_to_mask = park_to_parked & ~set_now;
   end
 
   // REQUEST DECODE
@@ -429,6 +457,7 @@ module txsch_ready_set (
   logic [31:0] enable_bit;
   logic [31:0] park_ready_group;
   logic [31:0] park_group;
+  logic [31:0] park_mask_group;
   logic [31:0] park_bit;
   logic [31:0] park_class_bit;
   logic [31:0] unpark_group;
@@ -447,6 +476,7 @@ module txsch_ready_set (
     enable_bit = decode(1'b1, set_enable_qid[4:0]);
     park_ready_group = decode(park_to_ready, park_qid[9:5]);
     park_group = decode(park_to_parked, park_qid[9:5]);
+    park_mask_group = decode(park_to_mask, park_qid[9:5]);
     park_bit = decode(1'b1, park_qid[4:0]);
     park_class_bit = decode(1'b1, park_class);
     unpark_group = decode(unpark_late_valid, unpark_late_qid[9:5]);
@@ -503,7 +533,7 @@ module txsch_ready_set (
                   | (commit_hit[g] & parked[g])
                   | (ready[g] & ~clear[g]);
         parked[g] <= ((parked[g] & ~{32{woken_group[g]}}) | park[g]) & ~(set[g] | commit_hit[g] | unpark[g]);
-        class_mask[g] <= (class_mask[g] & ~{32{woken_group[g]}}) | (park_class_bit & {32{park_group[g]}});
+        class_mask[g] <= (class_mask[g] & ~{32{woken_group[g]}}) | (park_class_bit & {32{park_mask_group[g]}});
       end
     end
   end

@@ -52,10 +52,11 @@ module txsch_regs #(
   );
 
   // ACCESS SEQUENCE
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     ACCESS,
     CONTEXT,
+    READ,
     DONE
   } access_state_t;
 
@@ -66,6 +67,7 @@ module txsch_regs #(
   logic [11:0] access_addr;
   logic        access_flag;      // write data bit 31: shaped or enable
   logic [28:0] access_wdata;
+  logic [31:0] class_select;     // one-hot access_addr[4:0]
   logic        queue_access;
   logic        capture;
 
@@ -85,13 +87,16 @@ module txsch_regs #(
         if (queue_access) begin
           next_state = CONTEXT;
         end else begin
-          next_state = DONE;
+          next_state = READ;
         end
       end
       CONTEXT: begin
         if (ctx_access_done) begin
-          next_state = DONE;
+          next_state = READ;
         end
+      end
+      READ: begin
+        next_state = DONE;
       end
       DONE: begin
         if (!request_seen) begin
@@ -119,6 +124,7 @@ module txsch_regs #(
     if (capture) begin
       access_we <= cdc_we;
       access_addr <= cdc_addr;
+      class_select <= 32'(1) << cdc_addr[4:0];
       access_flag <= cdc_wdata[31];
       access_wdata <= cdc_wdata[28:0];
     end
@@ -138,14 +144,12 @@ module txsch_regs #(
   logic       class_cfg_select;
   logic       class_burst_select;
   logic       class_level_select;
-  logic [4:0] class_index;
 
   assign write_strobe = (state == ACCESS) & access_we;
   assign debt_limit_select = (access_addr == 12'h002);
   assign class_cfg_select = (access_addr[11:5] == 7'h08);
   assign class_burst_select = (access_addr[11:5] == 7'h0a);
   assign class_level_select = (access_addr[11:5] == 7'h0c);
-  assign class_index = access_addr[4:0];
 
   // WAKE OF PARKED QUEUES
   // A new debt limit or class estimate can unblock a parked queue that has nothing in
@@ -187,14 +191,14 @@ module txsch_regs #(
 
     txsch_clock_gate cfg_gate (
       .clk         (clk),
-      .enable      (~rst_n | (write_strobe & class_cfg_select & (class_index == 5'(c)))),
+      .enable      (~rst_n | (write_strobe & class_cfg_select & class_select[c])),
       .test_enable (scan_en),
       .gated_clk   (cfg_clk)
     );
 
     txsch_clock_gate burst_gate (
       .clk         (clk),
-      .enable      (~rst_n | (write_strobe & class_burst_select & (class_index == 5'(c)))),
+      .enable      (~rst_n | (write_strobe & class_burst_select & class_select[c])),
       .test_enable (scan_en),
       .gated_clk   (burst_clk)
     );
@@ -226,14 +230,31 @@ module txsch_regs #(
   end
 
   // EVENT COUNTERS
+  // The events are registered before they enable the counter gates, because they come
+  // late from the P3 and K1 stages. The counters therefore lag the events by one cycle.
   logic [3:0]       events;
   logic [3:0][31:0] count;
 
-  assign events = {event_drop, event_squash, event_grant, event_select};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      events <= '0;
+    end else begin
+      events <= {event_drop, event_squash, event_grant, event_select};
+    end
+  end
 
   for (genvar k = 0; k < 4; k++) begin : counters
     logic count_clk;
     logic [31:0] value;
+
+    // The carry chain of the increment is a prefix AND kept as nets
+    (* keep *) logic [5:0][31:0] ones_below;
+
+    assign ones_below[0] = {value[30:0], 1'b1};
+
+    for (genvar step = 0; step < 5; step++) begin : carry_prefix
+      assign ones_below[step + 1] = ones_below[step] & ((ones_below[step] << (1 << step)) | 32'((1 << (1 << step)) - 1));
+    end
 
     txsch_clock_gate count_gate (
       .clk         (clk),
@@ -246,7 +267,7 @@ module txsch_regs #(
       if (!rst_n) begin
         value <= '0;
       end else begin
-        value <= value + 32'd1;
+        value <= value ^ ones_below[5];
       end
     end
 
@@ -254,13 +275,29 @@ module txsch_regs #(
   end
 
   // READ DATA
+  // The read data is formed in the cycle after the access and finished in READ, one
+  // cycle before the acknowledge. The class fields are selected by the one-hot copy of
+  // the address, because the binary index would fan out to 32 classes of 79 bits.
   logic [31:0] register_data;
   logic [31:0] context_data;
-  logic [12:0] context_debt;
-  logic [24:0] class_level;
+  logic [31:0] class_cfg_word;
+  logic [23:0] class_burst_word;
+  logic [24:0] class_level_word;
+  logic [12:0] read_committed;  // subtracted from issued in READ
+  logic [12:0] read_debt;
 
   always_comb begin
-    class_level = level[25*class_index +: 25];
+    class_cfg_word = '0;
+    class_burst_word = '0;
+    class_level_word = '0;
+    for (int c = 0; c < 32; c++) begin
+      class_cfg_word = class_cfg_word | ({32{class_select[c]}} & {cfg_shaped[c], 2'd0, cfg_estimate[13*c +: 13], cfg_rate[16*c +: 16]});
+      class_burst_word = class_burst_word | ({24{class_select[c]}} & cfg_burst[24*c +: 24]);
+      class_level_word = class_level_word | ({25{class_select[c]}} & level[25*c +: 25]);
+    end
+  end
+
+  always_comb begin
     register_data = '0;
     if (access_addr[11:3] == 9'h000) begin
       case (access_addr[2:0])
@@ -274,29 +311,61 @@ module txsch_regs #(
         default: register_data = '0;
       endcase
     end else if (class_cfg_select) begin
-      register_data = {cfg_shaped[class_index], 2'd0, cfg_estimate[13*class_index +: 13], cfg_rate[16*class_index +: 16]};
+      register_data = class_cfg_word;
     end else if (class_burst_select) begin
-      register_data = {8'd0, cfg_burst[24*class_index +: 24]};
+      register_data = {8'd0, class_burst_word};
     end else if (class_level_select) begin
-      register_data = {{7{class_level[24]}}, class_level};
+      register_data = {{7{class_level_word[24]}}, class_level_word};
     end
   end
 
-  // Debt is issued minus committed, modulo 8,192.
+  // QUEUE_STATE carries issued in its debt field until READ
   always_comb begin
-    context_debt = ctx_access_rdata[44:32] - ctx_access_rdata[57:45];
     if (access_addr[11]) begin
-      context_data = {ctx_access_rdata[31:16], 3'd0, context_debt};
+      context_data = {ctx_access_rdata[31:16], 3'd0, ctx_access_rdata[44:32]};
     end else begin
       context_data = {ctx_access_rdata[63], 10'd0, ctx_access_rdata[62:58], ctx_access_rdata[15:0]};
     end
   end
+
+  // DEBT
+  // Debt is issued minus committed, modulo 8,192. The borrows come from a Kogge-Stone tree
+  // whose levels are kept as nets, because synthesis otherwise folds it into a ripple chain.
+  (* keep *) logic [4:0][12:0] debt_generate;
+  (* keep *) logic [4:0][12:0] debt_propagate;
+
+  assign debt_generate[0] = (cdc_rdata[12:0] & ~read_committed) | {12'd0, cdc_rdata[0] | ~read_committed[0]};
+  assign debt_propagate[0] = {cdc_rdata[12:1] ^ ~read_committed[12:1], 1'b0};
+
+  for (genvar level = 0; level < 4; level++) begin : debt_level
+    localparam int DISTANCE = 1 << level;
+
+    for (genvar j = 0; j < 13; j++) begin : debt_bit
+      if (j < DISTANCE) begin : pass
+        assign debt_generate[level + 1][j] = debt_generate[level][j];
+        assign debt_propagate[level + 1][j] = debt_propagate[level][j];
+      end else begin : merge
+        assign debt_generate[level + 1][j] = debt_generate[level][j] | (debt_propagate[level][j] & debt_generate[level][j - DISTANCE]);
+        assign debt_propagate[level + 1][j] = debt_propagate[level][j] & debt_propagate[level][j - DISTANCE];
+      end
+    end
+  end
+
+  assign read_debt = cdc_rdata[12:0] ^ ~read_committed ^ {debt_generate[4][11:0], 1'b1};
 
   always_ff @(posedge clk) begin
     if (state == ACCESS && !queue_access) begin
       cdc_rdata <= register_data;
     end else if (state == CONTEXT && ctx_access_done) begin
       cdc_rdata <= context_data;
+    end else if (state == READ && queue_access && access_addr[11]) begin
+      cdc_rdata[12:0] <= read_debt;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == CONTEXT && ctx_access_done) begin
+      read_committed <= ctx_access_rdata[57:45];
     end
   end
 

@@ -32,6 +32,7 @@ module txsch_window #(
   output logic [SLOTS-1:0][12:0] slot_issued,
   output logic [SLOTS-1:0][15:0] slot_length,
   input  logic [SLOTS-1:0]       commit_pick,
+  input  logic                   fill_same,
   input  logic                   overdraw_squash,
   output logic                   oldest_squashed_valid,
   output logic [5:0]             oldest_squashed_slot,
@@ -107,10 +108,18 @@ module txsch_window #(
   logic [SLOTS-1:0]            live;
   logic [SLOTS-1:0]            avail;
 
+  logic [SLOTS-1:0] fill_line;
+  logic [SLOTS-1:0] p3_line;         // the slot at P3, filled or not
+
   assign live = busy & ~dead & ~committed;
   assign avail = ~busy & ~held;
 
-  assign alloc_slot = slot_encode(first_one(avail));
+  // The allocation is kept one-hot for the held bits, so the counts below do not wait
+  // for the slot number
+  (* keep *) logic [SLOTS-1:0] alloc_line;
+
+  assign alloc_line = first_one(avail);
+  assign alloc_slot = slot_encode(alloc_line);
 
   // C1 LOOKUP
   logic             c1_valid;
@@ -119,8 +128,10 @@ module txsch_window #(
   logic             c1_miss;
   logic [15:0]      c1_length;
   logic [9:0]       c1_qid;
+  logic             c1_qid_match;
   logic [SLOTS-1:0] column_select;
   logic             c0_miss;
+  logic [9:0]       c0_slot_qid;
 
   assign c0_miss = c0_valid & (c0_status != 2'd0);
 
@@ -132,8 +143,20 @@ module txsch_window #(
     end
   end
 
+  // The qid echo is compared at C0, against the qid that the slot will hold at C1
+  always_comb begin
+    c0_slot_qid = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      c0_slot_qid = c0_slot_qid | ({10{c0_tag == 6'(j)}} & slot_qid[j]);
+    end
+    if (p3_write && p3_slot == c0_tag) begin
+      c0_slot_qid = p3_qid;
+    end
+  end
+
   // No commit is picked while C0 holds a miss, so one column read serves both squashes
   always_ff @(posedge clk) begin
+    c1_qid_match <= c0_slot_qid == c0_qid;
     c1_line <= slot_decode(1'b1, c0_tag);
     c1_tag <= c0_tag;
     c1_miss <= c0_status != 2'd0;
@@ -146,23 +169,15 @@ module txsch_window #(
   logic       hit_dead;
   logic       hit_done;
   logic       hit_committed;
-  logic [9:0] hit_qid;
   logic       accepted;
   logic       dead_complete;
   logic       ok_complete;
-
-  always_comb begin
-    hit_qid = '0;
-    for (int j = 0; j < SLOTS; j++) begin
-      hit_qid = hit_qid | ({10{c1_line[j]}} & slot_qid[j]);
-    end
-  end
 
   assign hit_busy = |(busy & c1_line);
   assign hit_dead = |(dead & c1_line);
   assign hit_done = |(done & c1_line);
   assign hit_committed = |(committed & c1_line);
-  assign accepted = c1_valid & hit_busy & ~hit_done & ~hit_committed & (hit_qid == c1_qid);
+  assign accepted = c1_valid & hit_busy & ~hit_done & ~hit_committed & c1_qid_match;
   assign dead_complete = accepted & hit_dead;
   assign ok_complete = accepted & ~hit_dead & ~c1_miss;
   assign c1_squash_valid = accepted & ~hit_dead & c1_miss;
@@ -177,6 +192,8 @@ module txsch_window #(
   (* keep *) logic [SLOTS-1:0] oldest;
   logic [SLOTS-1:0] squash_set;
   logic [SLOTS-1:0] oldest_squashed;
+  logic [SLOTS-1:0] charge_victims;  // slots after the K1 commit, for an overdraw at K2
+  logic [SLOTS-1:0] overdraw_set;
 
   always_comb begin
     for (int j = 0; j < SLOTS; j++) begin
@@ -185,16 +202,23 @@ module txsch_window #(
     end
   end
 
+  // The victims of an overdraw are taken at K1 from the commit's column, with a slot
+  // of the queue filled in the K1 cycle added, because its order row was written
+  // without the committed slot. Committed slots among them are the commits that are
+  // dropped, so they are squashed as well.
+  always_ff @(posedge clk) begin
+    charge_victims <= (column & ~p3_line) | (fill_line & {SLOTS{fill_same}});
+  end
+
+  assign overdraw_set = {SLOTS{overdraw_squash}} & charge_victims & busy & ~dead;
   assign younger = column & live;
-  assign squash_set = ({SLOTS{c1_squash_valid}} & (younger | c1_line)) | ({SLOTS{overdraw_squash}} & younger);
+  assign squash_set = ({SLOTS{c1_squash_valid}} & (younger | c1_line)) | overdraw_set;
   assign oldest_squashed = younger & oldest;
   assign oldest_squashed_valid = |oldest_squashed;
   assign oldest_squashed_slot = slot_encode(oldest_squashed);
-  assign commit_ready = live & done & oldest;
+  assign commit_ready = live & done & oldest & ~overdraw_set;
 
   // UPDATE
-  logic [SLOTS-1:0] fill_line;
-  logic [SLOTS-1:0] p3_line;         // the slot at P3, filled or not
   logic [SLOTS-1:0] free_line;
   logic [SLOTS-1:0] early_free_line;
   logic [SLOTS-1:0] held_next;
@@ -206,8 +230,9 @@ module txsch_window #(
   assign p3_line = slot_decode(p3_valid, p3_slot);
   assign early_free_line = slot_decode(free_valid, free_slot)
                          | ({SLOTS{dead_complete | c1_squash_valid}} & c1_line);
-  assign free_line = early_free_line | (squash_set & done);
-  assign held_next = (held | slot_decode(alloc_valid, alloc_slot)) & ~slot_decode(p3_valid, p3_slot);
+  // A victim whose completion is accepted in the squash cycle is freed with it
+  assign free_line = early_free_line | (squash_set & (done | ({SLOTS{accepted}} & c1_line)));
+  assign held_next = (held | ({SLOTS{alloc_valid}} & alloc_line)) & ~slot_decode(p3_valid, p3_slot);
 
   // Slots freed by an overdraw squash or returned by a late cancel are counted a cycle later
   assign busy_bound = (busy & ~early_free_line) | slot_decode(p3_write, p3_slot);
@@ -302,6 +327,7 @@ module txsch_window #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(c1_squash_valid && overdraw_squash));
+      assert ((commit_pick & overdraw_set) == '0);
       assert ((commit_pick & ~commit_ready) == '0);
       assert (!(alloc_valid && avail == '0));
     end

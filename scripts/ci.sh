@@ -35,7 +35,7 @@ signoff_partial() {
 mkdir -p build/ci
 
 # FUNCTION
-step function signoff_partial build/ci/function.log run signoff/txsch.toml --only lock,design,bench,mutants --out build/ci/function -j "$jobs"
+step function signoff_partial build/ci/function.log run signoff/txsch.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j "$jobs"
 step unit-benches bash tests/unit/run.sh
 step four-state-reset bash scripts/xprop_reset.sh
 

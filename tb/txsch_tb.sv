@@ -132,6 +132,7 @@ module txsch_tb;
   bit        doorbell_after_reset_valid = 1'b0;
   bit [15:0] posted_pidx[1024];
   int        doorbell_stall = 0;
+  longint    restore_edges[8][$];     // cycles of events that may restore a bank
   longint    doorbell_edge[1024];
   int        topup_queues[$];
   int        topup_low = 0;
@@ -238,6 +239,17 @@ module txsch_tb;
     doorbell_stall = 0;
   endfunction
 
+  // The doorbell bound gives one more cycle for each restore of the bank that falls in the wait.
+  function automatic int restores_since(int bank, longint first);
+    int count = 0;
+    foreach (restore_edges[bank][i]) begin
+      if (restore_edges[bank][i] >= first) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   function automatic void sample_edge();
     bit [5:0]  tag;
     bit [9:0]  qid;
@@ -293,6 +305,20 @@ module txsch_tb;
       offered_cycles++;
     end
 
+    // Restores that may take a bank's write cycle: a miss or empty completion
+    // of one of its queues, or a grant of one that may overdraw its class.
+    if (fetch_cpl_valid && (fetch_cpl_data[7:6] == STATUS_MISS || fetch_cpl_data[7:6] == STATUS_EMPTY)) begin
+      restore_edges[fetch_cpl_data[26:24]].push_back(cycle);
+    end
+    if (grant_valid && grant_ready && model.queue_may_overdraw(int'(grant_data[9:0]))) begin
+      restore_edges[grant_data[2:0]].push_back(cycle);
+    end
+    foreach (restore_edges[b]) begin
+      while (restore_edges[b].size() > 0 && restore_edges[b][0] < cycle - 64) begin
+        void'(restore_edges[b].pop_front());
+      end
+    end
+
     // Doorbell
     if (db_valid && db_ready) begin
       model.doorbell(int'(db_qid), db_pidx);
@@ -302,8 +328,8 @@ module txsch_tb;
     end
     else if (db_valid) begin
       doorbell_stall++;
-      if (doorbell_stall > 8) begin
-        fail($sformatf("doorbell for queue %0d pidx %0d waited more than 8 cycles", db_qid, db_pidx));
+      if (doorbell_stall > 8 + restores_since(int'(db_qid[2:0]), cycle - doorbell_stall - 6)) begin
+        fail($sformatf("doorbell for queue %0d pidx %0d waited more than 8 cycles plus the restores of its bank", db_qid, db_pidx));
       end
     end
 

@@ -29,7 +29,7 @@ module ready_set_tb;
   logic [9:0]  pick_qid;
   logic        pick_repick;
 
-  txsch_ready_set dut (.*);
+  txsch_ready_set dut (.bank_mask({9{bank_mask}}), .*);
 
   always #5 clk = ~clk;
 

@@ -9,12 +9,15 @@ module shaper_tb;
   logic [767:0] cfg_burst;
   logic         charge_valid;
   logic [4:0]   charge_class;
+  logic [31:0]  charge_select;
   logic [15:0]  charge_bytes;
   logic         charge_overdraw;
   logic [31:0]  overdrawn;
   logic         wake_valid;
   logic [4:0]   wake_class;
   logic [799:0] level;
+
+  assign charge_select = 32'd1 << charge_class;
 
   txsch_shaper dut (.*);
 
