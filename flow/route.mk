@@ -15,7 +15,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
 export SETUP_SLACK_MARGIN = 0
 export REPAIR_MAX_ITERATIONS ?= 1500
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to 5 ps beyond the SDC's 8 ps of uncertainty. With 20 ps
+# the repair after the tree put a buffer on 9,700 scan and data paths that
+# missed the margin by a picosecond or so (run r08).
+export HOLD_SLACK_MARGIN = 5
 
 # GLOBAL ROUTE
 
