@@ -148,11 +148,15 @@ $(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/final.done
 views: $(STAMPS)/views.done
 
 # SIGN-OFF
-# The full run, from the final database. It takes hours.
+# The full run from the final database, then the project's own reports of what
+# the command does not measure. Both run, and the target fails if either does.
 
 .PHONY: signoff
 signoff: $(STAMPS)/final.done
-	signoff run signoff/txsch.toml --out $(BUILD)/signoff-full -j $(NUM_CORES)
+	@status=0; \
+	signoff run signoff/txsch.toml --out $(BUILD)/signoff-full -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory reports || status=1; \
+	exit $$status
 
 # CHECKS
 # A check passes only when its script writes PASS at the end.
@@ -215,6 +219,10 @@ layout-image:
 	klayout -zz -rd source=$(FLOW_BUILD)/images/layout_full.png -rd target=runs/layout.png -rd width=900 \
 		-r scripts/shrink_image.py
 	@test -s runs/layout.png
+
+# CORRELATION, STAGE AND CELL REPORTS
+
+include mk/reports.mk
 
 # CLEAN
 

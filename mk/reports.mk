@@ -1,0 +1,42 @@
+# CORRELATION AND STAGE REPORTS
+# Read after the checks section of the Makefile, whose run_check, STAMPS and
+# CHECK_SDC these targets use. Setup is timed at the slow corner alone.
+
+REPORTS := $(FLOW_BUILD)/reports/asap7/txsch/base
+FINAL_SPEF := $(RESULTS)/6_final.spef
+PYTHON ?= python3
+
+.PHONY: reports report-rc report-slack report-stages report-cells
+
+report-rc: $(STAMPS)/final.done
+	$(call run_check,correlate_rc,$(RESULTS)/6_final.odb,$(CHECK_SDC) CORNERS=slow CHECK_SPEF=$(FINAL_SPEF))
+
+report-slack: $(STAMPS)/final.done
+	$(call run_check,correlate_slack,$(RESULTS)/6_final.odb,$(CHECK_SDC) CORNERS=slow CHECK_SPEF=$(FINAL_SPEF))
+
+# One session a database. Clocks are ideal at placement and propagated after.
+report-stages: $(STAMPS)/final.done
+	$(call run_check,stage_slack,$(RESULTS)/3_place.odb,$(CHECK_SDC) CORNERS=slow STAGE=place RUN_LOG_NAME_STEM=check_stage_slack_place)
+	$(call run_check,stage_slack,$(RESULTS)/4_cts.odb,$(CHECK_SDC) CORNERS=slow STAGE=cts RUN_LOG_NAME_STEM=check_stage_slack_cts)
+	$(call run_check,stage_slack,$(RESULTS)/5_1_grt.odb,$(CHECK_SDC) CORNERS=slow STAGE=global_route RUN_LOG_NAME_STEM=check_stage_slack_global_route)
+	$(call run_check,stage_slack,$(RESULTS)/6_final.odb,$(CHECK_SDC) CORNERS=slow STAGE=final CHECK_SPEF=$(FINAL_SPEF) RUN_LOG_NAME_STEM=check_stage_slack_final)
+	$(PYTHON) scripts/stage_slack.py --final $(REPORTS)/stage_slack_final.txt \
+		--stage place=$(REPORTS)/stage_slack_place.txt \
+		--stage cts=$(REPORTS)/stage_slack_cts.txt \
+		--stage global_route=$(REPORTS)/stage_slack_global_route.txt \
+		--report $(REPORTS)/stage_slack.rpt
+
+# Any database can be given, for example CELLS_ODB=$(RESULTS)/3_place.odb.
+# Utilization is judged only where UTILIZATION_MAX is given.
+CELLS_ODB ?= $(RESULTS)/6_final.odb
+UTILIZATION_MAX ?=
+report-cells: $(STAMPS)/final.done
+	$(call run_check,cell_share,$(CELLS_ODB),$(CHECK_SDC) UTILIZATION_MAX=$(UTILIZATION_MAX))
+
+# Every report runs, and the target fails if any does.
+reports: $(STAMPS)/final.done
+	@status=0; \
+	for target in report-rc report-slack report-stages report-cells; do \
+		$(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
