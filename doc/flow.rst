@@ -188,14 +188,16 @@ only members of the region, traced back to the next flop, port or macro. The
 bank mask joins because it gates the pick in the cycle after it is
 registered, and a mask flop beside the macro row put several hundred ps of
 wire into the pick loop. Gates shared with other units are left free. The
-region's area is the members' area after the scan swap divided by 45%
+region's area is the members' area after the scan swap divided by 60%
 (``READY_SET_DENSITY``), at a width of 1.2 times its height
 (``READY_SET_ASPECT``), the shape of the plan's 44 by 36 um. The height is cut
 back where it would reach the top of the core, and the width grows to keep
-the area. The region's density must stay below the placer's target density
-(``PLACE_DENSITY``, 55%) with room for the timing-driven cell inflation of
-about 13%, or global placement cannot spread the region and diverges
-(``GPL-0305``).
+the area. At 45% the region was 190 um wide above the macro row, and the pick
+loop carried about 600 ps of wire and placement buffers (run r09, -427 ps
+placed). At 60% it is about 140 um wide and the loop came to -45 ps on the
+same netlist (run r09a). An earlier netlist diverged in global placement
+(``GPL-0305``) with a region at 50% under a placer density of 48%; at 60%
+under 55% it did not.
 
 Pins are placed by the same script. ``clk`` sits at the north centre on M5,
 the fetch request pins to its west and the completion pins to its east, the

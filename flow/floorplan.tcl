@@ -182,7 +182,9 @@ puts [format "ready set: %d cells (%d by name, %d bank mask flops), %.0f um2 wit
 
 set centre [snap [expr {($core_left + $core_right) / 2}] $site_width]
 set die_top [expr {double([$die yMax]) / $dbu}]
-place_pin -pin_name clk -layer M5 -location [list $centre $die_top] -pin_size {0.024 0.4}
+# The pin is centred on its location, so it is set half its length inside
+# the die edge.
+place_pin -pin_name clk -layer M5 -location [list $centre [expr {$die_top - 0.2}]] -pin_size {0.024 0.4}
 
 proc port_names {patterns} {
     set names {}

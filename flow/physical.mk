@@ -11,7 +11,7 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export READY_SET_PATTERN = *ready_set*
 export BANK_MASK_PATTERN = ctx_banks.bank_mask*
-export READY_SET_DENSITY = 0.45
+export READY_SET_DENSITY = 0.60
 export READY_SET_ASPECT = 1.2
 
 # PLACEMENT

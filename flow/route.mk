@@ -14,7 +14,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 # TIMING REPAIR
 
 export SETUP_SLACK_MARGIN = 0
-export REPAIR_MAX_ITERATIONS ?= 400
+export REPAIR_MAX_ITERATIONS ?= 200
 export TNS_END_PERCENT ?= 5
 # Hold is repaired to 5 ps beyond the SDC's 8 ps of uncertainty. With 20 ps
 # the repair after the tree put a buffer on 9,700 scan and data paths that
