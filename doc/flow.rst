@@ -176,9 +176,12 @@ core edge, centred, in the order [ctx0 ctx1] [ctx2 ctx3] [snap] [ctx4 ctx5]
 In each pair the west macro is mirrored (``MY``), so both M4 pin edges face a
 12 um channel. The gaps between groups are 10 um, except the 16 um channel
 east of the snapshot macro, which carries the grant pins. Each macro has a
-2 um halo, and rows are cut to the same halo. The gaps between groups get soft
-blockages, so that global placement leaves them free while repair buffers can
-still be put there.
+2 um halo, and rows are cut to the same halo. The pair channels and the gaps
+between groups get hard placement blockages up to the macro top and its halo,
+and the grant channel a soft one. With soft blockages only between groups,
+cells in the channels were wired east-west across the macros, where only M6
+runs that way, and global routing of the placed netlist overflowed by 19,775
+over the four central macros (run r09a).
 
 The ready set is held by an inclusive placement region above ctx2 and ctx3,
 clear of the halos. Synthesis flattens the netlist, so only flops keep the

@@ -54,10 +54,12 @@ set row_left [snap [expr {($core_left + $core_right - $row_width) / 2}] $site_wi
 
 set x $row_left
 set groups {}
+set pair_channels {}
 foreach {west east} [lrange $context_macros 0 3] {
     place_macro -macro_name [$west getName] -location [list $x $core_bottom] -orientation MY
     place_macro -macro_name [$east getName] -location [list [snap [expr {$x + $macro_width + $pair_channel}] $site_width] $core_bottom] -orientation R0
     lappend groups [list $x [expr {$x + $pair_width}]]
+    lappend pair_channels [list [expr {$x + $macro_width}] [snap [expr {$x + $macro_width + $pair_channel}] $site_width]]
     set x [snap [expr {$x + $pair_width + $group_gap}] $site_width]
 }
 set snapshot [lindex $snapshot_macros 0]
@@ -69,6 +71,7 @@ foreach {west east} [lrange $context_macros 4 7] {
     place_macro -macro_name [$west getName] -location [list $x $core_bottom] -orientation MY
     place_macro -macro_name [$east getName] -location [list [snap [expr {$x + $macro_width + $pair_channel}] $site_width] $core_bottom] -orientation R0
     lappend groups [list $x [expr {$x + $pair_width}]]
+    lappend pair_channels [list [expr {$x + $macro_width}] [snap [expr {$x + $macro_width + $pair_channel}] $site_width]]
     set x [snap [expr {$x + $pair_width + $group_gap}] $site_width]
 }
 
@@ -79,13 +82,27 @@ foreach inst [concat $context_macros $snapshot_macros] {
 }
 
 # CHANNEL BLOCKAGES
-# Soft, so that repair buffers may still land between the groups.
+# Cells placed between the macros were wired across them, where only M6 runs
+# east-west, and global routing overflowed over the four central macros
+# (run r09a). The pair channels and the gaps between groups are therefore
+# kept free of cells, up to the macro top and its halo. The grant channel
+# east of the snapshot macro stays open to the grant port buffers, with a
+# soft blockage.
 
 set macro_top [expr {$core_bottom + $macro_height}]
+set blockage_top [expr {$macro_top + $halo}]
+foreach channel $pair_channels {
+    lassign $channel channel_left channel_right
+    create_blockage -region [list [expr {$channel_left + $halo}] $core_bottom [expr {$channel_right - $halo}] $blockage_top]
+}
 foreach left_group [lrange $groups 0 end-1] right_group [lrange $groups 1 end] {
     set gap_left [expr {[lindex $left_group 1] + $halo}]
     set gap_right [expr {[lindex $right_group 0] - $halo}]
-    create_blockage -region [list $gap_left $core_bottom $gap_right $macro_top] -soft
+    if {abs($gap_left - [lindex $grant_channel 0]) < 0.01} {
+        create_blockage -region [list $gap_left $core_bottom $gap_right $macro_top] -soft
+    } else {
+        create_blockage -region [list $gap_left $core_bottom $gap_right $blockage_top]
+    }
 }
 
 # READY-SET REGION

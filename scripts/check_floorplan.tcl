@@ -164,14 +164,19 @@ foreach inst $cells {
 if {$inside_halo} {
     fail "$inside_halo cells inside a macro halo"
 }
+# Hard blockages in the four pair channels and the three gaps between groups,
+# a soft one in the grant channel.
 set soft 0
+set hard 0
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
         incr soft
+    } else {
+        incr hard
     }
 }
-if {$soft < [llength $macros] - 5} {
-    fail "$soft soft blockages, expected one in each channel between groups"
+if {$hard < [llength $macros] - 2 || $soft < 1} {
+    fail "$hard hard and $soft soft blockages, expected hard ones in the pair channels and the gaps between groups and a soft one in the grant channel"
 }
 
 # PINS
