@@ -177,8 +177,11 @@ In each pair the west macro is mirrored (``MY``), so both M4 pin edges face a
 12 um channel. The gaps between groups are 10 um, except the 16 um channel
 east of the snapshot macro, which carries the grant pins. Each macro has a
 2 um halo, and rows are cut to the same halo. The pair channels and the gaps
-between groups get hard placement blockages up to the macro top and its halo,
-and the grant channel a soft one. With soft blockages only between groups,
+between groups get hard placement blockages up to the macro top and its
+halo, and the grant channel a soft one. Repair buffers are still put at the
+macro pins inside the channels, deeper than the legalizer reaches
+(``DPL-0036``, run r10a), so ``flow/legalize.tcl`` wraps every legalization
+of the flow and first sets such cells on the row above their blockage. With soft blockages only between groups,
 cells in the channels were wired east-west across the macros, where only M6
 runs that way, and global routing of the placed netlist overflowed by 19,775
 over the four central macros (run r09a).

@@ -10,6 +10,7 @@ estimate_parasitics -placement
 
 # REPAIR
 
+source $::env(FLOW_DIR)/legalize.tcl
 source $::env(FLOW_DIR)/repair_bound.tcl
 repair_timing_helper
 source $::env(FLOW_DIR)/slvt_cap.tcl

@@ -85,9 +85,10 @@ foreach inst [concat $context_macros $snapshot_macros] {
 # Cells placed between the macros were wired across them, where only M6 runs
 # east-west, and global routing overflowed over the four central macros
 # (run r09a). The pair channels and the gaps between groups are therefore
-# kept free of cells, up to the macro top and its halo. The grant channel
-# east of the snapshot macro stays open to the grant port buffers, with a
-# soft blockage.
+# kept free of cells up to the macro top and its halo, and repair buffers
+# that land there are lifted out before each legalization (legalize.tcl).
+# The grant channel east of the snapshot macro stays open to the grant port
+# buffers, with a soft blockage.
 
 set macro_top [expr {$core_bottom + $macro_height}]
 set blockage_top [expr {$macro_top + $halo}]

@@ -11,3 +11,4 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 
 # The repair after global routing is bounded like the one after the tree.
 source $::env(FLOW_DIR)/repair_bound.tcl
+source $::env(FLOW_DIR)/legalize.tcl

@@ -11,3 +11,5 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+
+source $::env(FLOW_DIR)/legalize.tcl

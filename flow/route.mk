@@ -9,6 +9,7 @@ export SKIP_REPORT_METRICS = 1
 # it is skipped and the hook repairs once the SDC has been read again.
 
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/legalize.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
 # TIMING REPAIR
