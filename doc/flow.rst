@@ -176,12 +176,17 @@ core edge, centred, in the order [ctx0 ctx1] [ctx2 ctx3] [snap] [ctx4 ctx5]
 In each pair the west macro is mirrored (``MY``), so both M4 pin edges face a
 12 um channel. The gaps between groups are 10 um, except the 16 um channel
 east of the snapshot macro, which carries the grant pins. Each macro has a
-2 um halo, and rows are cut to the same halo. The pair channels and the gaps
-between groups get hard placement blockages up to the macro top and its
-halo, and the grant channel a soft one. Repair buffers are still put at the
-macro pins inside the channels, deeper than the legalizer reaches
-(``DPL-0036``, run r10a), so ``flow/legalize.tcl`` wraps every legalization
-of the flow and first sets such cells on the row above their blockage. With soft blockages only between groups,
+halo of 6 um east and west and 2 um north, and rows are cut to that halo, so
+no row is left in the pair channels and the gaps between groups. The grant
+channel keeps a 4 um strip of rows under a soft blockage. With rows in the
+channels, cells there were wired east-west across the macros, where only M6
+runs that way, and global routing of the placed netlist overflowed by
+19,775 over the four central macros (run r09a). Hard blockages in the
+channels broke the tap and end cells' row check instead (run r10b). Repair
+buffers are still put at the macro pins in the channels, deeper than the
+legalizer reaches (``DPL-0036``, run r10a), so ``flow/legalize.tcl`` wraps
+every legalization of the flow and first sets such cells just above the
+macro's halo. With soft blockages only between groups,
 cells in the channels were wired east-west across the macros, where only M6
 runs that way, and global routing of the placed netlist overflowed by 19,775
 over the four central macros (run r09a).

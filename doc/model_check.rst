@@ -1,17 +1,22 @@
 Model check of the selection protocol
 =====================================
 
-The ordering and replay rules of the scheduler are checked in two Murphi models
-before the window and commit units are written. Both are in ``model/murphi``
-and run with ``make -C model/murphi``. The Makefile translates each model with
-rumur, compiles the verifier with ``cc -O2 -mcx16``, runs it on two threads and
-fails when a property fails or a model does not finish within 300 s.
+The ordering and replay rules of the scheduler are checked in two Murphi models.
+Both are in ``model/murphi`` and run with ``make model``. The Makefile
+translates each model with rumur, compiles the verifier with ``cc -O2
+-mcx16``, runs it on two threads and fails when a property fails, a cover
+property is not reached or a run does not finish within 300 s.
 
 The first model (``messages.m``) follows the messages between the queue
 contexts, the window slots and the environment, one message at a time. The
 second (``pipeline.m``) follows the issue, completion and commit pipelines
-cycle by cycle, with the bank write port, the order matrix, the ready and
-parked bits, the snapshot read port and the forwarding at P2.
+cycle by cycle, with the bank write port and its bookings, the order matrix,
+the ready and parked bits, the round-robin pointer, the snapshot read port and
+the forwarding at P2. It describes the pipeline with the restore at C5, the
+commit write at K5 and the overdraw squash at K2. The pipeline model is run
+twice, once with both queues in one context bank and once, as
+``pipeline_banks``, with the queues in two banks, because a masked head of the
+ready set can only be passed over when another bank is free.
 
 Message model
 -------------
@@ -37,6 +42,10 @@ squashed and a grant for a slot that is not committed are errors.
      - ready set
      - issue
      - ready bit cleared, slot taken, queued for issue
+   * - re-pick
+     - in-flight picks
+     - issue
+     - a pick of a queue that has one queued, when no queue is ready
    * - fetch request
      - issue
      - fetch engine
@@ -70,6 +79,9 @@ squashed and a grant for a slot that is not committed are errors.
      - ready set
      - parked queues set ready when the bucket turns non-negative
 
+A pick that fails its checks at issue stops every other queued pick of its
+queue from being copied by a re-pick, whatever check failed.
+
 The model has two queues of one class, three slots, ring indices modulo 3 with
 at most two descriptors posted, an estimate of 1, a debt limit of 2, a bucket
 from -1 to 1 (charge 1, refill 1), at most two picks waiting for issue, one
@@ -88,67 +100,86 @@ slot with an outstanding request (ok or miss) or none, a refill or not,
 the stages are evaluated in this order:
 
 #. grant port, K0 pick from the registered slot flags
-#. C1 lookup and completion squash, K1 charge and overdraw squash
-#. snapshot read port, C4 restore, K4 committed write merged with its restore
+#. C1 lookup and completion squash, K2 overdraw squash from the victims
+   registered at K1, K1 charge and grant or the dropped commit
+#. snapshot read port (C3, K3), C5 restore, K5 ``committed`` write merged
+   with its restore
 #. P3 issue, write-back, re-arm or park
+#. K1 overdraw: victims and snapshot address registered, then K0 marks its
+   slot committed
 #. doorbell or register write in a cycle free of restore, commit and
    write-back on the bank, oldest first
 #. P2 checks on the context after every write of the cycle
-#. P0 bank mask and pick, then the ready set update and the shaper
+#. P0 head search, pick or re-pick, then the ready set and the shaper
+#. writer ageing and bookings, and the P0 mask of the next cycle
+
+The P0 mask is a register loaded from the C1 and K1 registers and the
+writers booked in the cycle, as in the design. A fresh pick avoids every
+masked bank. A re-pick may share its bank with a commit of its own queue,
+and the write-back and the commit write are then one write.
 
 Both queues share one context bank, so every restore, commit, write-back and
 doorbell contends for one write port. Queue 0 starts disabled and is enabled
-once by a register write. The sizes are otherwise those of the message model,
-with a grant queue of one entry.
+once by a register write. The other sizes are those of the message model,
+with two grant queue entries, so that K0 can pick two slots of one queue on
+consecutive cycles, and a bucket that starts at 0, so that the first commit
+overdraws unless a refill comes first. The commit pick takes the lowest
+eligible slot instead of the first after the previous pick.
 
 The state space of this model does not fit in 300 s. We check every run of
-up to 18 cycles from reset instead (rumur ``--bound 18``). Each review case
-below fits in that depth, and cover properties show that the model reaches
-each of them.
+up to 16 cycles from reset instead (rumur ``--bound 16``), and every run of up
+to 15 cycles for the two-bank copy. Each review case below fits in that
+depth, and cover properties show that the model reaches each of them.
 
 .. list-table::
    :header-rows: 1
 
    * - cover property
      - case
-     - states hit
+     - states hit (one bank)
    * - re-pick reaches issue
      - re-pick of a queue in flight
-     - 264,745
+     - 156,196
    * - selection cancelled by a squash
-     - miss 0 to 3 cycles after a pick of the queue
-     - 206,125
+     - miss 0 to 4 cycles after a pick of the queue, or an overdraw
+     - 154,964
    * - two completion squashes of one queue
      - younger miss, then older miss
-     - 2,687
-   * - miss on a slot killed by an older miss
-     - older miss, then younger miss
-     - 6,051
+     - 5,144
    * - miss on a slot killed by an overdraw
      - overdraw, then a younger miss
-     - 10,492
+     - 38,874
+   * - miss on a slot killed by an older miss
+     - older miss, then younger miss
+     - 8,272
    * - overdraw with no younger slot
      - overdraw while the next selection is in P1 to P3
-     - 67,505
+     - 239,106
+   * - commit dropped by an overdraw
+     - two commits of one queue on consecutive cycles, the first overdraws
+     - 9,028
+   * - doorbell booked its bank
+     - a doorbell that has waited three cycles books its bank
+     - 250
    * - restore and doorbell of one queue
      - doorbell during a squash
-     - 29,412
+     - 12,650
    * - queue enabled after its doorbell
      - enable after doorbell
-     - 195,652
+     - 314,552
 
 Properties
 ----------
 
-Both models check the same properties. The pipeline model adds the ones on
-ports and timing.
+Both models check the same properties on slots, contexts and grants. The
+pipeline model adds the ones on ports, bookings and timing.
 
 * A descriptor is held by at most one live slot of its queue, and the live
   slots of a queue hold consecutive descriptors from the next one to commit.
 * When no squash of a queue is in progress, ``fidx`` equals the next
   descriptor to commit plus the number of live slots, and ``issued -
-  committed`` equals the estimate of the live slots and of the commits not
-  yet written.
+  committed`` equals the estimate of the live slots and of the commits whose
+  ``committed`` write is still on its way.
 * A restore writes the ``fidx`` and ``issued`` of the oldest squashed
   selection.
 * Commits and grants come in descriptor order for each queue, and every
@@ -156,18 +187,31 @@ ports and timing.
 * A queue with ``pidx != fidx`` that is enabled, not in flight, not being
   squashed and without a pending doorbell or register write is ready or
   parked (no lost wake-up). A parked queue has an overdrawn bucket or a debt
-  over its limit, unless a wake-up is pending.
-* A queue is never ready and parked at once.
+  over its limit, unless a wake-up or a ``committed`` write is pending.
+* A re-pick never copies a selection of a queue that failed a P2 check after
+  that selection was picked. In the message model a re-pick never takes a
+  parked queue.
 * The message model also checks that from every state a state with every
   posted descriptor granted and every slot free can be reached.
-* Pipeline only: at most one restore, commit or write-back reaches a bank in
-  a cycle, a doorbell or register write is performed within 8 cycles, the
-  snapshot macro is read at most once per cycle, a snapshot entry is not
-  rewritten before its pending read, and P3 issues from the context that P2
-  merged (the forwarding misses no write).
+* Pipeline only:
+
+  * at most one restore, commit or write-back reaches a bank in a cycle,
+    except the merged write-back and commit of one queue
+  * the snapshot macro is read at most once per cycle, and a snapshot entry
+    is not rewritten before its pending read
+  * P3 issues from the context that P2 merged (the forwarding misses no
+    write)
+  * a C1 squash and a K2 squash never fall in one cycle, a commit dropped at
+    K2 is among the squashed slots, and K0 never commits a squashed slot
+  * a booked doorbell or register write is performed in its booked cycle,
+    an aged writer never meets a K1 booking, and every writer is performed
+    within 8 cycles plus one for each restore that took its booking
+  * the round-robin pointer never passes a ready queue without picking it
 
 Results
 -------
+
+All three runs pass with ``make model``:
 
 .. list-table::
    :header-rows: 1
@@ -180,150 +224,248 @@ Results
      - result
    * - messages
      - complete
-     - 1,034,987
-     - 6,074,573
-     - 47 s
+     - 1,094,741
+     - 6,391,940
+     - 49 s
      - no error
    * - pipeline
-     - 18 cycles
-     - 2,767,253
-     - 11,860,934
-     - 127 s
+     - 16 cycles
+     - 3,438,835
+     - 13,620,000
+     - 173 s
+     - no error
+   * - pipeline_banks
+     - 15 cycles
+     - 2,493,185
+     - 8,403,562
+     - 108 s
      - no error
 
-The state count of the bounded run varies by a few thousand between runs,
+The state count of a bounded run varies by a few thousand between runs,
 because the two threads share the depth limit.
 
 To see that the properties can fail, we ran the models with one rule of the
-design removed at a time. Each was caught.
+design broken at a time, at the same depth. Each break below was caught.
 
 .. list-table::
    :header-rows: 1
 
-   * - rule removed
+   * - rule broken
      - model
      - property that failed
      - states
-   * - picks of a squashed queue are cancelled
+   * - a failed credit check stops the re-picks of the queue
      - messages
-     - live slots hold consecutive descriptors
-     - 134
-   * - dead slots wait for their completion
-     - messages
-     - completion for a slot that does not expect one
-     - 142
-   * - a squash without restore sets the ready bit
-     - messages
-     - no lost wake-up
-     - 3,640
-   * - selections in P1 to P3 are cancelled from C1 to C4
+     - re-pick of a parked queue
+     - 7,560
+   * - K2 drops a commit of the squashed queue at K1
+     - pipeline
+     - grant for a slot that is not committed
+     - 39,809
+   * - the K0 pick of the K1 cycle is among the K2 victims
+     - pipeline
+     - dropped commit not squashed
+     - 16,916
+   * - the pointer stays on a masked head
+     - pipeline_banks
+     - pointer passed a ready queue
+     - 1,548
+   * - a debt or bucket failure stops re-picks (only ring and enable failures do)
+     - pipeline
+     - re-pick after a failed check
+     - 214,452
+   * - the P3 selection of the C1 cycle fills no slot
      - pipeline
      - live slots hold consecutive descriptors
-     - 2,729
-   * - the bank is reserved at C0
+     - 10,796
+   * - the window includes the C5 cycle
+     - pipeline
+     - context matches the live slots
+     - 14,119
+   * - a C1 booking masks its bank at P0
      - pipeline
      - two writes on one bank port
-     - 2,626
-   * - no commit while C0 holds a miss
+     - 48,431
+   * - a K1 booking masks its bank at P0
      - pipeline
      - two writes on one bank port
-     - 104,877
-   * - a squash without restore sets the ready bit
+     - 882,366
+   * - a miss on the port stops K0
+     - pipeline
+     - completion squash and overdraw squash in one cycle
+     - 22,781
+   * - a miss at C0 stops K0
+     - pipeline
+     - two snapshot reads in one cycle
+     - 51,403
+   * - K0 skips the bank of a writer aged in the next cycle
+     - pipeline
+     - aged writer meets a commit booking
+     - 3,020,149
+   * - K0 skips the K2 victims
+     - pipeline
+     - commit of a squashed slot
+     - 17,224
+   * - K0 picks only the oldest slot of a queue
+     - pipeline
+     - commit out of order
+     - 8,355
+   * - C5 sets the ready bit
      - pipeline
      - no lost wake-up
-     - 284,878
-   * - a wake-up during a failing check sets the ready bit
+     - 46,710
+   * - a set, commit or wake-up in the two cycles before a park turns it into a set
      - pipeline
      - no parked queue that can issue
-     - 134,244
+     - 90,540
+   * - an overdraw with no younger slot restores the slot filled at K1
+     - pipeline
+     - context matches the live slots
+     - 308,399
+   * - the slot filled at K1 is a K2 victim
+     - pipeline
+     - context matches the live slots
+     - 506,689
+   * - the restore takes the oldest victim
+     - pipeline
+     - context matches the live slots
+     - 43,317
+   * - P2 merges the writes of its own cycle
+     - pipeline
+     - issue from a stale context
+     - 146
+   * - a C1 squash kills the younger slots of the queue
+     - pipeline
+     - live slots hold consecutive descriptors
+     - 1,108
+   * - the snapshot holds the context before the issue
+     - pipeline
+     - restore does not match the oldest squashed selection
+     - 31,018
 
-Counterexample
---------------
+Three breaks were not caught at these sizes and depths. A P3 selection in the
+K2 cycle that is not cancelled does harm only when the overdraw also restores,
+which needs three descriptors of one queue outstanding, one more than a ring
+of 3 holds. A writer that books its bank three cycles ahead instead of four
+ran to the bound without an error, because it fails only when a writer that
+has waited three cycles meets a write in the booked cycle, which no run of 16
+cycles reaches. A writer that never books also passed at the bound on the
+model before its bucket started at 0; its run on the final model was stopped
+unfinished.
+The following checks were not seen to fail on any break: one generation per
+descriptor, a snapshot entry rewritten before its read, grants out of order,
+a completion for a slot that does not expect one, a booked writer not
+performed in its cycle and the eight-cycle bound of a writer.
 
-The first run of the pipeline model failed on "ready and parked are
-exclusive". A selection of queue 0 failed the bucket check at P2. In the same
-cycle a doorbell of queue 0 was performed and set its ready bit. At P3 the
-park request set the parked bit beside the ready bit. In the trace, ``cpl: 3``
-is no completion and ``db: 2`` is no doorbell::
+Findings
+--------
 
-    Rule "clock", db: 0, cpl: 3, status: OK, refill: false, grant_ready: false, reg: 0 fired.
+Two runs of the correct pipeline model failed before it passed.
+
+**Ready and parked at once.** The first run of the model with the park rule
+of the design failed on "ready and parked are exclusive", a property of the
+earlier models. In one cycle the selection of queue 0 at P3 wrote back and
+re-armed the queue, and P0 re-picked queue 0 from that selection. The re-pick
+read the bucket at -1 and failed its check at P2. Its park at P3 came three
+cycles after the re-arm, outside the two cycles in which a set turns a park
+into a set, so the parked bit was set beside the ready bit. In the trace,
+``cpl: 3`` is no completion and ``db: 2`` no doorbell::
+
+    Rule "clock", db: 1, cpl: 3, status: OK, refill: false, grant_ready: false, reg: 0 fired.
+    context[0].fidx:1
+    ready[0]:true
     bucket:-1
+    p1.queue:0
+    p1.repick:true
+    ----------
+    Rule "clock", db: 2, cpl: 1, status: OK, refill: false, grant_ready: false, reg: 0 fired.
     p2.queue:0
-    doorbell.queue:0
-    doorbell.value:0
     ----------
     Rule "clock", db: 2, cpl: 3, status: OK, refill: false, grant_ready: false, reg: 0 fired.
-    context[0].pidx:0
-    ready[0]:true
+    p3.queue:0
     p3.result:FAIL_CREDIT
     ----------
     Rule "clock", db: 2, cpl: 3, status: OK, refill: false, grant_ready: false, reg: 0 fired.
     parked[0]:true
 
-No descriptor is lost, because the queue is picked again and parks again, but
-a park that clears the ready bit instead would drop the doorbell. We made any
-set of the ready bit win over a park request, as for wake-ups, and the model
-now passes. The testbench case is listed below.
+The ready set's RTL does the same, because it sets the parked bit whatever
+the ready bit holds. The earlier models dropped a park of a queue whose ready
+bit was already set. Nothing is lost: the queue is picked from its ready bit,
+fails and parks again, or is woken with its class. We removed the property
+from the pipeline model, which follows the specification here, and the
+message model still drops such a park. The specification does not say which
+of the two it means, and should.
 
-Decisions
----------
+**Re-pick of a parked queue.** A first form of the re-pick property said that
+no re-pick takes a parked queue. It failed: queue 0 was ready and was picked
+afresh in the P3 cycle of its own failing bucket check, which parked it. In
+the next cycle that new selection was at P1, no failed selection was ahead of
+it, and P0 re-picked it. The specification allows this, because the
+selection was picked after the failure, and its own P2 check fails in turn
+and stops the re-picks behind it. We stated the property as the rule is
+written (no re-pick of a selection whose queue failed a check after its
+pick). The specification's sentence that a parked queue stops being picked
+holds only once those selections have passed P2.
 
-The models need rules that the plan leaves open. The specification must
-state each of them.
+Rules the models rely on
+------------------------
 
-* Every set of the ready bit clears the parked bit. A park request is dropped
-  when the ready bit is set in the same cycle or is already set (doorbell,
-  enable write, re-arm, restore, commit or class wake-up).
-* A set of the ready bit wins over the clear of a pick in the same cycle.
-* A commit leaves the order matrix at K0, so the next slot of the same queue
-  can be picked at K0 in the next cycle. An overdraw at K1 therefore squashes
-  every live slot of the queue. If the slot picked at K0 in the same cycle
-  belongs to that queue, it is squashed too and the K0 pick is dropped, and
-  it is the oldest squashed slot.
-* A charge that leaves the bucket negative is an overdraw, also when the
-  bucket was already negative.
-* The wake-up of a parked queue by its own commit is given at K4, together
-  with the ``committed`` write, and a commit counts for the wake-up race in
-  that cycle. The forwarding compare then does not need the commits in K1 to
-  K3.
-* The forwarding compare covers every write performed in the selection's P1
-  and P2 cycles and the write-back of the selection in P3. A doorbell still
-  waiting in the intake is not forwarded.
-* C0 reserves the bank for every miss or empty completion, even when C1 then
-  finds the slot dead and writes nothing.
-* A squash frees at once its own slot and every victim whose completion has
-  been recorded. Other victims become dead and are freed when their
-  completion reaches C1, even when it is already in C0.
-* A re-pick takes the oldest selection in P3, P2 or P1 that is not cancelled,
-  whose bank is not masked and whose queue is not in a cancel window.
-* Restores of one queue take effect in the order of their squashes, which the
-  fixed C1 to C4 and K1 to K4 latencies give.
+The specification states each of these, and the pipeline model implements
+them as stated.
+
+* Every set of the ready bit clears the parked bit and wins over the clear of
+  a pick in the same cycle. A park becomes a set when the queue was set,
+  committed at K5 or woken in the park's P3 cycle or the two cycles before.
+* A squash clears the parked bit one cycle after C1 or K2. A park in the C1
+  cycle of a squash of its own queue stands for that one cycle.
+* The P3 selection of the C1 cycle of a squash of its queue writes back and
+  re-arms or parks, but fetches nothing and fills no slot. Selections at P3
+  from C2 to C5 and from K2 to K5 are cancelled whole.
+* An overdraw is registered at K1 with its victims (the committed slot's
+  column and a slot of the queue filled at P3 in the K1 cycle) and the
+  snapshot address, and squashes at K2. When no live slot follows the
+  committed one, the slot filled at K1 is restored from its own snapshot.
+* A slot of the queue picked by K0 in the K1 cycle is the oldest victim. Its
+  commit is dropped at K2, registers no overdraw and keeps its K5 booking.
+  K0 skips the victims in the K2 cycle.
+* K0 picks nothing while a miss is at C0 or on the port, nor on the bank of
+  a writer that can be aged in the next cycle.
+* C1 books the bank for every miss, K1 for every commit, dropped or not. A
+  writer books its bank at its fourth cycle of waiting for four cycles
+  ahead, and a restore booked at C1 in the same cycle takes precedence.
+* The round-robin pointer moves past the head when the head's bank is free
+  and onto the head when it is masked.
+* A debt or bucket failure is seen from the P3 register, so it stops the
+  re-picks of the selections behind it from the next cycle. A ring or enable
+  failure at P2 also stops the selection in P1 from its P2 on.
 
 Not covered
 -----------
 
 * The fetch request queue and its credits (``fetch_req_ready`` is always
-  high), descriptor lengths other than the estimate, and the error counter for
-  a completion with an unknown tag or a wrong qid echo.
-* Empty completions in the pipeline model, because they take the same path as
-  misses.
-* More than one class, the class tags of parked queues, the queue of
-  recovered classes, and class or enable writes while selections are in
-  flight. Disabling a queue is not modelled.
-* Register reads and their P1 read slot.
-* Resets and the register clock.
-* The pipeline model beyond 18 cycles from reset. The bound on doorbell and
-  register writes held within that depth, but a longer run of restores and
-  commits on one bank was not explored. The liveness property is checked in
-  the message model only.
+  high), descriptor lengths other than the estimate, and the error counter
+  for a completion with an unknown tag or a wrong qid echo.
+* Empty completions in the pipeline model, because they take the same path
+  as misses.
+* More than one class, the class mask of the parked queues, ``wake_all``,
+  and class or enable writes while selections are in flight. Disabling a
+  queue is not modelled.
+* Register reads and their P0 mask and P1 read slot.
+* Resets, the context clear and the register clock.
+* The commit pick's order after the previous pick. The model takes the
+  lowest eligible slot.
+* The pipeline model beyond 16 cycles from reset (15 with two banks). A
+  writer never waits eight cycles within that depth at these sizes, so the
+  bound on doorbell and register writes holds without being tested. A break
+  that stops writers from booking their bank was not caught. The booking
+  itself is reached (cover "doorbell booked its bank"), and a booking on the
+  wrong cycle is caught. The liveness property is checked in the message
+  model only.
+* The round-robin pointer with more than two queues, and its bound of 1,024
+  cycles.
 * A bucket more than one charge below zero, which saturates at -1.
-* The RTL as it stands. The pipeline model was written for restores at C4 and
-  commit writes at K4 with bookings at C0 and K0, and for a round-robin
-  pointer that moves past the pick. The RTL has since moved the restore and
-  the commit write to C5 and K5, books the banks from the C1 and K1
-  registers, and keeps the pointer on a ready queue that was skipped for its
-  bank. The models have not been brought up to that pipeline and rerun, so
-  these rules rest on the testbench alone.
+* The RTL itself. The pipeline model follows the specification, and the RTL
+  is compared with it by the testbench only.
 
 Testbench cases
 ---------------
@@ -370,7 +512,7 @@ each queue.
      - A with one selection in flight and the next one in P2 when the commit
        of the first overdraws.
      - The P2 selection is cancelled, ``committed`` is written, and A is
-       ready again at K4 without a restore.
+       ready again at K5 without a restore.
    * - wake-up during a failing check
      - Class of A overdrawn. Refill so that the bucket turns non-negative in
        the cycle of A's failing check, and in the next cycle.

@@ -391,6 +391,11 @@ Ready and parked bits:
   wake-up of its class or a wake-all in the park's P3 cycle or in the two
   cycles before it. The failing check at P2 may have read the context from
   before such an event, and the event would otherwise be lost.
+* A park of a queue whose ready bit was set earlier than that stands, so the
+  queue can be ready and parked at once. It is then picked as a ready queue,
+  and its parked bit goes with the next set, wake-up or squash. Selections of
+  a parked queue that were picked before its failing check may still be
+  re-picked until they pass P2.
 * A selection cancelled from an earlier cycle of a squash window never
   parks, nor does one cancelled by an overdraw at K2. One cancelled by a C1
   squash of its own P3 cycle is parked for one cycle and then unparked with

@@ -44,6 +44,7 @@ set macro_height [expr {double([[[lindex $context_macros 0] getMaster] getHeight
 set snapshot_width [expr {double([[[lindex $snapshot_macros 0] getMaster] getWidth]) / $dbu}]
 
 set halo $::env(MACRO_ROWS_HALO_X)
+set pin_margin 1.0
 set pair_channel [snap 12.0 $site_width]
 set group_gap [snap 10.0 $site_width]
 set grant_gap [snap 16.0 $site_width]
@@ -54,57 +55,38 @@ set row_left [snap [expr {($core_left + $core_right - $row_width) / 2}] $site_wi
 
 set x $row_left
 set groups {}
-set pair_channels {}
 foreach {west east} [lrange $context_macros 0 3] {
     place_macro -macro_name [$west getName] -location [list $x $core_bottom] -orientation MY
     place_macro -macro_name [$east getName] -location [list [snap [expr {$x + $macro_width + $pair_channel}] $site_width] $core_bottom] -orientation R0
     lappend groups [list $x [expr {$x + $pair_width}]]
-    lappend pair_channels [list [expr {$x + $macro_width}] [snap [expr {$x + $macro_width + $pair_channel}] $site_width]]
     set x [snap [expr {$x + $pair_width + $group_gap}] $site_width]
 }
 set snapshot [lindex $snapshot_macros 0]
 place_macro -macro_name [$snapshot getName] -location [list $x $core_bottom] -orientation R0
 lappend groups [list $x [expr {$x + $snapshot_width}]]
+set grant_pin_span [list [expr {$x + $snapshot_width + $pin_margin}] [expr {$x + $snapshot_width + $grant_gap - $pin_margin}]]
 set grant_channel [list [expr {$x + $snapshot_width + $halo}] [expr {$x + $snapshot_width + $grant_gap - $halo}]]
 set x [snap [expr {$x + $snapshot_width + $grant_gap}] $site_width]
 foreach {west east} [lrange $context_macros 4 7] {
     place_macro -macro_name [$west getName] -location [list $x $core_bottom] -orientation MY
     place_macro -macro_name [$east getName] -location [list [snap [expr {$x + $macro_width + $pair_channel}] $site_width] $core_bottom] -orientation R0
     lappend groups [list $x [expr {$x + $pair_width}]]
-    lappend pair_channels [list [expr {$x + $macro_width}] [snap [expr {$x + $macro_width + $pair_channel}] $site_width]]
     set x [snap [expr {$x + $pair_width + $group_gap}] $site_width]
 }
 
-# The 2 um halo is made by cutting the rows around each macro at the tap
-# cell step (MACRO_ROWS_HALO_X and _Y).
+# The halo is made by cutting the rows around each macro at the tap cell
+# step (MACRO_ROWS_HALO_X and _Y).
 foreach inst [concat $context_macros $snapshot_macros] {
     $inst setPlacementStatus FIRM
 }
 
-# CHANNEL BLOCKAGES
-# Cells placed between the macros were wired across them, where only M6 runs
-# east-west, and global routing overflowed over the four central macros
-# (run r09a). The pair channels and the gaps between groups are therefore
-# kept free of cells up to the macro top and its halo, and repair buffers
-# that land there are lifted out before each legalization (legalize.tcl).
-# The grant channel east of the snapshot macro stays open to the grant port
-# buffers, with a soft blockage.
+# GRANT CHANNEL
+# The pair channels and the gaps between groups keep no rows (the halo of
+# MACRO_ROWS_HALO_X). The grant channel east of the snapshot macro keeps a
+# strip of rows for the grant port buffers, under a soft blockage.
 
 set macro_top [expr {$core_bottom + $macro_height}]
-set blockage_top [expr {$macro_top + $halo}]
-foreach channel $pair_channels {
-    lassign $channel channel_left channel_right
-    create_blockage -region [list [expr {$channel_left + $halo}] $core_bottom [expr {$channel_right - $halo}] $blockage_top]
-}
-foreach left_group [lrange $groups 0 end-1] right_group [lrange $groups 1 end] {
-    set gap_left [expr {[lindex $left_group 1] + $halo}]
-    set gap_right [expr {[lindex $right_group 0] - $halo}]
-    if {abs($gap_left - [lindex $grant_channel 0]) < 0.01} {
-        create_blockage -region [list $gap_left $core_bottom $gap_right $macro_top] -soft
-    } else {
-        create_blockage -region [list $gap_left $core_bottom $gap_right $blockage_top]
-    }
-}
+create_blockage -region [list [lindex $grant_channel 0] $core_bottom [lindex $grant_channel 1] $macro_top] -soft
 
 # READY-SET REGION
 # Above the second pair, clear of the halos, sized for READY_SET_DENSITY after
@@ -177,7 +159,7 @@ dict for {name inst} $ready_set_insts {
     set ready_set_area [expr {$ready_set_area + [scan_swapped_area $inst]}]
 }
 set ready_set_insts [dict values $ready_set_insts]
-set region_bottom [expr {$macro_top + $halo}]
+set region_bottom [expr {$macro_top + $::env(MACRO_ROWS_HALO_Y)}]
 set region_area [expr {$ready_set_area / $::env(READY_SET_DENSITY)}]
 set region_height [expr {min(sqrt($region_area / $::env(READY_SET_ASPECT)), $core_top - $region_bottom - 1.0)}]
 set region_width [expr {$region_area / $region_height}]
@@ -220,7 +202,7 @@ set request_span [expr {[llength $request_pins] * $pin_pitch}]
 set completion_span [expr {[llength $completion_pins] * $pin_pitch}]
 set_io_pin_constraint -pin_names $request_pins -region [format "top:%.3f-%.3f" [expr {$centre - 2 - $request_span}] [expr {$centre - 2}]]
 set_io_pin_constraint -pin_names $completion_pins -region [format "top:%.3f-%.3f" [expr {$centre + 2}] [expr {$centre + 2 + $completion_span}]]
-set_io_pin_constraint -pin_names $grant_pins -region [format "bottom:%.3f-%.3f" {*}$grant_channel]
+set_io_pin_constraint -pin_names $grant_pins -region [format "bottom:%.3f-%.3f" {*}$grant_pin_span]
 
 set west_pins {}
 foreach name [port_names *] {

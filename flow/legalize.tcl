@@ -1,9 +1,9 @@
 # CELLS OUT OF THE CHANNEL BLOCKAGES
-# Repair buffers are put at their loads and drivers, also inside the
-# blockages between the register files and over the macros and their halos,
-# and from the bottom of a 36 um channel the legalizer can't reach the rows
-# above it (DPL-0036). Every legalization of the flow first sets such cells
-# just above the blockage or macro.
+# Repair buffers are put at their loads and drivers, also at the macro pins
+# in the channels between the register files, where no row is left. From the
+# bottom of a 36 um channel the legalizer can't reach the rows above it
+# (DPL-0036), so every legalization of the flow first sets such cells just
+# above the macro's halo.
 
 proc ::lift_out_of_blockages {} {
     set block [ord::get_db_block]
@@ -14,11 +14,13 @@ proc ::lift_out_of_blockages {} {
             lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
-    set halo [expr {round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron])}]
+    set dbu [$block getDbUnitsPerMicron]
+    set halo_x [expr {round($::env(MACRO_KEEPOUT_X) * $dbu)}]
+    set halo_y [expr {round($::env(MACRO_KEEPOUT_Y) * $dbu)}]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             set box [$inst getBBox]
-            lappend boxes [list [expr {[$box xMin] - $halo}] [$box yMin] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+            lappend boxes [list [expr {[$box xMin] - $halo_x}] [$box yMin] [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
         }
     }
     set lifted 0

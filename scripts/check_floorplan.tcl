@@ -155,7 +155,8 @@ foreach inst $cells {
     foreach macro $macros {
         set keep_out [$macro getBBox]
         set reach [expr {round($halo * $dbu)}]
-        if {$legal && $x > [$keep_out xMin] - $reach && $x < [$keep_out xMax] + $reach && $y > [$keep_out yMin] - $reach && $y < [$keep_out yMax] + $reach} {
+        set reach_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+        if {$legal && $x > [$keep_out xMin] - $reach && $x < [$keep_out xMax] + $reach && $y > [$keep_out yMin] - $reach_y && $y < [$keep_out yMax] + $reach_y} {
             incr inside_halo
             break
         }
@@ -164,19 +165,19 @@ foreach inst $cells {
 if {$inside_halo} {
     fail "$inside_halo cells inside a macro halo"
 }
-# Hard blockages in the four pair channels and the three gaps between groups,
-# a soft one in the grant channel.
+# The halo leaves no row in the pair channels and the gaps between groups,
+# and the grant channel keeps a soft blockage.
 set soft 0
-set hard 0
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
         incr soft
-    } else {
-        incr hard
     }
 }
-if {$hard < [llength $macros] - 2 || $soft < 1} {
-    fail "$hard hard and $soft soft blockages, expected hard ones in the pair channels and the gaps between groups and a soft one in the grant channel"
+if {$soft < 1} {
+    fail "no soft blockage in the grant channel"
+}
+if {2 * $halo < 10.0} {
+    fail "a halo of $halo um leaves rows in the 10 um gaps between macro groups"
 }
 
 # PINS
@@ -448,7 +449,8 @@ dict for {unit points} $units {
         set keep_out [$macro getBBox]
         set reach [expr {round($halo * $dbu)}]
         set overlap_x [expr {min($x2, [$keep_out xMax] + $reach) - max($x1, [$keep_out xMin] - $reach)}]
-        set overlap_y [expr {min($y2, [$keep_out yMax] + $reach) - max($y1, [$keep_out yMin] - $reach)}]
+        set reach_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
+        set overlap_y [expr {min($y2, [$keep_out yMax] + $reach_y) - max($y1, [$keep_out yMin] - $reach_y)}]
         if {$overlap_x > 0 && $overlap_y > 0} {
             set box_area [expr {$box_area - [um $overlap_x] * [um $overlap_y]}]
         }

@@ -23,6 +23,7 @@ type
     state: SlotState;
     queue: Queue;
     cancelled: boolean;          -- pick cancelled by a squash before issue
+    stopped: boolean;            -- an older pick of the queue failed its checks
     desc: Index;
     snap_fidx: Index;
     snap_issued: Index;
@@ -103,6 +104,25 @@ begin
   return exists i: 0..PICKS-1 do i < pick_count & slot[picks[i]].queue = q end;
 end;
 
+-- A pick that can be copied by a re-pick
+function repickable(q: Queue): boolean;
+begin
+  return exists i: 0..PICKS-1 do
+    i < pick_count & slot[picks[i]].queue = q & !slot[picks[i]].cancelled & !slot[picks[i]].stopped
+  end;
+end;
+
+procedure stop_picks(q: Queue);
+begin
+  for i: 0..PICKS-1 do
+    if i < pick_count then
+      if slot[picks[i]].queue = q then
+        slot[picks[i]].stopped := true;
+      end;
+    end;
+  end;
+end;
+
 procedure set_ready(q: Queue);
 begin
   context[q].ready := true;
@@ -114,6 +134,7 @@ begin
   slot[s].state := FREE;
   undefine slot[s].queue;
   undefine slot[s].cancelled;
+  undefine slot[s].stopped;
   undefine slot[s].desc;
   undefine slot[s].snap_fidx;
   undefine slot[s].snap_issued;
@@ -209,6 +230,7 @@ begin
   slot[chosen].state := PICKED;
   slot[chosen].queue := q;
   slot[chosen].cancelled := false;
+  slot[chosen].stopped := false;
   picks[pick_count] := chosen;
   pick_count := pick_count + 1;
 end;
@@ -264,13 +286,14 @@ ruleset q: Queue; s: Slot do
   -- A queue in flight is picked again only when no ready queue exists.
   rule "re-pick"
     !context[q].ready
-    & picked(q)
+    & repickable(q)
     & context[q].squashing = 0
     & slot[s].state = FREE
     & pick_count < PICKS
     & forall r: Queue do !context[r].ready end
   ==>
   begin
+    assert !context[q].parked "re-pick of a parked queue";
     push_pick(q, s);
   end;
 end;
@@ -296,8 +319,10 @@ begin
     credit_ok := debt(q) + ESTIMATE <= DEBT_LIMIT & bucket >= 0;
     if !ring_ok then
       clear_slot(s);
+      stop_picks(q);
     elsif !credit_ok then
       clear_slot(s);
+      stop_picks(q);
       if !context[q].ready then
         context[q].parked := true;
       end;
@@ -316,6 +341,7 @@ begin
       slot[s].issued_after := context[q].issued;
       slot[s].state := FETCH;
       undefine slot[s].cancelled;
+      undefine slot[s].stopped;
       fetch_pending[s] := true;
       if context[q].pidx != context[q].fidx then
         set_ready(q);
