@@ -64,7 +64,7 @@ var
   restores: array [0..RESTORES-1] of Restore;
   restore_count: 0..RESTORES;
 
--- HELPERS
+-- FUNCTIONS
 function live(s: Slot): boolean;
 begin
   return slot[s].state = FETCH | slot[s].state = DONE;

@@ -129,7 +129,7 @@ var
   next_grant: array [Queue] of Index;
   posted: array [Queue] of Index;
 
--- HELPERS
+-- FUNCTIONS
 function bank_of(q: Queue): Bank;
 begin
   return q % BANKS;
