@@ -2,9 +2,12 @@ include = "signoff/txsch.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+stage = "6_final"                      # -D stage=3_place reads an earlier database while working
+
 [files]
 synth = "build/flow/results/asap7/txsch/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/txsch/base/6_final.odb"
+odb = "build/flow/results/asap7/txsch/base/$stage.odb"
 gds = "build/flow/results/asap7/txsch/base/6_final.gds"
 
 [[macro]]
@@ -28,6 +31,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[29]", "reg_wdata[30]"]
+reason = "no register of the register map has a field at bits 30 and 29, so writes ignore them"
 
 [[crossing]]
 scheme = "synchroniser"
