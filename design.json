@@ -62,7 +62,8 @@
       "+test=directed",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=wake"
+      "+test=wake",
+      "+test=levels"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2308,6 +2308,263 @@ module txsch_tb;
     check_counters();
   endtask
 
+  // Bucket levels: fills read back exactly, charges, and commits at the overdraw boundary
+  int level_queue[32];
+
+  // Oldest held selection of a queue that is still live, or -1
+  function automatic int live_held_tag(int qid, int skip);
+    int chosen;
+    int tag;
+    chosen = -1;
+    foreach (held_tags[i]) begin
+      tag = held_tags[i];
+      if (int'(model.tag_table[tag].qid) == qid && !model.tag_table[tag].dead && tag != skip) begin
+        if (chosen < 0 || 16'(model.tag_table[tag].didx - model.granted_next[qid]) < 16'(model.tag_table[chosen].didx - model.granted_next[qid])) begin
+          chosen = tag;
+        end
+      end
+    end
+    return chosen;
+  endfunction
+
+  function automatic int live_held_count(int qid);
+    int count;
+    count = 0;
+    foreach (held_tags[i]) begin
+      if (int'(model.tag_table[held_tags[i]].qid) == qid && !model.tag_table[held_tags[i]].dead) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic wait_live_held(input int first, input int count, input int limit);
+    int waited;
+    bit short;
+    waited = 0;
+    do begin
+      short = 1'b0;
+      for (int c = first; c < first + 16; c++) begin
+        if (live_held_count(level_queue[c]) < count) begin
+          short = 1'b1;
+        end
+      end
+      if (short) begin
+        @(posedge clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("level queues did not reach %0d live selections each within %0d cycles", count, limit));
+        end
+      end
+    end while (short);
+  endtask
+
+  task automatic levels_reset();
+    reset_hold = 8;
+    wait_cycles(10);
+    wait_clear();
+  endtask
+
+  task automatic expect_level(input int class_index, input longint expected, input string what);
+    bit [31:0] data;
+    reg_read(ADDR_CLASS_LEVEL + 12'(class_index), data);
+    if (data !== 32'(expected)) begin
+      fail($sformatf("CLASS_LEVEL[%0d] reads %h, expected %h %s", class_index, data, 32'(expected), what));
+    end
+  endtask
+
+  // Every class filled to its burst, then charged at rate 0, with the level read back each time
+  task automatic levels_fill(ref bit [23:0] burst[32]);
+    int largest;
+    int count;
+    set_quiet_traffic();
+    latency_min = 8;
+    latency_max = 8;
+    length_min = 1;
+    length_max = 65535;
+    largest = 0;
+    for (int c = 0; c < 32; c++) begin
+      set_class(c, 1'b1, 1, 65535, int'(burst[c]));
+      if (int'(burst[c]) > largest) begin
+        largest = int'(burst[c]);
+      end
+    end
+    wait_cycles((largest / 65535 + 4) * 32);
+    for (int c = 0; c < 32; c++) begin
+      reg_write(ADDR_CLASS_CFG + 12'(c), {1'b1, 2'b0, 13'd1, 16'd0});
+    end
+    for (int c = 0; c < 32; c++) begin
+      expect_level(c, longint'(burst[c]), "after a fill to its burst");
+    end
+
+    // No charge may overdraw, so the level stays an exact sum
+    for (int c = 0; c < 32; c++) begin
+      hold_queue[level_queue[c]] = 1'b0;
+      queue_length[level_queue[c]] = '0;
+      set_queue(level_queue[c], 1'b1, c);
+      count = int'(burst[c]) / 65535;
+      if (count > 32) begin
+        count = 32;
+      end
+      if (count > 0) begin
+        post_more(level_queue[c], count);
+      end
+    end
+    wait_drained(4000);
+    for (int c = 0; c < 32; c++) begin
+      expect_level(c, longint'(burst[c]) - model.class_charge_bytes[c], "after charges at rate 0");
+    end
+  endtask
+
+  // Each step commits one selection of each of 16 classes with a younger one in flight, so
+  // that 32 slots are held. The charge differs from the full bucket first at bit 15 - step,
+  // or equals it in the last step.
+  task automatic levels_boundary(ref bit [15:0] burst[32], input int first);
+    int oldest[32];
+    int younger[32];
+    bit over[32];
+    longint requests_before[32];
+    bit [15:0] charge;
+    bit [15:0] level;
+    bit [31:0] squash_before;
+    bit [31:0] squash_after;
+    bit [15:0] granted_before[32];
+    int overdraws;
+    int bit_index;
+    int waited;
+    bit missing;
+
+    set_quiet_traffic();
+    latency_min = 8;
+    latency_max = 8;
+    for (int c = first; c < first + 16; c++) begin
+      set_class(c, 1'b1, 1, 65535, int'(burst[c]));
+      hold_queue[level_queue[c]] = 1'b1;
+      set_queue(level_queue[c], 1'b1, c);
+      post_more(level_queue[c], 2);
+    end
+    wait_live_held(first, 2, 2000);
+
+    for (int step = 0; step <= 16; step++) begin
+      wait_cycles(64);
+      reg_read(ADDR_SQUASH_COUNT, squash_before);
+      overdraws = 0;
+      for (int c = first; c < first + 16; c++) begin
+        level = burst[c];
+        bit_index = 15 - step;
+        if (step == 16) begin
+          charge = level;
+        end
+        else begin
+          charge = level >> (bit_index + 1) << (bit_index + 1);
+          charge[bit_index] = ~level[bit_index];
+          if (bit_index > 0) begin
+            charge = charge | (16'(random_below(65536)) & ((16'd1 << bit_index) - 16'd1));
+          end
+          if (charge == 0) begin
+            charge = level;
+          end
+        end
+        over[c] = charge > level;
+        if (over[c]) begin
+          overdraws++;
+        end
+        oldest[c] = live_held_tag(level_queue[c], -1);
+        younger[c] = live_held_tag(level_queue[c], oldest[c]);
+        requests_before[c] = queue_request_count[level_queue[c]];
+        granted_before[c] = model.granted_next[level_queue[c]];
+        queue_length[level_queue[c]] = charge;
+        take_held(oldest[c]);
+        send_completion(oldest[c], STATUS_OK, cycle + 1);
+      end
+
+      // An overdrawn queue parks until the next refill, then fetches its squashed descriptor again
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+        missing = 1'b0;
+        for (int c = first; c < first + 16; c++) begin
+          if (model.granted_next[level_queue[c]] == granted_before[c] || (over[c] && queue_request_count[level_queue[c]] == requests_before[c])) begin
+            missing = 1'b1;
+          end
+        end
+        if (waited > 400) begin
+          for (int c = first; c < first + 16; c++) begin
+            if (over[c] && queue_request_count[level_queue[c]] == requests_before[c]) begin
+              fail($sformatf("class %0d: commit of %0d bytes at level %0d did not squash the younger selection of queue %0d", c, queue_length[level_queue[c]], burst[c], level_queue[c]));
+            end
+          end
+          fail("commits at the overdraw boundary not granted within 400 cycles");
+        end
+      end while (missing);
+      wait_cycles(40);
+
+      for (int c = first; c < first + 16; c++) begin
+        if (queue_request_count[level_queue[c]] != requests_before[c] + (over[c] ? 1 : 0)) begin
+          fail($sformatf("class %0d: commit of %0d bytes at level %0d gave %0d requests of queue %0d, expected %0d", c, queue_length[level_queue[c]], burst[c], queue_request_count[level_queue[c]] - requests_before[c], level_queue[c], over[c] ? 1 : 0));
+        end
+      end
+      reg_read(ADDR_SQUASH_COUNT, squash_after);
+      if (squash_after - squash_before != 32'(overdraws)) begin
+        fail($sformatf("SQUASH_COUNT rose by %0d over %0d overdrawing commits with a younger selection", squash_after - squash_before, overdraws));
+      end
+
+      // The squashed selection still completes, and must not be granted
+      for (int c = first; c < first + 16; c++) begin
+        if (over[c]) begin
+          model.tag_table[younger[c]].dead = 1'b1;
+          take_held(younger[c]);
+          send_completion(younger[c], STATUS_OK, cycle + 1);
+        end
+        post_more(level_queue[c], 1);
+      end
+      wait_live_held(first, 2, 400);
+    end
+
+    wait_cycles(64);
+    for (int c = first; c < first + 16; c++) begin
+      expect_level(c, longint'(burst[c]), "after the boundary commits");
+    end
+  endtask
+
+  task automatic test_levels();
+    bit [23:0] pattern[32];
+    bit [23:0] burst[32];
+    bit [15:0] boundary[32];
+
+    for (int c = 0; c < 32; c++) begin
+      level_queue[c] = 33 * c;
+      pattern[c] = 24'(random_below(32'h0100_0000));
+      boundary[c] = 16'(random_range(1, 65534));
+    end
+
+    // Each burst bit is set in one fill and clear in the other
+    levels_fill(pattern);
+    levels_reset();
+    for (int c = 0; c < 32; c++) begin
+      burst[c] = ~pattern[c];
+    end
+    levels_fill(burst);
+
+    for (int round = 0; round < 2; round++) begin
+      for (int first = 0; first < 32; first += 16) begin
+        levels_reset();
+        levels_boundary(boundary, first);
+      end
+      for (int c = 0; c < 32; c++) begin
+        boundary[c] = ~boundary[c];
+      end
+    end
+
+    for (int c = 0; c < 32; c++) begin
+      hold_queue[level_queue[c]] = 1'b0;
+      release_held(level_queue[c]);
+    end
+    wait_drained(2000);
+    check_counters();
+  endtask
+
   // WATCHDOG
   initial begin
     #(200000.0);
@@ -2338,6 +2595,7 @@ module txsch_tb;
       "directed": test_directed();
       "resets": test_resets();
       "wake": test_wake();
+      "levels": test_levels();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_pass();
