@@ -92,9 +92,55 @@ the cell area with macros.
      - n/a
      - 12,759 (synthesis)
      - ``r07_placed_timing_round3.rst``
+   * - r08
+     - r07 placement through the tree, global route stopped
+     - -666 (tree, worst endpoint repaired)
+     - -724 (tree)
+     - -34.3 (tree)
+     - still overflowing after 60 rounds
+     - n/a
+     - 95,163 cells (tree)
+     - ``r08_tree_shakedown.rst``
+   * - r09
+     - clock-tree repair, stopped
+     - -427 (placed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,367 (synthesis)
+     - ``r09_placed_timing_round4.rst``
+   * - r09a
+     - detailed placement, then a trial global route
+     - -204 (placed)
+     - n/a
+     - n/a
+     - 19,775 (trial, no tree)
+     - n/a
+     - 13,367 (synthesis)
+     - ``r09_placed_timing_round4.rst``
+   * - r10
+     - clock tree, routing under way
+     - -314 (placed), -120 (tree)
+     - -5.7 (tree)
+     - -43 (tree)
+     - 15,141 (trial on the placement)
+     - n/a
+     - 85,210 cells (tree)
+     - ``r10_first_full_pass.rst``
+   * - r11
+     - detailed placement (RTL round not taken)
+     - -610 (placed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r11_round5_rtl_placed.rst``
 
-Overflow and DRC wait for global and detailed routing, which have not yet
-finished on any run.
+Overflow figures are from global routes of placed databases without a tree
+unless stated. DRC waits for detailed routing, which has not yet finished on
+any run.
 The scan shift and four-state reset simulations are recorded in
 ``scan_and_reset_sims.rst``.
 Every figure rests on the register files' typical-only view and is an
