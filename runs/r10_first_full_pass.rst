@@ -56,4 +56,12 @@ input of ``doorbell.db_ready``, which the repair did not improve.
 A separate global route of the placed database (no tree, the flow's layer
 adjustments of the time) ended with an overflow of 15,141 (M4 8,911, M6
 3,719, M2 2,482), again over ctx1, ctx2, ctx3 and the snapshot macro, with
-the channels free of cells. The cause is not yet found.
+the channels free of cells. The congestion report names the nets: over
+ctx2, for example, 797 nets overflow, among them the read data of ctx0 and
+ctx1 (``ctx_banks.bank[0].ram.read_data[0]``, ``bank[1].ram.read_data[23]``
+and so on). The 512 read-data nets leave the macros at pin height on M4 and
+run east-west to the bank multiplexer over the neighbouring macros, where
+only M6 is free. Cells out of the channels do not change that. Turning the
+register files so that their pin edge faces north into the logic, or placing
+the read multiplexer by pairs beside the channels, are the next things to
+try.

@@ -40,7 +40,7 @@ Closed:
 Open (`signoff/pending` lists those that the sign-off command or the project's scripts see):
 - Timing. After the tree the worst paths are the issue stage's P2 checks behind the context-bank forwarding merge and the ready set's park and pick logic (`runs/r09_placed_timing_round4.rst`). A further RTL round was tried and was worse after placement (`runs/r11_round5_rtl_placed.rst`).
 - Clock gates. The tree builder puts the 218 clock gates on their own tree, which cost 356 ps of skew at the gates' clock pins on an earlier placement (`runs/r08_tree_shakedown.rst`). Three alternatives were tried and dropped.
-- Routing. Global routing overflows east-west over the four central register files (about 15,000 on the r10 placement with the earlier layer adjustments). The route is kept with its overflow for a first pass.
+- Routing. Global routing overflows east-west over the four central register files (about 15,000 on the r10 placement with the earlier layer adjustments), where the 512 read-data nets run at pin height over the neighbouring macros to the bank multiplexer. The route is kept with its overflow for a first pass; turning the register files' pin edges north is the next step (`runs/r10_first_full_pass.rst`).
 - Hold on the scan inputs into the first flop of each chain (-43 ps).
 - Unit regions above 55% density after placement (`floorplan_unit_density`).
 - The size: 86,519 cells against the plan's 50,000 placed instances, because the ready set alone is about 30,000 cells. The specification's planned size has not been corrected yet.
