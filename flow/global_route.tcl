@@ -13,3 +13,16 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 # The repair after global routing is bounded like the one after the tree.
 source $::env(FLOW_DIR)/repair_bound.tcl
 source $::env(FLOW_DIR)/legalize.tcl
+
+# CLOCK NET RULES
+# With the overflow kept, the global router drops the tree's double-spacing
+# rule one clock net at a time and starts its congestion rounds again after
+# each (GRT-0273, run r10), so the rule is taken off every net here.
+set ruled 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ruled
+    }
+}
+puts "global route: non-default rule taken off $ruled nets"
