@@ -137,6 +137,15 @@ the cell area with macros.
      - n/a
      - n/a
      - ``r11_round5_rtl_placed.rst``
+   * - r12a
+     - detailed placement, then a trial global route (macros turned)
+     - +2.8 (placed)
+     - 0 (placed)
+     - -7.1 (placed)
+     - 0 (trial, no tree)
+     - n/a
+     - 13,367 (synthesis)
+     - ``r12_macros_turned.rst``
 
 Overflow figures are from global routes of placed databases without a tree
 unless stated. DRC waits for detailed routing, which has not yet finished on
