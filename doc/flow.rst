@@ -171,26 +171,35 @@ utilization it reaches after the scan swap in
 with a margin of 2.16 um to the die.
 
 ``flow/floorplan.tcl`` places the nine register files in one row on the south
-core edge, centred, in the order ctx0 to ctx3, the snapshot macro, ctx4 to
-ctx7. The macros are found by master name and ordered by instance name. Each
-is turned (``R270``), so that its pin edge, the west edge of the upright
-macro, faces north into the logic, and the row is 8.4 um tall. Neighbours
-stand 0.54 um apart, except for the 16 um channel east of the snapshot
-macro, which carries the grant pins and keeps its rows for the grant port
-buffers under a soft blockage. Each macro has a 2 um halo, and rows are cut
-to it.
+core edge, centred, in the order [ctx0 ctx1] [ctx2 ctx3] [snap] [ctx4 ctx5]
+[ctx6 ctx7]. The macros are found by master name and ordered by instance name.
+In each pair the west macro is mirrored (``MY``), so both M4 pin edges face a
+12 um channel. The gaps between groups are 10 um, except the 16 um channel
+east of the snapshot macro, which carries the grant pins. Each macro has a
+halo of 6 um east and west and 2 um north, and rows are cut to that halo, so
+no row is left in the pair channels and the gaps between groups. The grant
+channel keeps a 4 um strip of rows under a soft blockage. With rows in the
+channels, cells there were wired east-west across the macros, where only M6
+runs that way, and global routing of the placed netlist overflowed by
+19,775 over the four central macros (run r09a). Hard blockages in the
+channels broke the tap and end cells' row check instead (run r10b). Repair
+buffers are still put at the macro pins in the channels, deeper than the
+legalizer reaches (``DPL-0036``, run r10a), so ``flow/legalize.tcl`` wraps
+every legalization of the flow and first sets such cells just above the
+macro's halo. With the channels free of cells the overflow over the central
+macros stayed at 15,141 (run r10): the read data of each context bank leaves
+its macro at pin height and runs east-west over the neighbouring macros to the
+bank multiplexer. That is not solved yet.
 
-Upright, in facing pairs around 12 um channels, the row took 36 um of the
-core's 84 um height. The 512 read-data nets then left the macros at pin
-height and ran east-west over the neighbouring macros, where only M6 runs that
-way, and global routing overflowed by 15,141 over the four central macros
-(run r10). Turned, the same netlist placed with a worst slack of +2.8 ps and
-routed globally with no overflow (run r12a). Repair buffers that land in a
-macro's halo are lifted out before each legalization by
-``flow/legalize.tcl``, because from the bottom of a deep channel the
-legalizer could not reach a row (``DPL-0036``, run r10a).
+The register files were also tried turned (``R270``) with their pin edges
+facing north, side by side in an 8.4 um row (runs r12a and r12). The placed
+design then met setup (+2.8 ps) and routed globally with no overflow, but the
+router found no access to ``rdata_out[0]`` of any turned register file
+(``DRT-0073``). The kit's LEF puts that pin 24 nm from the end of a ``VSS``
+bar on M4, and upright it is reached by a stub west along M4, which a turned
+macro does not allow. The macros therefore stay upright.
 
-The ready set is held by an inclusive placement region centred over ctx1,
+The ready set is held by an inclusive placement region above ctx2 and ctx3,
 clear of the halos. Synthesis flattens the netlist, so only flops keep the
 unit's name (``READY_SET_PATTERN``). The region takes those flops, the context
 banks' bank-mask flops (``BANK_MASK_PATTERN``), and every gate that drives
@@ -328,9 +337,8 @@ the clock arrivals, and ``make layout-image`` draws the latest database into
   targets: the floorplan's starting utilization within half a point of 48%
   (placement repair then trades synthesis buffers for its own, and the share
   of synthesized cells left is reported beside it), at most 60% in all,
-  aspect 4:1, the macro row with every macro turned pins north and only the
-  grant channel open, the grant channel's soft blockage, no cell in a halo
-  once placement is legal, pin sides and layers,
+  aspect 4:1, the macro row and its pairs, the grant channel's soft
+  blockage, no cell in a halo once placement is legal, pin sides and layers,
   routing layers M2 to M7, 16 complete chains with clean clocks and the
   ``clk`` chains within 5% of each other, the SLVT share, and a density of at
   most 55% in each unit's region.

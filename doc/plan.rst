@@ -843,6 +843,5 @@ The enables of the register gates are forced on while the internal reset is
 asserted, so that every flop behind them sees the reset clock edges. The
 ready set and the order matrix are not gated. ``reg_clk`` drives only the
 register port. The nine macros form one row along the south edge, with the
-snapshot macro at its centre below the issue pipeline, each turned so that
-its pin edge faces north into the logic. The floorplan, pins and power grid
-are described with the flow.
+snapshot macro at its centre below the issue pipeline. The floorplan, pins
+and power grid are described with the flow.

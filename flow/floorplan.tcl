@@ -30,47 +30,48 @@ proc macros_of {master_name} {
 }
 
 # MACRO ROW
-# Context banks side by side with the snapshot at the centre, each turned
-# (R270) so that its pin edge faces north into the logic. Upright, the row
-# took 36 um of the core's 84 um height, the read data ran east-west at pin
-# height over the neighbouring macros, and global routing overflowed by
-# 15,000 over the central ones (run r10). The macro sizes are no whole number
-# of sites, so every origin is snapped to the site grid.
+# Context banks in facing pairs, snapshot at the centre. The west macro of a
+# pair is mirrored so that both pin edges face the pair's channel. The macro
+# width is no whole number of sites, so every origin is snapped to the site grid.
 
 set context_macros [macros_of fakeregfile_128x64]
 set snapshot_macros [macros_of fakeregfile_64x64]
 if {[llength $context_macros] != 8 || [llength $snapshot_macros] != 1} {
     utl::error FLW 901 "expected 8 context and 1 snapshot register files, found [llength $context_macros] and [llength $snapshot_macros]"
 }
-set snapshot [lindex $snapshot_macros 0]
-set context_length [expr {double([[[lindex $context_macros 0] getMaster] getHeight]) / $dbu}]
-set snapshot_length [expr {double([[$snapshot getMaster] getHeight]) / $dbu}]
-set macro_height [expr {double([[[lindex $context_macros 0] getMaster] getWidth]) / $dbu}]
+set macro_width [expr {double([[[lindex $context_macros 0] getMaster] getWidth]) / $dbu}]
+set macro_height [expr {double([[[lindex $context_macros 0] getMaster] getHeight]) / $dbu}]
+set snapshot_width [expr {double([[[lindex $snapshot_macros 0] getMaster] getWidth]) / $dbu}]
 
 set halo $::env(MACRO_ROWS_HALO_X)
 set pin_margin 1.0
-set macro_gap [snap 0.54 $site_width]
+set pair_channel [snap 12.0 $site_width]
+set group_gap [snap 10.0 $site_width]
 set grant_gap [snap 16.0 $site_width]
 
-set row_width [expr {8 * $context_length + $snapshot_length + 8 * $macro_gap + $grant_gap}]
+set pair_width [expr {2 * $macro_width + $pair_channel}]
+set row_width [expr {4 * $pair_width + $snapshot_width + 3 * $group_gap + $grant_gap}]
 set row_left [snap [expr {($core_left + $core_right - $row_width) / 2}] $site_width]
 
 set x $row_left
 set groups {}
-foreach inst [lrange $context_macros 0 3] {
-    place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation R270
-    lappend groups [list $x [expr {$x + $context_length}]]
-    set x [snap [expr {$x + $context_length + $macro_gap}] $site_width]
+foreach {west east} [lrange $context_macros 0 3] {
+    place_macro -macro_name [$west getName] -location [list $x $core_bottom] -orientation MY
+    place_macro -macro_name [$east getName] -location [list [snap [expr {$x + $macro_width + $pair_channel}] $site_width] $core_bottom] -orientation R0
+    lappend groups [list $x [expr {$x + $pair_width}]]
+    set x [snap [expr {$x + $pair_width + $group_gap}] $site_width]
 }
-place_macro -macro_name [$snapshot getName] -location [list $x $core_bottom] -orientation R270
-lappend groups [list $x [expr {$x + $snapshot_length}]]
-set grant_pin_span [list [expr {$x + $snapshot_length + $pin_margin}] [expr {$x + $snapshot_length + $grant_gap - $pin_margin}]]
-set grant_channel [list [expr {$x + $snapshot_length + $halo}] [expr {$x + $snapshot_length + $grant_gap - $halo}]]
-set x [snap [expr {$x + $snapshot_length + $grant_gap}] $site_width]
-foreach inst [lrange $context_macros 4 7] {
-    place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation R270
-    lappend groups [list $x [expr {$x + $context_length}]]
-    set x [snap [expr {$x + $context_length + $macro_gap}] $site_width]
+set snapshot [lindex $snapshot_macros 0]
+place_macro -macro_name [$snapshot getName] -location [list $x $core_bottom] -orientation R0
+lappend groups [list $x [expr {$x + $snapshot_width}]]
+set grant_pin_span [list [expr {$x + $snapshot_width + $pin_margin}] [expr {$x + $snapshot_width + $grant_gap - $pin_margin}]]
+set grant_channel [list [expr {$x + $snapshot_width + $halo}] [expr {$x + $snapshot_width + $grant_gap - $halo}]]
+set x [snap [expr {$x + $snapshot_width + $grant_gap}] $site_width]
+foreach {west east} [lrange $context_macros 4 7] {
+    place_macro -macro_name [$west getName] -location [list $x $core_bottom] -orientation MY
+    place_macro -macro_name [$east getName] -location [list [snap [expr {$x + $macro_width + $pair_channel}] $site_width] $core_bottom] -orientation R0
+    lappend groups [list $x [expr {$x + $pair_width}]]
+    set x [snap [expr {$x + $pair_width + $group_gap}] $site_width]
 }
 
 # The halo is made by cutting the rows around each macro at the tap cell
@@ -80,15 +81,16 @@ foreach inst [concat $context_macros $snapshot_macros] {
 }
 
 # GRANT CHANNEL
-# The grant pins sit in the channel east of the snapshot macro, whose rows
-# are kept for the grant port buffers under a soft blockage.
+# The pair channels and the gaps between groups keep no rows (the halo of
+# MACRO_ROWS_HALO_X). The grant channel east of the snapshot macro keeps a
+# strip of rows for the grant port buffers, under a soft blockage.
 
 set macro_top [expr {$core_bottom + $macro_height}]
 create_blockage -region [list [lindex $grant_channel 0] $core_bottom [lindex $grant_channel 1] $macro_top] -soft
 
 # READY-SET REGION
-# Centred over the second register file, clear of the halos, sized for
-# READY_SET_DENSITY after the scan swap. Synthesis flattens the netlist, so only flops keep their unit
+# Above the second pair, clear of the halos, sized for READY_SET_DENSITY after
+# the scan swap. Synthesis flattens the netlist, so only flops keep their unit
 # name. The region therefore takes the ready set's flops, the context banks'
 # bank-mask flops (the mask gates the pick in the same cycle) and every gate
 # that drives only these, back to the next flop, port or macro. Gates shared
@@ -161,8 +163,8 @@ set region_bottom [expr {$macro_top + $::env(MACRO_ROWS_HALO_Y)}]
 set region_area [expr {$ready_set_area / $::env(READY_SET_DENSITY)}]
 set region_height [expr {min(sqrt($region_area / $::env(READY_SET_ASPECT)), $core_top - $region_bottom - 1.0)}]
 set region_width [expr {$region_area / $region_height}]
-set region_centre [expr {([lindex $groups 1 0] + [lindex $groups 1 1]) / 2}]
-set region_left [snap [expr {max($core_left, $region_centre - $region_width / 2)}] $site_width]
+set pair_centre [expr {([lindex $groups 1 0] + [lindex $groups 1 1]) / 2}]
+set region_left [snap [expr {max($core_left, $pair_centre - $region_width / 2)}] $site_width]
 set region_right [snap [expr {min($core_right, $region_left + $region_width)}] $site_width]
 set region_top [expr {$region_bottom + $region_height}]
 

@@ -6,7 +6,11 @@ export CORE_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/core_size.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
-export MACRO_ROWS_HALO_X = 2
+# Rows are cut 6 um either side of each register file, which leaves no row
+# in the 12 um pair channels and the 10 um gaps between groups. Cells placed
+# there were wired east-west across the macros, where only M6 runs that way,
+# and global routing overflowed by 19,775 over the central macros (run r09a).
+export MACRO_ROWS_HALO_X = 6
 export MACRO_ROWS_HALO_Y = 2
 # The flow drops its own halo settings after the floorplan, so the
 # legalization hook reads these copies.

@@ -98,8 +98,8 @@ if {abs($aspect - $::env(ASPECT_RATIO)) > 0.1} {
 }
 
 # MACRO ROW
-# Every macro sits on the south core edge, turned so that its pin edge faces
-# north, next to its neighbours except for the grant channel.
+# Every macro sits on the south core edge. Each mirrored macro has an
+# unmirrored one to its east across the pair channel, with pins facing.
 
 set halo $::env(MACRO_ROWS_HALO_X)
 set row {}
@@ -108,21 +108,28 @@ foreach inst $macros {
     if {[$box yMin] != [$core yMin]} {
         fail "macro [$inst getName] is not on the south core edge"
     }
-    if {[$inst getOrient] ne "R270"} {
-        fail "macro [$inst getName] is [$inst getOrient], expected R270 with its pins facing north"
-    }
     lappend row [list [$box xMin] $inst]
 }
 set row [lsort -integer -index 0 $row]
-set wide_gaps 0
-for {set index 1} {$index < [llength $row]} {incr index} {
-    set gap [um [expr {[lindex $row $index 0] - [[[lindex $row [expr {$index - 1}] 1] getBBox] xMax]}]]
-    if {$gap > 1.0} {
-        incr wide_gaps
+set mirrored 0
+for {set index 0} {$index < [llength $row]} {incr index} {
+    set inst [lindex $row $index 1]
+    if {[$inst getOrient] ne "MY"} {
+        continue
+    }
+    incr mirrored
+    set partner [lindex $row [expr {$index + 1}] 1]
+    if {$partner eq "" || [$partner getOrient] ne "R0" || [[$partner getMaster] getName] ne [[$inst getMaster] getName]} {
+        fail "mirrored macro [$inst getName] has no facing partner"
+        continue
+    }
+    set channel [um [expr {[[$partner getBBox] xMin] - [[$inst getBBox] xMax]}]]
+    if {abs($channel - 12.0) > 0.5} {
+        fail [format "pair channel at [$inst getName] is %.2f um, expected 12" $channel]
     }
 }
-if {$wide_gaps != 1} {
-    fail "$wide_gaps wide gaps in the macro row, expected only the grant channel"
+if {$mirrored != 4} {
+    fail "$mirrored mirrored macros, expected 4 pairs"
 }
 set middle [lindex $row [expr {[llength $row] / 2}] 1]
 if {[[$middle getMaster] getName] ne "fakeregfile_64x64"} {
@@ -158,7 +165,8 @@ foreach inst $cells {
 if {$inside_halo} {
     fail "$inside_halo cells inside a macro halo"
 }
-# The grant channel keeps a soft blockage.
+# The halo leaves no row in the pair channels and the gaps between groups,
+# and the grant channel keeps a soft blockage.
 set soft 0
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
@@ -168,7 +176,9 @@ foreach blockage [$block getBlockages] {
 if {$soft < 1} {
     fail "no soft blockage in the grant channel"
 }
-
+if {2 * $halo < 10.0} {
+    fail "a halo of $halo um leaves rows in the 10 um gaps between macro groups"
+}
 
 # PINS
 
