@@ -4,16 +4,16 @@ Kunene-TXSCH is the transmit scheduler of one 400 GbE port of an RDMA NIC. It ke
 
 ![Block after the clock tree, run r10](runs/layout.png)
 
-The picture is the database of run r10 after the clock tree (RTL of commit 98e7c61, flow of commit 84c4e02), with the register files still upright in facing pairs. Run r12 turns them so that their pins face north (`runs/r12_macros_turned.rst`).
+The picture is the database of run r10 after the clock tree (RTL of commit 98e7c61, flow of commit 84c4e02): the register files upright in facing pairs along the south edge with the channels kept free of cells, the ready set packed above the second and third pairs, the north fetch pins and the west register and doorbell pins.
 
-**The block is not signed off.** With the register files turned (run r12, commit a138ed7), setup is met after placement (+2.8 ps) and after the clock tree, and global routing of the placed design has no overflow. The routed database and the full sign-off run are still to come.
+**The block is not signed off.** Setup misses by 120 ps after the clock tree (run r10), global routing overflows over the four central register files, and the routed database and the full sign-off run are still to come. Turned so that their pins face north, the register files gave a placed design that met setup and routed globally with no overflow (run r12), but one pin of each has no access point in that orientation, so the row stays upright.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | selections per 1,000 cycles, round trip within the window | 1,000 | 1,000 (also with 1, 2 and 3 busy queues) | `signoff --only bench`, cbb041c |
-| setup at SS, 0.63 V, 100 C, OCV, 35 ps uncertainty | slack >= 0 at 1,164 ps | +2.8 ps placed (ideal clocks), +0.1 ps after the tree and its repair, placement parasitics; not yet routed | r12, RTL 98e7c61, flow a138ed7 |
+| setup at SS, 0.63 V, 100 C, OCV, 35 ps uncertainty | slack >= 0 at 1,164 ps | -314 ps placed (ideal clocks), -120 ps and TNS -5.7 ns after the tree and its repair, placement parasitics; with the register files turned, +2.8 ps placed and +0.1 ps after the tree (r12, flow a138ed7, not routable) | r10, RTL 98e7c61, flow 84c4e02 |
 | hold at SS and FF, 8 ps uncertainty | slack >= 0 | -43 ps after the tree and 1,910 hold buffers (scan input to the first flop of a chain) | r10, 98e7c61 |
 | clock tree | | `clk` insertion 424 ps mean at SS (380 to 451), 248 ps at FF; register skew 72 ps (SS), 46 ps (FF); register files 6 to 60 ps before the register mean | r10, `scripts/report_clock.tcl` |
 | port budgets north, south, west, register port | 524, 465, 640 ps, 5 ns | constrained; held by `signoff --early` in CI | CI, cbb041c |
@@ -38,9 +38,9 @@ Closed:
 - Report scripts for RC and slack correlation, stage slack loss and the SLVT share (`mk/reports.mk`, run by `make signoff`).
 
 Open (`signoff/pending` lists those that the sign-off command or the project's scripts see):
-- Timing after routing. The worst placed paths are the issue stage's P2 checks behind the context-bank forwarding merge (+2.8 ps) and the ready set's park and pick logic, with no margin left for routing (`runs/r09_placed_timing_round4.rst`, `runs/r12_macros_turned.rst`). A further RTL round was tried and was worse after placement (`runs/r11_round5_rtl_placed.rst`).
+- Timing. The worst placed paths are the issue stage's P2 checks behind the context-bank forwarding merge and the ready set's park and pick logic (`runs/r10_first_full_pass.rst`). With the whole core height above the macro row they met (run r12), so the floorplan, more than the RTL, now decides them. A further RTL round was tried and was worse after placement (`runs/r11_round5_rtl_placed.rst`).
 - Clock gates. The tree builder puts the 218 clock gates on their own tree, which cost 356 ps of skew at the gates' clock pins on an earlier placement (`runs/r08_tree_shakedown.rst`). Three alternatives were tried and dropped.
-- Routing. With the register files upright, global routing overflowed by 15,141 over the four central ones (run r10); turned pins north, the trial global route of the placement has none (run r12a). Run r12 through global and detailed routing is under way. The flow still keeps a global route with overflow and cuts detailed routing at 20 rounds, settings made for the congested first pass.
+- Routing. Global routing overflows by about 15,000 over the four central register files (run r10), where the read data of each context bank runs east-west at pin height over its neighbours to the bank multiplexer. Turning the register files removed the overflow but leaves `rdata_out[0]` without an access point, because the kit's LEF puts it 24 nm from the end of a supply bar on M4 (`runs/r12_macros_turned.rst`). The flow keeps a global route with overflow and cuts detailed routing at 20 rounds for the first routed pass of r10, which is under way.
 - Hold on the scan inputs into the first flop of each chain (-43 ps).
 - Unit regions above 55% density after placement (`floorplan_unit_density`).
 - The size: 86,519 cells against the plan's 50,000 placed instances, because the ready set alone is about 30,000 cells. The specification's planned size has not been corrected yet.
