@@ -146,6 +146,15 @@ the cell area with macros.
      - n/a
      - 13,367 (synthesis)
      - ``r12_macros_turned.rst``
+   * - r12
+     - global route, stopped in pin access (``DRT-0073``)
+     - +2.8 (placed), +0.1 (tree)
+     - 0 (placed)
+     - -74 (tree)
+     - n/a
+     - n/a
+     - 13,367 (synthesis)
+     - ``r12_macros_turned.rst``
 
 Overflow figures are from global routes of placed databases without a tree
 unless stated. DRC waits for detailed routing, which has not yet finished on
