@@ -65,3 +65,18 @@ only M6 is free. Cells out of the channels do not change that. Turning the
 register files so that their pin edge faces north into the logic, or placing
 the read multiplexer by pairs beside the channels, are the next things to
 try.
+
+Global route
+------------
+
+The flow's own global route of the tree database (commit 0a13cfb settings:
+M2 at 0.4 and M4 to M7 at 0.1, clock non-default rules taken off, five
+congestion rounds, overflow kept) ended with an overflow of 3,813 (M4 1,872,
+M6 1,567, M2 374), over the same macros. Without the rules taken off, the
+router dropped them one clock net at a time and restarted its rounds after
+each (``GRT-0273``), and it had not finished after 25 minutes.
+
+A trial that spread the five macro groups over the whole core width (run
+r13a, gaps of about 50 um, same netlist, no tree) placed with 45 failing
+endpoints (worst ``issue.p3_issued`` at -301 ps) and an overflow of 8,133,
+so it was not taken.
