@@ -93,3 +93,7 @@ if {$excess > 0} {
     utl::error FLW 931 [format "SLVT share %.1f%% over %s%% with no cell left to swap" $slvt_percent $::env(SLVT_MAX_PERCENT)]
 }
 puts [format "SLVT cap: %.1f%% of cells" $slvt_percent]
+
+# SUPPLY PINS OF ADDED CELLS
+# Repair and hold buffers come without supply connections.
+global_connect
