@@ -117,14 +117,23 @@ clear ends, and the script exits with status 1::
 
 A replacement that names no file of the design also fails.
 
+Scan shift on the tree netlist of run r10
+-----------------------------------------
+
+``bash scripts/scan_shift.sh`` on the clock-tree database of run r10 (RTL of
+commit 98e7c61, with 1,910 hold buffers and the clock tree) wrote the
+netlist, traced 11,965 scan flops on 16 chains (792 or 793 flops on each
+``clk`` chain, 82 on chain 15) and shifted the pattern through every chain in
+146 s of simulation::
+
+   chain 15: pattern returns after 82 cycles, true, 968 bits checked
+   SCAN SHIFT PASS: 16 chains of build/scan/r10_4_cts/r10_4_cts.v
+
 Not run or not checked
 ----------------------
 
 * The scan shift has not run on a routed netlist (``6_final.v``), which does
-  not exist yet. Its clock tree and hold buffers are only combinational cells
-  to the simulation, so we expect no change in method.
-* The placed netlist is from the RTL before its latest changes. The check must
-  be repeated once the flow is run again.
+  not exist yet.
 * The four-state check passes only on the rewritten copies. On ``rtl/`` it
   fails at compile time until the three constructs are changed or another
   four-state simulator is chosen.

@@ -26,6 +26,7 @@ The picture is the database of run r10 after the clock tree (RTL of commit 98e7c
 | line and branch coverage | 90% | 100% (957 lines) and 100% (248 branches) | `signoff --only coverage`, cbb041c |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 in control | `signoff --only mutants`, cbb041c |
 | protocol models | pass | pass (`make model`, 350 s, bounds 16 and 15 cycles) | 84c4e02 |
+| scan shift through all 16 chains | no wrong bit | pass (792 or 793 flops on each `clk` chain) | `scripts/scan_shift.sh`, r10 tree netlist |
 | gate-level simulation, equivalence, crossings, structure, placement, macros | pass | pass on the tree database (gatesim 22 of 22); grid failed on 8,794 unconnected supply pins of late buffers, fixed in the flow since | `signoff -D stage=4_cts`, r10 |
 
 Figures that rest on the register files' typical-only Liberty are estimates.
