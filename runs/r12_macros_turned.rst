@@ -49,3 +49,39 @@ turned, that direction runs along the pin edge and every access to the pin
 comes too close to the bar. A mirrored turn (``MXR90``), shifts of the row by
 12 and 24 nm and via-in-pin access on M4 and M5 all left the pin without
 access. The floorplan went back to the upright row (commit 0a13cfb).
+
+Pin access probe
+----------------
+
+``scripts/pin_access_probe.tcl`` places two register files in a given
+orientation, connects the named pins and runs the router's pin access alone,
+in seconds. Run on 2026-12-23 with the installed OpenROAD:
+
+.. list-table::
+   :header-rows: 1
+
+   * - orientation
+     - pins connected
+     - result
+   * - ``R0``, ``MY``
+     - ``rdata_out[1]``, ``rdata_out[16]``, ``rdata_out[17]``
+     - every pin has an access point
+   * - ``R270``, ``MXR90``
+     - the same
+     - ``DRT-0073`` on ``rdata_out[16]``
+   * - ``R270``
+     - ``rdata_out[5]``; ``wdata_in[0]``
+     - ``DRT-0073`` on each
+   * - ``R270``
+     - ``rdata_out[4]``, ``wdata_in[1]``, ``raddr_in[0]``
+     - every pin has an access point
+
+The router stops at the first pin of an instance without an access point, so
+run r12 named only ``rdata_out[0]``. In the kit's LEF, 52 of the 210 signal
+pins lie level with one of the 96 nm wide supply bars on M4 that start 24 nm
+inside the pin edge (``rdata_out[0]``, ``[5]``, ``[8]``, ``[13]``, ``[16]``
+and every eighth or so after, with ``wdata_in``, ``wmask_in``, ``ren_in``,
+``raddr_in[3]``, ``raddr_in[6]`` and ``waddr_in[2]``). Turned, M4 runs
+along the pin edge, so any M4 shape that leaves such a pin runs level with
+the end of a bar that is wide enough to need 72 nm of spacing. The register
+files can only be used upright or mirrored about the vertical axis.
