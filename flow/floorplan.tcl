@@ -89,7 +89,11 @@ set macro_top [expr {$core_bottom + $macro_height}]
 create_blockage -region [list [lindex $grant_channel 0] $core_bottom [lindex $grant_channel 1] $macro_top] -soft
 
 # READY-SET REGION
-# Above the second pair, clear of the halos, sized for READY_SET_DENSITY after
+# Off by default (READY_SET_REGION = 0, see flow/physical.mk): with it, run
+# r10's placement overflowed global routing by 15,141 and missed setup by
+# 314 ps; without it, the same netlist placed at -180 ps and routed globally
+# with an overflow of 3 (run r14a). When on, the region lies above the second
+# pair, clear of the halos, sized for READY_SET_DENSITY after
 # the scan swap. Synthesis flattens the netlist, so only flops keep their unit
 # name. The region therefore takes the ready set's flops, the context banks'
 # bank-mask flops (the mask gates the pick in the same cycle) and every gate
@@ -168,15 +172,20 @@ set region_left [snap [expr {max($core_left, $pair_centre - $region_width / 2)}]
 set region_right [snap [expr {min($core_right, $region_left + $region_width)}] $site_width]
 set region_top [expr {$region_bottom + $region_height}]
 
-set region [odb::dbRegion_create $block ready_set]
-odb::dbBox_create $region [expr {round($region_left * $dbu)}] [expr {round($region_bottom * $dbu)}] \
-    [expr {round($region_right * $dbu)}] [expr {round($region_top * $dbu)}]
-set group [odb::dbGroup_create $region ready_set]
-foreach inst $ready_set_insts {
-    $group addInst $inst
+if {$::env(READY_SET_REGION)} {
+    set region [odb::dbRegion_create $block ready_set]
+    odb::dbBox_create $region [expr {round($region_left * $dbu)}] [expr {round($region_bottom * $dbu)}] \
+        [expr {round($region_right * $dbu)}] [expr {round($region_top * $dbu)}]
+    set group [odb::dbGroup_create $region ready_set]
+    foreach inst $ready_set_insts {
+        $group addInst $inst
+    }
+    puts [format "ready set: %d cells (%d by name, %d bank mask flops), %.0f um2 with scan flops, region %.1f x %.1f um" \
+        [llength $ready_set_insts] $named_count $bank_mask_flops $ready_set_area [expr {$region_right - $region_left}] $region_height]
+} else {
+    puts [format "ready set: %d cells (%d by name, %d bank mask flops), %.0f um2 with scan flops, no region" \
+        [llength $ready_set_insts] $named_count $bank_mask_flops $ready_set_area]
 }
-puts [format "ready set: %d cells (%d by name, %d bank mask flops), %.0f um2 with scan flops, region %.1f x %.1f um" \
-    [llength $ready_set_insts] $named_count $bank_mask_flops $ready_set_area [expr {$region_right - $region_left}] $region_height]
 
 # PINS
 

@@ -25,14 +25,11 @@ export HOLD_SLACK_MARGIN = 5
 # GLOBAL ROUTE
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
-# Global routing of the placed netlist overflows over the four central
-# register files (15,000 on run r10's placement), which is not yet solved. The
-# route is kept with its overflow so that detailed routing, the GDS and the
-# sign-off run can be taken on it. Its congestion rounds are cut to 5, since
-# on run r10 each took two and a half minutes without reducing the overflow,
-# and detailed routing is cut at 20 rounds.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 20
+# With the ready-set region off, run r14a's placement routed globally with an
+# overflow of 3. The route is still kept if a small overflow remains after the
+# tree's repair, so that detailed routing, which has more room than the
+# global grid, can resolve it and the sign-off run reports what is left.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/slvt_cap.tcl
 
 # FINAL REPORT
