@@ -89,13 +89,15 @@ set macro_top [expr {$core_bottom + $macro_height}]
 create_blockage -region [list [lindex $grant_channel 0] $core_bottom [lindex $grant_channel 1] $macro_top] -soft
 
 # READY-SET REGION
-# Off by default (READY_SET_REGION = 0, see flow/physical.mk): with it, run
-# r10's placement overflowed global routing by 15,141 and missed setup by
-# 314 ps; without it, the same netlist placed at -180 ps and routed globally
-# with an overflow of 3 (run r14a). When on, the region lies above the second
-# pair, clear of the halos, sized for READY_SET_DENSITY after
-# the scan swap. Synthesis flattens the netlist, so only flops keep their unit
-# name. The region therefore takes the ready set's flops, the context banks'
+# At the west end of the core, the whole core height, beside the macro row
+# and clear of its halo, sized for READY_SET_DENSITY after the scan swap.
+# Above the second pair (run r10), the region took the rows over the west
+# macro group, the read data of those macros ran east over them to readers
+# placed beyond the snapshot, and global routing overflowed by 15,141. Placed
+# here, the same netlist met setup at placement and routed globally with no
+# overflow (run r14b).
+#
+# Synthesis flattens the netlist, so only flops keep their unit name. The region therefore takes the ready set's flops, the context banks'
 # bank-mask flops (the mask gates the pick in the same cycle) and every gate
 # that drives only these, back to the next flop, port or macro. Gates shared
 # with other units stay free, so that the region holds the pick logic alone.
@@ -163,29 +165,26 @@ dict for {name inst} $ready_set_insts {
     set ready_set_area [expr {$ready_set_area + [scan_swapped_area $inst]}]
 }
 set ready_set_insts [dict values $ready_set_insts]
-set region_bottom [expr {$macro_top + $::env(MACRO_ROWS_HALO_Y)}]
 set region_area [expr {$ready_set_area / $::env(READY_SET_DENSITY)}]
-set region_height [expr {min(sqrt($region_area / $::env(READY_SET_ASPECT)), $core_top - $region_bottom - 1.0)}]
-set region_width [expr {$region_area / $region_height}]
-set pair_centre [expr {([lindex $groups 1 0] + [lindex $groups 1 1]) / 2}]
-set region_left [snap [expr {max($core_left, $pair_centre - $region_width / 2)}] $site_width]
-set region_right [snap [expr {min($core_right, $region_left + $region_width)}] $site_width]
-set region_top [expr {$region_bottom + $region_height}]
-
-if {$::env(READY_SET_REGION)} {
-    set region [odb::dbRegion_create $block ready_set]
-    odb::dbBox_create $region [expr {round($region_left * $dbu)}] [expr {round($region_bottom * $dbu)}] \
-        [expr {round($region_right * $dbu)}] [expr {round($region_top * $dbu)}]
-    set group [odb::dbGroup_create $region ready_set]
-    foreach inst $ready_set_insts {
-        $group addInst $inst
-    }
-    puts [format "ready set: %d cells (%d by name, %d bank mask flops), %.0f um2 with scan flops, region %.1f x %.1f um" \
-        [llength $ready_set_insts] $named_count $bank_mask_flops $ready_set_area [expr {$region_right - $region_left}] $region_height]
-} else {
-    puts [format "ready set: %d cells (%d by name, %d bank mask flops), %.0f um2 with scan flops, no region" \
-        [llength $ready_set_insts] $named_count $bank_mask_flops $ready_set_area]
+set region_bottom [expr {$core_bottom + 1.0}]
+set region_top [expr {$core_top - 1.0}]
+set region_height [expr {$region_top - $region_bottom}]
+set region_right [snap [expr {$row_left - $::env(MACRO_ROWS_HALO_X)}] $site_width]
+set region_left [snap [expr {$region_right - $region_area / $region_height}] $site_width]
+if {$region_left < $core_left} {
+    utl::error FLW 904 [format "ready-set region needs %.0f um2, more than the %.0f um2 west of the macro row" \
+        $region_area [expr {($region_right - $core_left) * $region_height}]]
 }
+
+set region [odb::dbRegion_create $block ready_set]
+odb::dbBox_create $region [expr {round($region_left * $dbu)}] [expr {round($region_bottom * $dbu)}] \
+    [expr {round($region_right * $dbu)}] [expr {round($region_top * $dbu)}]
+set group [odb::dbGroup_create $region ready_set]
+foreach inst $ready_set_insts {
+    $group addInst $inst
+}
+puts [format "ready set: %d cells (%d by name, %d bank mask flops), %.0f um2 with scan flops, region %.1f x %.1f um" \
+    [llength $ready_set_insts] $named_count $bank_mask_flops $ready_set_area [expr {$region_right - $region_left}] $region_height]
 
 # PINS
 

@@ -17,16 +17,9 @@ export MACRO_ROWS_HALO_Y = 2
 export MACRO_KEEPOUT_X = $(MACRO_ROWS_HALO_X)
 export MACRO_KEEPOUT_Y = $(MACRO_ROWS_HALO_Y)
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-# The ready-set region is off. Placed with it (run r10), the ready set took
-# the rows above the west macro group, the read data of those macros ran east
-# over them to their readers, and global routing overflowed by 15,141; placed
-# without it (run r14a), the same netlist met setup 134 ps closer and routed
-# globally with an overflow of 3. Set 1 to place the region again.
-export READY_SET_REGION ?= 0
 export READY_SET_PATTERN = *ready_set*
 export BANK_MASK_PATTERN = ctx_banks.bank_mask*
-export READY_SET_DENSITY = 0.60
-export READY_SET_ASPECT = 1.2
+export READY_SET_DENSITY = 0.64
 
 # PLACEMENT
 
