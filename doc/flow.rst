@@ -187,36 +187,65 @@ buffers are still put at the macro pins in the channels, deeper than the
 legalizer reaches (``DPL-0036``, run r10a), so ``flow/legalize.tcl`` wraps
 every legalization of the flow and first sets such cells just above the
 macro's halo. With the channels free of cells the overflow over the central
-macros stayed at 15,141 (run r10): the read data of each context bank leaves
-its macro at pin height and runs east-west over the neighbouring macros to the
-bank multiplexer. That is not solved yet.
+macros stayed at 15,141 (run r10). The cause was the ready-set region above
+the west group, described below.
 
 The register files were also tried turned (``R270``) with their pin edges
 facing north, side by side in an 8.4 um row (runs r12a and r12). The placed
 design then met setup (+2.8 ps) and routed globally with no overflow, but the
 router found no access to ``rdata_out[0]`` of any turned register file
-(``DRT-0073``). The kit's LEF puts that pin 24 nm from the end of a ``VSS``
-bar on M4, and upright it is reached by a stub west along M4, which a turned
-macro does not allow. The macros therefore stay upright.
+(``DRT-0073``). ``scripts/pin_access_probe.tcl`` shows the same for each of
+the 52 pins that lie level with the end of a 96 nm supply bar on M4, 24 nm
+inside the pin edge. Upright, these are reached by a stub west along M4.
+Turned, M4 runs along the pin edge and every shape leaving such a pin runs
+level with the bar's end, closer than the 72 nm that a wide bar needs. The
+macros therefore stay upright.
 
-The ready set is held by an inclusive placement region above ctx2 and ctx3,
-clear of the halos. Synthesis flattens the netlist, so only flops keep the
-unit's name (``READY_SET_PATTERN``). The region takes those flops, the context
-banks' bank-mask flops (``BANK_MASK_PATTERN``), and every gate that drives
-only members of the region, traced back to the next flop, port or macro. The
-bank mask joins because it gates the pick in the cycle after it is
-registered, and a mask flop beside the macro row put several hundred ps of
-wire into the pick loop. Gates shared with other units are left free. The
-region's area is the members' area after the scan swap divided by 60%
-(``READY_SET_DENSITY``), at a width of 1.2 times its height
-(``READY_SET_ASPECT``), the shape of the plan's 44 by 36 um. The height is cut
-back where it would reach the top of the core, and the width grows to keep
-the area. At 45% the region was 190 um wide above the macro row, and the pick
-loop carried about 600 ps of wire and placement buffers (run r09, -427 ps
-placed). At 60% it is about 140 um wide and the loop came to -45 ps on the
-same netlist (run r09a). An earlier netlist diverged in global placement
-(``GPL-0305``) with a region at 50% under a placer density of 48%; at 60%
-under 55% it did not.
+The ready set is held by an inclusive placement region at the west end of
+the core, beside the macro row and clear of its halo, over the whole core
+height. Synthesis flattens the netlist, so only flops keep the unit's name
+(``READY_SET_PATTERN``). The region takes those flops, the context banks'
+bank-mask flops (``BANK_MASK_PATTERN``), and every gate that drives only
+members of the region, traced back to the next flop, port or macro. The bank
+mask joins because it gates the pick in the cycle after it is registered, and
+a mask flop beside the macro row put several hundred ps of wire into the pick
+loop. Gates shared with other units are left free. The region's area is the
+members' area after the scan swap divided by 64% (``READY_SET_DENSITY``),
+which gives 78 x 82.5 um for 31,708 cells (4,117 um2).
+
+The plan put the region above ctx2 and ctx3. There it took nearly all of the
+48 um above the west macro group, the readers of those macros' read data were
+placed east of the snapshot macro, and the read data ran east over ctx1 to
+ctx3 and the snapshot macro, where only M6 runs east-west. Trials on the
+netlist of run r10 (``runs/r14_region_trials.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ready-set region
+     - failing endpoints, placed
+     - worst slack, placed (ps)
+     - global route overflow
+   * - above ctx2 and ctx3, 60% (r10)
+     - 3,175
+     - -314
+     - 15,141
+   * - none (r14a)
+     - 177
+     - -180
+     - 3
+   * - west end, full height, 64% (r14b)
+     - 0
+     - >= 0
+     - 0
+   * - west end and a band along the north edge (r14c)
+     - 1,896
+     - -379
+     - 82,854
+
+Placement repair and slack here are at the slow corner with ideal clocks, as
+in every placed figure. The region's pick loop spans about 110 um corner to
+corner, against 130 um above the pairs.
 
 Pins are placed by the same script. ``clk`` sits at the north centre on M5,
 the fetch request pins to its west and the completion pins to its east, the
