@@ -248,6 +248,68 @@ K5) are not listed.
      - None in the RTL. The path has about 605 ps after the north input budget and is read in the placed timing.
      - Placed timing of each flow run.
 
+Review of the ready-set region at the west end
+----------------------------------------------
+
+The plan put the ready-set region above ctx2 and ctx3. There it took the rows
+over the west macro group, and the read data of those macros ran east over
+them (run r10, global route overflow 15,141). The region moved to the west
+end of the core, beside the macro row, over the whole core height at 64%
+(runs r14a to r14c). The change was reviewed against the requirements and the
+change only, before the flow run that takes it to the GDS. The cases that hold
+without action (the pick loop inside the region, the clock tree's longest
+path, the outline, pin sides and layers) are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F2, F3
+     - medium
+     - The picked queue now travels 84 to 160 um east to P0 and the bank address, and the park write and the squash re-enable come back the same way, on clock branches that are no longer common.
+     - None in the floorplan. The paths are read at every stage.
+     - Stage slack report (``make report-stages``) of run r14.
+   * - F4
+     - medium
+     - The nine bank-mask copies in the region take their inputs from the write reservations above the macro row, up to 154 um away. A register on that path would let a bank-conflicting pick through.
+     - None. The path is read at every stage, and no register may be added.
+     - As F2.
+   * - F5
+     - medium
+     - A region or a spill of it over the pin channels of ctx0 to ctx3 pushes the readers of their read data east again (run r14c, overflow 82,854).
+     - The region's east edge stays west of ctx0's halo. The floorplan script stops if the region does not fit there.
+     - ``flow/floorplan.tcl`` (error ``FLW-904``); global route of each run.
+   * - F6
+     - medium
+     - The 6 um between the region and ctx0's halo gives the ready set only about 8% room to grow at 64%.
+     - A larger ready set moves the macro row east rather than bending the region.
+     - Floorplan stage of each run (``FLW-904``).
+   * - F7
+     - medium
+     - The region is at 64%, above the plan's bound of 55% for a unit's region.
+     - Kept as an exception while detailed routing in the region is clean. Otherwise the region widens to 91 um at 55% and the row moves 13 um east.
+     - Unit density check (pending ``floorplan_unit_density``); detailed route of run r14.
+   * - F9
+     - high
+     - The evidence was zero failing endpoints at placement with ideal clocks and placement parasitics, not slack against the stage margins.
+     - Slack is read after the tree, after global route and on the routed database.
+     - Run r14 and its stage slack report.
+   * - F11, F12
+     - low
+     - Scan chains cross the region's edge, and about 200 nets from the west pins cross the region.
+     - None. Shift hold at the fast corner and the region's congestion are read.
+     - Hold figures and global route of run r14.
+   * - F13, F14
+     - medium
+     - The region's 3,000 ungated flops make the densest current of the block, and about 100 long nets between the region and the rest run on M5 to M7.
+     - None. Drop per rail and the correlation of nets over 20 um are measured.
+     - IR figure of the sign-off run; ``make report-rc`` on run r14.
+
 Found in verification
 ---------------------
 

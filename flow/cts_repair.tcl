@@ -13,6 +13,7 @@ estimate_parasitics -placement
 source $::env(FLOW_DIR)/legalize.tcl
 source $::env(FLOW_DIR)/repair_bound.tcl
 repair_timing_helper
+source $::env(FLOW_DIR)/mend_hold.tcl
 source $::env(FLOW_DIR)/slvt_cap.tcl
 
 detailed_placement

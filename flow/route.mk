@@ -21,6 +21,12 @@ export TNS_END_PERCENT ?= 5
 # the repair after the tree put a buffer on 9,700 scan and data paths that
 # missed the margin by a picosecond or so (run r08).
 export HOLD_SLACK_MARGIN = 5
+# Hold buffers that repair_timing leaves out are put in by flow/mend_hold.tcl,
+# one per short endpoint and round, where setup has 100 ps to spare. On run
+# r12's tree, six rounds took the worst hold slack from -77 to -5 ps with
+# 2,480 buffers.
+export HOLD_MEND_ROUNDS = 8
+export HOLD_MEND_SETUP_RESERVE = 100
 
 # GLOBAL ROUTE
 
