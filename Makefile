@@ -159,7 +159,12 @@ signoff: $(STAMPS)/final.done
 	exit $$status
 
 # CHECKS
-# A check passes only when its script writes PASS at the end.
+# A check passes only when its script writes PASS at the end. Reports read the
+# databases that are there and never start a stage: a different NUM_CORES
+# changes every stage hash, and a report run in the same tree once rebuilt the
+# floorplan under a running flow.
+
+need = @test -f $(1) || { echo "$(1) is missing: run the flow first"; exit 1; }
 
 define run_check
 	@mkdir -p $(CHECKS)
@@ -188,11 +193,13 @@ ci-flow: $(STAMPS)/global_place.done
 	exit $$status
 
 .PHONY: report-timing report-clock report-endpoints
-report-timing: $(STAMPS)/place.done
+report-timing:
+	$(call need,$(RESULTS)/3_place.odb)
 	$(call run_check,report_timing,$(RESULTS)/3_place.odb,$(CHECK_SDC))
 
 # Failing setup endpoints of the placed design, grouped by register name.
-report-endpoints: $(STAMPS)/place.done
+report-endpoints:
+	$(call need,$(RESULTS)/3_place.odb)
 	$(call run_check,endpoint_groups,$(RESULTS)/3_place.odb,$(CHECK_SDC) CHECK_REPORT=$(FLOW_BUILD)/reports/endpoint_groups.rpt)
 	head -30 $(FLOW_BUILD)/reports/endpoint_groups.rpt
 
@@ -200,7 +207,8 @@ report-endpoints: $(STAMPS)/place.done
 # The final database is read with its extracted parasitics.
 CLOCK_ODB = $(lastword $(wildcard $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb))
 CLOCK_SPEF = $(if $(filter %6_final.odb,$(CLOCK_ODB)),$(RESULTS)/6_final.spef)
-report-clock: $(STAMPS)/cts.done
+report-clock:
+	$(call need,$(CLOCK_ODB))
 	$(call run_check,report_clock,$(CLOCK_ODB),$(CHECK_SDC) CORNERS=slow CHECK_SPEF=$(CLOCK_SPEF) RUN_LOG_NAME_STEM=check_report_clock_slow)
 	$(call run_check,report_clock,$(CLOCK_ODB),$(CHECK_SDC) CORNERS=fast CHECK_SPEF=$(CLOCK_SPEF) RUN_LOG_NAME_STEM=check_report_clock_fast)
 

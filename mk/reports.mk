@@ -8,14 +8,17 @@ PYTHON ?= python3
 
 .PHONY: reports report-rc report-slack report-stages report-cells
 
-report-rc: $(STAMPS)/final.done
+report-rc:
+	$(call need,$(RESULTS)/6_final.odb)
 	$(call run_check,correlate_rc,$(RESULTS)/6_final.odb,$(CHECK_SDC) CORNERS=slow CHECK_SPEF=$(FINAL_SPEF))
 
-report-slack: $(STAMPS)/final.done
+report-slack:
+	$(call need,$(RESULTS)/6_final.odb)
 	$(call run_check,correlate_slack,$(RESULTS)/6_final.odb,$(CHECK_SDC) CORNERS=slow CHECK_SPEF=$(FINAL_SPEF))
 
 # One session a database. Clocks are ideal at placement and propagated after.
-report-stages: $(STAMPS)/final.done
+report-stages:
+	$(call need,$(RESULTS)/6_final.odb)
 	$(call run_check,stage_slack,$(RESULTS)/3_place.odb,$(CHECK_SDC) CORNERS=slow STAGE=place RUN_LOG_NAME_STEM=check_stage_slack_place)
 	$(call run_check,stage_slack,$(RESULTS)/4_cts.odb,$(CHECK_SDC) CORNERS=slow STAGE=cts RUN_LOG_NAME_STEM=check_stage_slack_cts)
 	$(call run_check,stage_slack,$(RESULTS)/5_1_grt.odb,$(CHECK_SDC) CORNERS=slow STAGE=global_route RUN_LOG_NAME_STEM=check_stage_slack_global_route)
@@ -30,11 +33,12 @@ report-stages: $(STAMPS)/final.done
 # Utilization is judged only where UTILIZATION_MAX is given.
 CELLS_ODB ?= $(RESULTS)/6_final.odb
 UTILIZATION_MAX ?=
-report-cells: $(STAMPS)/final.done
+report-cells:
+	$(call need,$(CELLS_ODB))
 	$(call run_check,cell_share,$(CELLS_ODB),$(CHECK_SDC) UTILIZATION_MAX=$(UTILIZATION_MAX))
 
 # Every report runs, and the target fails if any does.
-reports: $(STAMPS)/final.done
+reports:
 	@status=0; \
 	for target in report-rc report-slack report-stages report-cells; do \
 		$(MAKE) --no-print-directory $$target || status=1; \
