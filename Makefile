@@ -16,7 +16,7 @@ VT_LIST := $(shell sed -nE 's/^export ASAP7_USE_VT = //p' flow/config.mk)
 
 .PHONY: help FORCE
 help:
-	@echo "make synth | floorplan | global-place | place | cts | global-route | route | final | views | signoff"
+	@echo "make synth | floorplan | global-place | place | cts | global-route | route | eco | final | views | signoff"
 	@echo "make ci-flow | check-floorplan | report-timing | report-endpoints | report-clock | layout-image | clean-flow"
 
 # ORFS
@@ -42,6 +42,7 @@ PLACE_INPUTS := flow/physical.mk flow/release_region.tcl flow/legalize.tcl
 CTS_INPUTS := flow/route.mk flow/rc.tcl flow/cts_repair.tcl flow/mend_hold.tcl flow/slvt_cap.tcl flow/repair_bound.tcl flow/legalize.tcl
 GLOBAL_ROUTE_INPUTS := flow/route.mk flow/rc.tcl flow/global_route.tcl flow/slvt_cap.tcl flow/repair_bound.tcl flow/legalize.tcl
 ROUTE_INPUTS := flow/route.mk
+ECO_INPUTS := flow/route.mk flow/eco.tcl flow/final_rc.tcl
 FINAL_INPUTS := flow/route.mk flow/final_rc.tcl flow/final_timing.tcl
 VIEWS_INPUTS := scripts/write_views.tcl
 
@@ -53,7 +54,8 @@ $(STAMPS)/place.hash: $(STAMPS)/global_place.hash $(PLACE_INPUTS) FORCE
 $(STAMPS)/cts.hash: $(STAMPS)/place.hash $(CTS_INPUTS) FORCE
 $(STAMPS)/global_route.hash: $(STAMPS)/cts.hash $(GLOBAL_ROUTE_INPUTS) FORCE
 $(STAMPS)/route.hash: $(STAMPS)/global_route.hash $(ROUTE_INPUTS) FORCE
-$(STAMPS)/final.hash: $(STAMPS)/route.hash $(FINAL_INPUTS) FORCE
+$(STAMPS)/eco.hash: $(STAMPS)/route.hash $(ECO_INPUTS) FORCE
+$(STAMPS)/final.hash: $(STAMPS)/eco.hash $(FINAL_INPUTS) FORCE
 $(STAMPS)/views.hash: $(STAMPS)/final.hash $(VIEWS_INPUTS) FORCE
 
 $(STAMPS)/%.hash:
@@ -103,16 +105,27 @@ $(STAMPS)/global_route.done: $(STAMPS)/global_route.hash $(STAMPS)/cts.done
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/global_route.done
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_drt.odb
 	touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+# The ECO round reads the router's database and writes the one that fill
+# reads. The flow's run target pipes through tee, so the written database is
+# the sign that the round ended.
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
+	rm -f $(RESULTS)/5_2_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	test -f $(RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
 	$(ORFS) clean_finish
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ORFS) do-gds
 	touch $@
 
-.PHONY: tech synth floorplan global-place place cts global-route route final
+.PHONY: tech synth floorplan global-place place cts global-route route eco final
 tech: $(STAMPS)/tech.done
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -121,6 +134,7 @@ place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 global-route: $(STAMPS)/global_route.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 
 # HAND-OFF VIEWS

@@ -297,13 +297,25 @@ delays count from the mean clock arrival at the registers, which exists only
 once the tree is built, so ``flow/cts_repair.tcl`` sets ``clock_tree_built``,
 reads the flow SDC again (through ``FLOW_SDC``, because the flow unsets
 ``SDC_FILE`` at this stage), and then repairs setup and hold on both corners
-with a hold margin of 20 ps before it legalizes the placement again. Both
-corners carry the register files' Liberty view.
+with a hold margin of 5 ps beyond the SDC's 8 ps of uncertainty before it
+legalizes the placement again. A margin of 20 ps put a buffer on 9,700 scan
+and data paths that missed it by a picosecond or so (run r08). Both corners
+carry the register files' Liberty view.
+
+Stitching by location joins scan flops behind differently gated branches,
+whose clocks arrive up to 150 ps apart, and ``repair_timing`` gives up on some
+of these shift paths (``RSZ-0064``). ``flow/mend_hold.tcl`` runs after the
+repair: in each of up to ``HOLD_MEND_ROUNDS`` (8) rounds it puts one
+``BUFx2`` hold buffer at the pin of every endpoint still short of the margin
+whose setup slack exceeds ``HOLD_MEND_SETUP_RESERVE`` (100 ps). The buffers are
+made by odb, because ``insert_buffer`` stops with signal 11 on these pins in
+the installed OpenROAD. On run r12's tree six rounds took the worst hold slack
+from -77 to -5 ps with 2,480 buffers.
 
 Setup repair after the tree and after global route is bounded by
 ``flow/repair_bound.tcl``. The installed resizer counts ``-max_iterations``
-per endpoint, so each endpoint gets at most ``REPAIR_MAX_ITERATIONS`` (1,500)
-moves. Without the bound, the repair of run r06 sat at -640 ps for 550
+per endpoint, so each endpoint gets at most ``REPAIR_MAX_ITERATIONS`` (200)
+moves, and ``TNS_END_PERCENT`` (5%) limits how many endpoints are taken. Without the bound, the repair of run r06 sat at -640 ps for 550
 iterations and did not end.
 
 SLVT cap
@@ -322,12 +334,34 @@ Routing
 Signals route on M2 to M7 and the clock on M4 to M7. M8 and M9 carry only the
 power mesh. ``flow/global_route.tcl`` sets the global router's capacity
 adjustments before global route and not at the floorplan, because the placer
-would read them as congestion. M2 loses 50% and M3 30%, since they carry the
-rails, the pin access and the pin escapes, and M4 to M7 lose 20%. The flow
-then repairs design rules and timing on global-route parasitics. Detailed
-route is started only when global route reports no overflow and timing is
-close to met. The kit's LEF has no antenna rules, so antenna repair finds
-nothing to do here.
+would read them as congestion. M2 loses 40% and M3 30%, since they carry the
+rails, the pin access and the pin escapes, and M4 to M7 lose 10%; 0.5 on M2
+and 0.2 above left an overflow of 19,775 on run r09a's placement, against
+4,790 with these. Global route runs up to 30 congestion rounds and keeps a
+route with a small overflow (``-allow_congestion``), so that detailed routing
+can resolve it and the sign-off run reports what is left. The tree's
+double-spacing rule is taken off the clock nets before global route, because
+with the overflow kept the router dropped it one net at a time and began its
+congestion rounds again after each (``GRT-0273``, run r10). The flow then
+repairs design rules and timing on global-route parasitics. Detailed route
+is started only when global route reports no overflow and timing is close to
+met. The kit's LEF has no antenna rules, so antenna repair finds nothing to
+do here.
+
+ECO round
+---------
+
+``make eco`` (``flow/eco.tcl``) runs between detailed routing and fill. It
+reads the router's database (``5_2_route_drt.odb``), reads the flow SDC again,
+extracts it with the kit's OpenRCX rules and reads that extraction for each
+corner. If setup slack is negative or hold slack is under ``ECO_HOLD_MARGIN``
+(2 ps beyond the SDC's uncertainty), it repairs hold and then setup within the
+same iteration and endpoint bounds as the earlier stages, holds every cell
+that kept its master in place while the placement is legalized, removes the
+wires of each net on a new, resized or moved cell, and routes those nets
+again, incrementally in the global router and then in the detailed router.
+It then extracts again and prints the slack. With nothing to repair it writes
+the database unchanged. Fill and the final report read what it writes.
 
 Final report and views
 ----------------------
@@ -355,7 +389,10 @@ Checks
 only when every item holds, and a missing result counts as a failure.
 ``make report-timing`` reports the placed worst paths, ``make report-clock``
 the clock arrivals, and ``make layout-image`` draws the latest database into
-``runs/layout.png``.
+``runs/layout.png``. These report targets read the databases that are there
+and start no stage: each stage's hash includes ``NUM_CORES``, and a report
+made at another thread count once rebuilt the floorplan under a running
+flow.
 
 - ``scripts/check_constraints.tcl`` reads the flow SDC with every object query
   checked, and fails on a query that matches nothing, an unconstrained
