@@ -11,7 +11,9 @@ back from a snapshot taken when the oldest squashed selection was issued.
 
 The block runs on ``clk`` at 859.375 MHz (1,164 ps) in the ASAP7 kit, with a
 100 MHz register port on ``reg_clk``. It is one flat hardened level of about
-50,000 placed instances and nine register file macros. Everything visible at
+84,000 placed cells at ``WINDOW_DEPTH`` 32 (the requirements estimated 50,000
+at a depth of 48; see Derived sizes and RTL freeze) and nine register file
+macros. Everything visible at
 the ports and registers is specified in the interface note. This plan covers
 the inside.
 
@@ -845,3 +847,35 @@ ready set and the order matrix are not gated. ``reg_clk`` drives only the
 register port. The nine macros form one row along the south edge, with the
 snapshot macro at its centre below the issue pipeline. The floorplan, pins
 and power grid are described with the flow.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 98e7c61. Later RTL changes need a reason from a
+report, a review or a failing test, and each is recorded with that reason.
+The figures below are of that RTL; synthesis and floorplan are from run r15
+(flow of commit 33fa8ea), which gives the same netlist as run r10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells after synthesis
+     - 86,519, of which 11,965 flops, 218 clock gates and 9 macros
+   * - area after synthesis (Liberty)
+     - 13,367 um2: 10,936 um2 of standard cells and 2,431 um2 of macros
+   * - macro area (LEF)
+     - 2,481 um2: eight 8.36 x 33.6 um and one 8.36 x 28.0 um
+   * - core at 48% starting utilization
+     - 339.066 x 84.51 um (28,654 um2), 48.01% at the floorplan
+   * - die (outline)
+     - 343.386 x 88.830 um, 3.87:1
+   * - cells after the tree and repair
+     - 83,509 (SLVT 12.9%), before fill and taps
+
+The count is well above the requirements' estimate of 50,000 placed
+instances, which was made at ``WINDOW_DEPTH`` 48. The ready set alone, with
+1,024 ready bits, 1,024 parked bits and their class and group masks, is
+about 30,000 cells, and ``WINDOW_DEPTH`` is already at the smallest value the
+requirements accept.
