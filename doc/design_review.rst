@@ -273,7 +273,7 @@ path, the outline, pin sides and layers) are not listed.
      - medium
      - The picked queue now travels 84 to 160 um east to P0 and the bank address, and the park write and the squash re-enable come back the same way, on clock branches that are no longer common.
      - None in the floorplan. The paths are read at every stage.
-     - Stage slack report (``make report-stages``) of run r14.
+     - Stage slack report (``make report-stages``) of run r15.
    * - F4
      - medium
      - The nine bank-mask copies in the region take their inputs from the write reservations above the macro row, up to 154 um away. A register on that path would let a bank-conflicting pick through.
@@ -293,22 +293,22 @@ path, the outline, pin sides and layers) are not listed.
      - medium
      - The region is at 64%, above the plan's bound of 55% for a unit's region.
      - Kept as an exception while detailed routing in the region is clean. Otherwise the region widens to 91 um at 55% and the row moves 13 um east.
-     - Unit density check (pending ``floorplan_unit_density``); detailed route of run r14.
+     - Unit density check (pending ``floorplan_unit_density``); detailed route of run r15.
    * - F9
      - high
      - The evidence was zero failing endpoints at placement with ideal clocks and placement parasitics, not slack against the stage margins.
      - Slack is read after the tree, after global route and on the routed database.
-     - Run r14 and its stage slack report.
+     - Run r15 and its stage slack report.
    * - F11, F12
      - low
      - Scan chains cross the region's edge, and about 200 nets from the west pins cross the region.
      - None. Shift hold at the fast corner and the region's congestion are read.
-     - Hold figures and global route of run r14.
+     - Hold figures and global route of run r15.
    * - F13, F14
      - medium
      - The region's 3,000 ungated flops make the densest current of the block, and about 100 long nets between the region and the rest run on M5 to M7.
      - None. Drop per rail and the correlation of nets over 20 um are measured.
-     - IR figure of the sign-off run; ``make report-rc`` on run r14.
+     - IR figure of the sign-off run; ``make report-rc`` on run r15.
 
 Found in verification
 ---------------------

@@ -156,9 +156,54 @@ the cell area with macros.
      - 13,367 (synthesis)
      - ``r12_macros_turned.rst``
 
+   * - r14a
+     - detailed placement, then a trial global route (no ready-set region)
+     - -180 (placed)
+     - n/a
+     - n/a
+     - 3 (trial, no tree)
+     - n/a
+     - 13,367 (synthesis)
+     - ``r14_region_trials.rst``
+   * - r14b
+     - detailed placement, then a trial global route (region at the west end)
+     - met (placed)
+     - 0 (placed)
+     - n/a
+     - 0 (trial, no tree)
+     - n/a
+     - 13,367 (synthesis)
+     - ``r14_region_trials.rst``
+   * - r14c
+     - detailed placement, then a trial global route (L-shaped region)
+     - -379 (placed)
+     - n/a
+     - n/a
+     - 82,854 (trial, no tree)
+     - n/a
+     - 13,367 (synthesis)
+     - ``r14_region_trials.rst``
+   * - r14
+     - detailed route, cut off when the machine was replaced
+     - +1.5 (placed), +0.2 (tree)
+     - 0 (tree)
+     - -0.2 (tree)
+     - 0 (flow's global route)
+     - n/a
+     - 83,509 cells (tree)
+     - ``r15_full_pass.rst``
+   * - r15
+     - detailed route under way
+     - +1.5 (placed), +0.2 (tree), +1.2 (global route)
+     - 0 (global route)
+     - -6.3 (global route)
+     - 0 (flow's global route)
+     - n/a
+     - 83,771 cells (global route)
+     - ``r15_full_pass.rst``
+
 Overflow figures are from global routes of placed databases without a tree
-unless stated. DRC waits for detailed routing, which has not yet finished on
-any run.
+unless stated. DRC waits for detailed routing.
 The scan shift and four-state reset simulations are recorded in
 ``scan_and_reset_sims.rst``.
 Every figure rests on the register files' typical-only view and is an
