@@ -55,11 +55,20 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
-global_route -start_incremental
+# Setup is repaired first. The incremental route is then brought up to date
+# before hold is repaired, so that hold buffers see the setup repair's nets.
 set repair_args [list -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) \
                      -max_iterations $::env(REPAIR_MAX_ITERATIONS) -verbose]
-repair_timing -hold {*}$repair_args
+# The routes that the router's guides leave in the database are not complete
+# for every net (RSZ-0074 on a net of seven pins, run r15), so the global
+# route is made again, with the flow's layer settings, before the repair.
+source $::env(FLOW_DIR)/global_route.tcl
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+global_route -start_incremental
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) {*}$repair_args
+global_route -end_incremental
+global_route -start_incremental
+repair_timing -hold {*}$repair_args
 
 # Cells that stayed as they were are locked, so that legalization moves only
 # the new and resized ones.
