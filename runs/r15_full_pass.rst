@@ -114,3 +114,86 @@ misses that ``flow/mend_hold.tcl`` treats.
 
 The flow's own drop analysis at the slow corner read 13.8 mV worst on VDD
 and 10.5 mV on VSS.
+
+Correlation and stage slack
+---------------------------
+
+``make report-rc`` on the final database compares the flow's layer RC
+(``flow/rc.tcl``) on the routed wire of 11,091 signal nets over 20 um with the
+OpenRCX extraction::
+
+   layer    nets | C median   C mean    C <5% | R median   R mean   R <10%
+   M2        566 |    -7.7%    -3.4%      21% |   +17.7%   +20.4%       4%
+   M3       3553 |   -10.8%    -7.8%      16% |    +9.9%   +10.3%      51%
+   M4       3432 |   -12.7%   -11.2%      14% |    +7.9%    +8.3%      78%
+   M5       1910 |   -17.1%   -11.7%      10% |    +3.6%    +4.0%      98%
+   M6       1457 |   -17.2%   -12.2%      13% |    +1.8%    +2.4%      98%
+   M7        173 |   -15.5%   -13.2%      14% |    +1.1%    +1.9%      98%
+
+Every layer's capacitance is under the extraction by more than the 5%
+allowed, and M2's resistance over it by more than 10%. ``make report-slack``
+finds 115 of the 200 worst endpoints within 30 ps of extracted slack, with
+the estimate 30.2 ps optimistic on average (worst +72.6 ps). ``make
+report-stages`` gives each of the 1,000 worst endpoints' setup slack loss
+from a stage to sign-off::
+
+   stage          endpoints  missing  largest      95%     mean  smallest
+   place               1000        0    337.9    132.8     98.1      -2.4
+   cts                 1000        0    156.2    104.4     80.8     -20.2
+   global_route        1000        0     83.5     72.6     51.4      -1.5
+
+   endpoint                              sign-off   place     cts  global_route
+   window.slot_ge2$_SDFF_PN0_/D             -61.5    63.1    89.6          72.6
+   ready_set.pick_qid[2]$_DFFE_PP_/D        -48.7   137.1   125.8          63.1
+   ready_set.pointer_bits[19]$_SDFFE_PN1P_/D -41.4  112.6    83.9          45.4
+   ready_set.ready[554]$_SDFF_PN0_/D        -36.6   119.0    92.7          60.6
+
+Most failing endpoints are the ready set's pointer, ready and pick registers,
+whose nets lie inside the region at 64% density, where routed wires run
+close and their coupling is larger than the estimate allows. The loss of
+51 ps on average from global route to sign-off is above the specification's
+stage margin of 30 ps. The next run raises each layer's capacitance in
+``flow/rc.tcl`` to the extraction's median, so that repair after the tree
+and after global route works against the routed figure.
+
+Sign-off
+--------
+
+``signoff run signoff/txsch.toml --record -j 8`` on the final database. Failing
+items, each in ``signoff/pending``::
+
+   FAIL  electrical   10 of 13 items passed
+         slew/func/SS and slew/shift/SS: 21 pins over; worst snapshot.write_gate.gate/GCLK 0.4151 ns (at most 0.32)
+         port_buffers: 14 ports meet logic with no buffer or pad between: scan_in[15], scan_out[0], ...
+   FAIL  slack        29 of 36 items passed
+         setup/func/SS: -0.061522 ns, ready_set.pick_valid to window.slot_ge2; 392 of 25378 endpoints miss, by 5.135 ns in all
+         hold/func/SS and hold/shift/SS: -0.011611 ns, scan_in[15] to reg_port.cdc_addr[9]/SI
+         hold/func/TT and hold/shift/TT: -0.007719 ns, the same path
+         hold/func/FF and hold/shift/FF: -0.01243 ns, window.entry[31].issued[8] to commit.k1_issued[8]; 21 endpoints, 0.08483 ns in all
+
+   FAIL  rtl          4 of 6 items passed
+         registers: 4112 of 11969 registers' next states differ from the RTL: issue.p3_cancel_held, ...
+         macros: 244 of 1312 macro inputs differ from the RTL
+         (points.txt: 4 differ, 29 undecided, the rest unmatched; 133 RTL registers have no partner)
+
+The ``rtl`` failure has not been traced yet; equivalence and the gate-level
+simulation of the routed netlist pass. Routing (no marker, open or short),
+DRC, LVS, IR drop (VDD 1.37% worst), power,
+gate-level simulation of the routed netlist, equivalence, crossings and the
+remaining groups pass; the run's verdict is SIGNOFF FAIL (25 passed; rtl,
+slack and electrical failed). Power in the workload is 39.2 mW. ``scripts/scan_shift.sh`` on ``6_final.v`` shifts
+through all 16 chains with no wrong bit. ``make report-cells``: SLVT 12.9%
+(10,819 of 83,771 cells), 54.2% of the free rows and 50.7% of the core with
+the macros.
+
+ECO round
+---------
+
+``flow/eco.tcl`` was run on a copy of the routed database in a folder outside
+the repository, at 6 threads. It read the same slack as the final report
+(setup -61.5 ps, TNS -5.13 ns, hold -13.6 ps) and then stopped in
+``repair_timing`` with ``RSZ-0074`` (``found route to 1 pins, expected 7`` on
+the net of a placement buffer), three times: with hold repaired first, with
+setup first, and with the global route made again first, which routed
+nothing (``GRT-0018``: 0 um) because every net already had wires. Nothing was
+repaired after routing.

@@ -193,17 +193,17 @@ the cell area with macros.
      - 83,509 cells (tree)
      - ``r15_full_pass.rst``
    * - r15
-     - detailed route under way
-     - +1.5 (placed), +0.2 (tree), +1.2 (global route)
-     - 0 (global route)
-     - -6.3 (global route)
+     - GDS and full sign-off (SIGNOFF FAIL: slack, electrical, rtl)
+     - +1.5 (placed), +0.2 (tree), +1.2 (global route), -61.5 (routed, extracted)
+     - -5.13 (routed)
+     - -12.4 (routed, FF)
      - 0 (flow's global route)
-     - n/a
-     - 83,771 cells (global route)
+     - 0
+     - 11,971 um2, 83,771 cells (routed)
      - ``r15_full_pass.rst``
 
 Overflow figures are from global routes of placed databases without a tree
-unless stated. DRC waits for detailed routing.
+unless stated. DRC is the detailed router's count at its end.
 The scan shift and four-state reset simulations are recorded in
 ``scan_and_reset_sims.rst``.
 Every figure rests on the register files' typical-only view and is an

@@ -1,0 +1,26 @@
+name,figure,value
+txsch,bench_cycles,9143
+txsch,bench_doorbell_beside_pick_cycles,6
+txsch,bench_doorbell_fetch_cycles,6
+txsch,bench_recovery_window_selections,640
+txsch,bench_refilling_grants_per_kcycle,10
+txsch,bench_selections_per_kcycle,1000
+txsch,bench_selections_per_kcycle_1q,1000
+txsch,bench_selections_per_kcycle_2q,1000
+txsch,bench_selections_per_kcycle_3q,1000
+txsch,bench_selections_per_kcycle_long,916
+txsch,bench_squash_restart_cycles,11
+txsch,bench_unshaped_selections_per_kcycle,895
+txsch,cell_area_um2,11970.9
+txsch,core_area_um2,28654.5
+txsch,die_area_um2,30503
+txsch,excepted_endpoints,440
+txsch,exceptions,10
+txsch,hold_slack_ns,-0.01243
+txsch,max_delays_ns,11.164
+txsch,period_ns,1.164
+txsch,power_mw,39.2372
+txsch,setup_slack_ns,-0.061522
+txsch,synth_cells,86510
+txsch,timed_endpoints,51020
+txsch,wire_length_um,822938

@@ -6,7 +6,7 @@ Kunene-TXSCH is the transmit scheduler of one 400 GbE port of an RDMA NIC. It ke
 
 The picture is the routed and filled database of run r15 (RTL of commit 98e7c61, flow of commit 33fa8ea): the ready set in its region at the west end, the nine register files upright along the south edge with the snapshot file in the middle, the rest of the logic above and east of the row, and the signal wires on M2 to M7. `clk` enters at the north centre; the register and doorbell pins are on the west edge.
 
-**The block is not signed off.** Run r15 is routed and streamed with no router or DRC markers, and its full sign-off run passes every group but three: setup misses by 61.5 ps at the slow corner on the extracted database, hold by up to 12.4 ps, and 21 clock pins of the register files' gates exceed the slew limit; 14 scan ports lack a port buffer. Each stands in `signoff/pending` with its cause. The setup miss comes from the flow's wire capacitance, which is 8 to 17% under extraction on M3 to M7, so repair after global route saw +1.2 ps. The ECO stage (`make eco`) is in the flow, but on the routed database it stopped in `repair_timing` (`RSZ-0074`), so nothing was repaired after routing.
+**The block is not signed off.** Run r15 is routed and streamed with no router or DRC markers, and its full sign-off run passes 25 groups, LVS and DRC among them, and fails three: setup misses by 61.5 ps at the slow corner on the extracted database and hold by up to 12.4 ps (`slack`); 21 clock pins of the register files' gates exceed the slew limit and 14 scan ports lack a port buffer (`electrical`); and the comparison of the final netlist's registers and macro inputs with the RTL leaves 4,112 of 11,969 registers not shown equal, 4 of them differing (`rtl`), while equivalence and the gate-level simulation of the routed netlist pass. Each stands in `signoff/pending` with its cause. The setup miss comes from the flow's wire capacitance, which is 8 to 17% under extraction on M3 to M7, so repair after global route saw +1.2 ps. The ECO stage (`make eco`) is in the flow, but on the routed database it stopped in `repair_timing` (`RSZ-0074`), so nothing was repaired after routing.
 
 ## Targets and results
 
@@ -19,11 +19,13 @@ Run r15 is the RTL of commit 98e7c61 (frozen) with the flow of commit 33fa8ea, f
 | hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | **-12.4 ps** at FF (21 endpoints), -11.6 ps at SS and -7.7 ps at TT (one scan input) | sign-off `slack`, r15 |
 | slew, capacitance, fanout | Liberty and SDC limits | **21 pins over 0.32 ns** slew at SS, worst 0.415 ns at the snapshot macro's clock gates; 14 scan ports without a port buffer | sign-off `electrical`, r15 |
 | clock tree | | `clk` insertion 408 ps mean at SS (378 to 478), 236 ps at FF; register skew 100 ps (SS), 53 ps (FF); register files 5 to 37 ps before the register mean at SS | r15 tree database, `make report-clock` |
-| port budgets north, south, west, register port | 524, 465, 640 ps, 5 ns | met in both modes | sign-off `slack`, r15 |
+| port budgets north, south, west, register port | 524, 465, 640 ps, 5 ns | constrained as specified; the one failing port path is the hold of `scan_in[15]` | sign-off `slack`, r15 |
 | starting utilization | 48% | 48.01% at the floorplan; 54.2% of the free rows and 50.7% of the core with the macros after routing | r15, `make report-cells` |
 | SLVT share | at most 32% of cells | 12.9% (10,819 of 83,771) | r15 final database, `make report-cells` |
 | signal layers | M1 to M7, M8 and M9 power only | routed on M2 to M7, 822,938 um; global route with no overflow; no router marker, open or short | sign-off `routing`, r15 |
-| DRC and LVS | clean | DRC clean | sign-off `drc`, r15 |
+| DRC and LVS | clean | both clean | sign-off `drc` and `lvs`, r15 |
+| RTL against the final netlist | every register and macro input equal | **fails**: 4,112 of 11,969 registers not shown equal (4 differ, 29 undecided, the rest unmatched); 244 of 1,312 macro inputs unmatched; cause not yet traced | sign-off `rtl`, r15 |
+| power | | 39.2 mW in the workload | sign-off `power`, r15 |
 | static IR drop per rail | within 3% | VDD 1.37% worst | sign-off `ir`, r15 |
 | RC correlation | 5% C, 10% R | **fails**: C -7.7% (M2) to -17.2% (M6) against OpenRCX, R +17.7% on M2 and +9.9% on M3 | `make report-rc`, r15 |
 | slack correlation and stage margins | 30 ps | **fails**: 115 of 200 worst endpoints within 30 ps, mean +30.2 ps optimistic | `make report-slack`, r15 |
@@ -46,12 +48,13 @@ Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), the design reviews including the review of the ready-set region at the west end (`doc/design_review.rst`), and the Murphi models of the protocol (`make model`, `doc/model_check.rst`).
 - RTL of every unit at `WINDOW_DEPTH` 32, frozen, and the self-checking testbench with eleven runs, all passing under `signoff` on the RTL and the routed netlist, with coverage and mutants at their bars.
 - Constraints for `func` and `shift`, technology set-up, floorplan with the ready-set region at the west end, power grid, scan swap and stitch, placement, clock tree with repair and hold mending, global route with no overflow, detailed route with no marker, fill and GDS (run r15).
-- Sign-off groups that pass on run r15: design, bench, coverage, mutants, equivalence, gate-level simulation, crossings, structure, constraints, clocks, SDC, exceptions, corners, parasitics, placement, size, macros, grid, routing, power, IR drop and DRC.
+- Sign-off groups that pass on run r15: lock, design, bench, coverage, mutants, goals, equivalence, gate-level simulation, crossings, structure, constrained, clocks, SDC, exceptions, corners, parasitics, placement, size, macros, grid, routing, power, IR drop, DRC and LVS.
 
 Open (`signoff/pending` has each with its figure and cause):
 - Setup at SS, -61.5 ps after routing. The flow's layer capacitance (`flow/rc.tcl`) is 8 to 17% under extraction, so the next run sets it from the medians of `make report-rc` and repairs against that.
 - Hold at FF (-12.4 ps, launches from gated slot branches that the tree builder balanced apart) and at the `reg_clk` chain's scan input (-11.6 ps at SS).
 - The ECO stage stops in `repair_timing` with `RSZ-0074` on the routed database: the global router reroutes nothing on a routed database, so the resizer finds incomplete routes (`runs/r15_full_pass.rst`).
+- The `rtl` comparison of the final netlist with the RTL (4 registers differ, most unmatched); not yet traced.
 - Slew at the register files' clock pins (each clock gate drives its macro unbuffered) and port buffers on the 14 scan ports joined after port buffering.
 - The ready-set region at 64% density against 55% for a unit's region (`floorplan_unit_density`).
 - The size: about 84,000 placed cells against the requirements' estimate of 50,000, which was made at a window depth of 48.
