@@ -363,6 +363,12 @@ again, incrementally in the global router and then in the detailed router.
 It then extracts again and prints the slack. With nothing to repair it writes
 the database unchanged. Fill and the final report read what it writes.
 
+On run r15's routed database the round stopped in ``repair_timing`` with
+``RSZ-0074`` (a net whose global route reached one of its seven pins), with
+setup or hold repaired first and with the global route made again first,
+which routes nothing on a database whose nets all have wires. The round
+therefore does not yet repair a routed database (``runs/r15_full_pass.rst``).
+
 Final report and views
 ----------------------
 
@@ -412,37 +418,32 @@ flow.
 Figures
 -------
 
-The figures below come from the runs recorded in ``runs/``, on the full RTL
-at ``WINDOW_DEPTH`` 32 (r05 and r06). They rest on the register files'
-typical-only view and are estimates.
+The figures below come from run r15 (RTL of commit 98e7c61, flow of commit
+33fa8ea), recorded in ``runs/r15_full_pass.rst``. They rest on the register
+files' typical-only view and are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-     - run
    * - cells after synthesis
-     - 74,988 (11,668 flops, 218 clock gates)
-     - r05
+     - 86,519 (11,965 flops, 218 clock gates, 9 macros)
    * - core, derived at 48%
-     - 330.37 x 82.62 um
-     - r05
-   * - ready-set region at 45%
-     - 181.4 x 46.0 um for 28,103 cells (3,758 um2)
-     - r06
-   * - utilization after global placement
-     - 50.9%
-     - r06
-   * - scan chains
-     - 15 of 772 or 773 flops on ``clk``
-     - r06
-   * - SLVT share after global placement
-     - 15.1% of cells
-     - r06
-   * - setup WNS, placed, before repair
-     - -1,052 ps
-     - r06
-
-The ready set is about 37% of the block's cells, so its region is four times
-the plan's 44 x 36 um and as tall as the core allows above the macro row.
+     - 339.066 x 84.51 um
+   * - ready-set region
+     - 78 x 82.5 um at 64%, at the west end
+   * - setup WNS, placed, ideal clocks
+     - +1.5 ps
+   * - setup WNS after the tree, after global route, routed
+     - +0.2 ps, +1.2 ps, -61.5 ps
+   * - hold buffers
+     - 721 by mending after the tree, 262 after global route
+   * - SLVT share, routed
+     - 12.9% of cells
+   * - utilization, routed
+     - 54.2% of the free rows
+   * - global route overflow
+     - 0
+   * - detailed route
+     - no marker after 20 passes, 822,938 um
