@@ -164,6 +164,7 @@ items, each in ``signoff/pending``::
 
    FAIL  electrical   10 of 13 items passed
          slew/func/SS and slew/shift/SS: 21 pins over; worst snapshot.write_gate.gate/GCLK 0.4151 ns (at most 0.32)
+         (max_slew.rpt: all 18 register file clock gate outputs, 0.388 to 0.415 ns, and 3 data pins up to 0.342 ns)
          port_buffers: 14 ports meet logic with no buffer or pad between: scan_in[15], scan_out[0], ...
    FAIL  slack        29 of 36 items passed
          setup/func/SS: -0.061522 ns, ready_set.pick_valid to window.slot_ge2; 392 of 25378 endpoints miss, by 5.135 ns in all

@@ -6,7 +6,7 @@ Kunene-TXSCH is the transmit scheduler of one 400 GbE port of an RDMA NIC. It ke
 
 The picture is the routed and filled database of run r15 (RTL of commit 98e7c61, flow of commit 33fa8ea): the ready set in its region at the west end, the nine register files upright along the south edge with the snapshot file in the middle, the rest of the logic above and east of the row, and the signal wires on M2 to M7. `clk` enters at the north centre; the register and doorbell pins are on the west edge.
 
-**The block is not signed off.** Run r15 is routed and streamed with no router or DRC markers, and its full sign-off run passes 25 groups, LVS and DRC among them, and fails three: setup misses by 61.5 ps at the slow corner on the extracted database and hold by up to 12.4 ps (`slack`); 21 clock pins of the register files' gates exceed the slew limit and 14 scan ports lack a port buffer (`electrical`); and the comparison of the final netlist's registers and macro inputs with the RTL leaves 4,112 of 11,969 registers not shown equal, 4 of them differing (`rtl`), while equivalence and the gate-level simulation of the routed netlist pass. Each stands in `signoff/pending` with its cause. The setup miss comes from the flow's wire capacitance, which is 8 to 17% under extraction on M3 to M7, so repair after global route saw +1.2 ps. The ECO stage (`make eco`) is in the flow, but on the routed database it stopped in `repair_timing` (`RSZ-0074`), so nothing was repaired after routing.
+**The block is not signed off.** Run r15 is routed and streamed with no router or DRC markers, and its full sign-off run passes 25 groups, LVS and DRC among them, and fails three: setup misses by 61.5 ps at the slow corner on the extracted database and hold by up to 12.4 ps (`slack`); the outputs of all 18 register file clock gates and 3 data pins exceed the slew limit and 14 scan ports lack a port buffer (`electrical`); and the comparison of the final netlist's registers and macro inputs with the RTL leaves 4,112 of 11,969 registers not shown equal, 4 of them differing (`rtl`), while equivalence and the gate-level simulation of the routed netlist pass. Each stands in `signoff/pending` with its cause. The setup miss comes from the flow's wire capacitance, which is 8 to 17% under extraction on M3 to M7, so repair after global route saw +1.2 ps. The ECO stage (`make eco`) is in the flow, but on the routed database it stopped in `repair_timing` (`RSZ-0074`), so nothing was repaired after routing.
 
 ## Targets and results
 
@@ -17,7 +17,7 @@ Run r15 is the RTL of commit 98e7c61 (frozen) with the flow of commit 33fa8ea, f
 | selections per 1,000 cycles, round trip within the window | 1,000 | 1,000 (also with 1, 2 and 3 busy queues) | sign-off `bench`, r15 |
 | setup at SS, 0.63 V, 100 C, OCV, 35 ps uncertainty | slack >= 0 at 1,164 ps | **-61.5 ps** routed and extracted, TNS -5.13 ns, 392 endpoints (`ready_set.pick_valid` to `window.slot_ge2`); +1.2 ps after global route on the flow's estimate | sign-off `slack`, r15, 98e7c61, 33fa8ea |
 | hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | **-12.4 ps** at FF (21 endpoints), -11.6 ps at SS and -7.7 ps at TT (one scan input) | sign-off `slack`, r15 |
-| slew, capacitance, fanout | Liberty and SDC limits | **21 pins over 0.32 ns** slew at SS, worst 0.415 ns at the snapshot macro's clock gates; 14 scan ports without a port buffer | sign-off `electrical`, r15 |
+| slew, capacitance, fanout | Liberty and SDC limits | **21 pins over 0.32 ns** slew at SS: the outputs of all 18 register file clock gates (0.388 to 0.415 ns) and 3 data pins (up to 0.342 ns); 14 scan ports without a port buffer | sign-off `electrical`, r15 |
 | clock tree | | `clk` insertion 408 ps mean at SS (378 to 478), 236 ps at FF; register skew 100 ps (SS), 53 ps (FF); register files 5 to 37 ps before the register mean at SS | r15 tree database, `make report-clock` |
 | port budgets north, south, west, register port | 524, 465, 640 ps, 5 ns | constrained as specified; the one failing port path is the hold of `scan_in[15]` | sign-off `slack`, r15 |
 | starting utilization | 48% | 48.01% at the floorplan; 54.2% of the free rows and 50.7% of the core with the macros after routing | r15, `make report-cells` |
@@ -52,10 +52,10 @@ Closed:
 
 Open (`signoff/pending` has each with its figure and cause):
 - Setup at SS, -61.5 ps after routing. The flow's layer capacitance (`flow/rc.tcl`) is 8 to 17% under extraction, so the next run sets it from the medians of `make report-rc` and repairs against that.
-- Hold at FF (-12.4 ps, launches from gated slot branches that the tree builder balanced apart) and at the `reg_clk` chain's scan input (-11.6 ps at SS).
-- The ECO stage stops in `repair_timing` with `RSZ-0074` on the routed database: the global router reroutes nothing on a routed database, so the resizer finds incomplete routes (`runs/r15_full_pass.rst`).
+- Hold at FF (-12.4 ps; the worst path launches from a slot's gated branch 79 ps ahead of the capture register's branch) and at the `reg_clk` chain's scan input (-11.6 ps at SS).
+- The ECO stage stops in `repair_timing` with `RSZ-0074` on the routed database (a net whose global route reaches one of its seven pins); making the global route again first routes nothing on a database whose nets all have wires (`runs/r15_full_pass.rst`).
 - The `rtl` comparison of the final netlist with the RTL (4 registers differ, most unmatched); not yet traced.
-- Slew at the register files' clock pins (each clock gate drives its macro unbuffered) and port buffers on the 14 scan ports joined after port buffering.
+- Slew at the outputs of all 18 register file clock gates (up to 0.415 ns against 0.32) and 3 data pins, and no port buffer on 14 scan ports; neither traced yet.
 - The ready-set region at 64% density against 55% for a unit's region (`floorplan_unit_density`).
 - The size: about 84,000 placed cells against the requirements' estimate of 50,000, which was made at a window depth of 48.
 - Register files turned so that their pins face north leave 52 of 210 pins without an access point next to the kit's M4 supply bars (`runs/r12_macros_turned.rst`), so the row stays upright.
