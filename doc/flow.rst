@@ -366,7 +366,8 @@ the database unchanged. Fill and the final report read what it writes.
 On run r15's routed database the round stopped in ``repair_timing`` with
 ``RSZ-0074`` (a net whose global route reached one of its seven pins), with
 setup or hold repaired first and with the global route made again first,
-which routes nothing on a database whose nets all have wires. The round
+which routes nothing on a database whose nets all have wires; without the
+incremental global route the same call stopped with signal 11. The round
 therefore does not yet repair a routed database (``runs/r15_full_pass.rst``).
 
 Final report and views

@@ -196,5 +196,10 @@ the repository, at 6 threads. It read the same slack as the final report
 ``repair_timing`` with ``RSZ-0074`` (``found route to 1 pins, expected 7`` on
 the net of a placement buffer), three times: with hold repaired first, with
 setup first, and with the global route made again first, which routed
-nothing (``GRT-0018``: 0 um) because every net already had wires. Nothing was
-repaired after routing.
+nothing (``GRT-0018``: 0 um) because every net already had wires. A fourth
+trial, a copy of the script outside the repository that repairs without the
+incremental global route and routes the touched nets afterwards, stopped in
+the same ``repair_timing`` call with signal 11. Nothing was repaired after
+routing. Since the resizer here repairs only on estimated parasitics, the
+next step is an estimate that agrees with extraction (above) rather than an
+ECO on the extraction.

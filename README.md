@@ -53,7 +53,7 @@ Closed:
 Open (`signoff/pending` has each with its figure and cause):
 - Setup at SS, -61.5 ps after routing. The flow's layer capacitance (`flow/rc.tcl`) is 8 to 17% under extraction, so the next run sets it from the medians of `make report-rc` and repairs against that.
 - Hold at FF (-12.4 ps; the worst path launches from a slot's gated branch 79 ps ahead of the capture register's branch) and at the `reg_clk` chain's scan input (-11.6 ps at SS).
-- The ECO stage stops in `repair_timing` with `RSZ-0074` on the routed database (a net whose global route reaches one of its seven pins); making the global route again first routes nothing on a database whose nets all have wires (`runs/r15_full_pass.rst`).
+- The ECO stage stops in `repair_timing` with `RSZ-0074` on the routed database (a net whose global route reaches one of its seven pins); making the global route again first routes nothing on a database whose nets all have wires, and without the incremental route the same call stopped with signal 11 (`runs/r15_full_pass.rst`).
 - The `rtl` comparison of the final netlist with the RTL (4 registers differ, most unmatched); not yet traced.
 - Slew at the outputs of all 18 register file clock gates (up to 0.415 ns against 0.32) and 3 data pins, and no port buffer on 14 scan ports; neither traced yet.
 - The ready-set region at 64% density against 55% for a unit's region (`floorplan_unit_density`).
