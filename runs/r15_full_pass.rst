@@ -200,6 +200,5 @@ nothing (``GRT-0018``: 0 um) because every net already had wires. A fourth
 trial, a copy of the script outside the repository that repairs without the
 incremental global route and routes the touched nets afterwards, stopped in
 the same ``repair_timing`` call with signal 11. Nothing was repaired after
-routing. Since the resizer here repairs only on estimated parasitics, the
-next step is an estimate that agrees with extraction (above) rather than an
-ECO on the extraction.
+routing. The next step is therefore an estimate that agrees with extraction
+(above), so that the repairs before routing work against the routed figure.
