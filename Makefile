@@ -110,12 +110,20 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/global_route.done
 	touch $@
 
 # The ECO round reads the router's database and writes the one that fill
-# reads. The flow's run target pipes through tee, so the written database is
-# the sign that the round ended.
+# reads. The written database is the sign that the round ended. A round that
+# fails is written to checks/eco.result as FAIL and to the log, and the
+# router's database goes on unrepaired, so that the GDS and the sign-off run
+# still show what is left.
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
-	rm -f $(RESULTS)/5_2_route.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
-	test -f $(RESULTS)/5_2_route.odb
+	rm -f $(RESULTS)/5_2_route.odb $(CHECKS)/eco.result
+	mkdir -p $(CHECKS)
+	if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && test -f $(RESULTS)/5_2_route.odb; then \
+		echo PASS > $(CHECKS)/eco.result; \
+	else \
+		echo FAIL > $(CHECKS)/eco.result; \
+		echo "eco: FAIL, the round stopped; the router's database goes on unrepaired"; \
+		cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route.odb; \
+	fi
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
@@ -169,6 +177,7 @@ views: $(STAMPS)/views.done
 signoff: $(STAMPS)/final.done
 	@status=0; \
 	signoff run signoff/txsch.toml --out $(BUILD)/signoff-full -j $(NUM_CORES) || status=1; \
+	grep -qx PASS $(CHECKS)/eco.result 2>/dev/null || { echo "eco: the ECO round did not pass"; status=1; }; \
 	$(MAKE) --no-print-directory reports || status=1; \
 	exit $$status
 

@@ -361,7 +361,10 @@ that kept its master in place while the placement is legalized, removes the
 wires of each net on a new, resized or moved cell, and routes those nets
 again, incrementally in the global router and then in the detailed router.
 It then extracts again and prints the slack. With nothing to repair it writes
-the database unchanged. Fill and the final report read what it writes.
+the database unchanged. Fill and the final report read what it writes. A
+round that stops is written as FAIL to ``checks/eco.result``, which fails
+``make signoff``, and the router's database goes on unrepaired, so that the
+GDS and the sign-off run still show what is left.
 
 On run r15's routed database the round stopped in ``repair_timing`` with
 ``RSZ-0074`` (a net whose global route reached one of its seven pins), with
