@@ -31,7 +31,10 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # The stock adder map and the coarse ABC pass give slow carry chains here.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# State machines keep the RTL's encoding: Yosys recoded regs.state from three
+# bits to five, and the sign-off comparison with the RTL found no partner for
+# either (run r15).
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA = 0
 
 # ABC maps against the logic budget of the pick loop, not the period. The

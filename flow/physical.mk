@@ -27,6 +27,13 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/release_region.tcl
 export SCAN_CHAINS = 16
+export SCAN_PORT_BUFFER = $(HOLD_BUF_CELL)
+# The register files' clock gates each drive one macro clock pin of 25 fF,
+# which the gate of the RTL (ICGx1) drove at 0.39 to 0.42 ns of slew at SS
+# against the limit of 0.32 (run r15). The tree builder leaves these one-pin
+# nets alone, so the gates are sized up after the scan swap.
+export REGISTER_FILE_GATE_PATTERN = *.ram.read_gate.gate *.ram.write_gate.gate snapshot.read_gate.gate snapshot.write_gate.gate
+export REGISTER_FILE_GATE_CELL = ICGx4_ASAP7_75t_R
 
 # PARASITICS BEFORE EXTRACTION
 

@@ -14,13 +14,17 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
 # TIMING REPAIR
 
-export SETUP_SLACK_MARGIN = 0
+# Run r15 lost 62 ps of setup from the repair after global routing to the
+# extracted sign-off, 30 ps of it on average from the flow's estimate. The
+# layer RC is now correlated (rc.tcl), and the repair keeps 20 ps for the rest.
+export SETUP_SLACK_MARGIN = 20
 export REPAIR_MAX_ITERATIONS ?= 200
 export TNS_END_PERCENT ?= 5
-# Hold is repaired to 5 ps beyond the SDC's 8 ps of uncertainty. With 20 ps
+# Hold is repaired to 10 ps beyond the SDC's 8 ps of uncertainty. With 20 ps
 # the repair after the tree put a buffer on 9,700 scan and data paths that
-# missed the margin by a picosecond or so (run r08).
-export HOLD_SLACK_MARGIN = 5
+# missed the margin by a picosecond or so (run r08); with 5 ps, run r15 ended
+# 12 ps short at FF where routed branches moved after the repair.
+export HOLD_SLACK_MARGIN = 10
 # Hold buffers that repair_timing leaves out are put in by flow/mend_hold.tcl,
 # one per short endpoint and round, where setup has 100 ps to spare. On run
 # r12's tree, six rounds took the worst hold slack from -77 to -5 ps with

@@ -163,5 +163,54 @@ foreach entry $chains {
     incr chain
 }
 
+# SCAN PORT BUFFERS
+# The flow buffers the ports before global placement, when the scan ports have
+# no loads yet, so each chain's ports get their buffers here: scan_in drives
+# only a buffer, and scan_out is driven by a buffer of its own and not by the
+# chain's last net, which also carries the flop's functional loads (run r15:
+# 14 scan ports met a flop with no buffer between). Each buffer starts at the
+# flop it serves and is legalized with the rest.
+set port_buffer [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+if {$port_buffer eq "NULL"} {
+    utl::error FLW 923 "no master $::env(SCAN_PORT_BUFFER) for the scan port buffers"
+}
+proc scan_port_buffer {block master name location} {
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+set port_buffers 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set port_net [$scan_in getNet]
+    set loads [$port_net getITerms]
+    if {[llength $loads] != 1} {
+        utl::error FLW 924 "scan_in\[$chain\] has [llength $loads] loads after stitching"
+    }
+    set load [lindex $loads 0]
+    set buffer [scan_port_buffer $block $port_buffer scan_in_buffer_$chain [[$load getInst] getLocation]]
+    set buffered [odb::dbNet_create $block scan_in_buffered_$chain]
+    $load disconnect
+    $load connect $buffered
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $buffered
+
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set chain_net [$scan_out getNet]
+    set driver [output_iterm $chain_net]
+    if {$driver eq "NULL"} {
+        utl::error FLW 925 "scan_out\[$chain\] has no driver after stitching"
+    }
+    set buffer [scan_port_buffer $block $port_buffer scan_out_buffer_$chain [[$driver getInst] getLocation]]
+    set port_side [odb::dbNet_create $block scan_out_buffered_$chain]
+    $scan_out disconnect
+    $scan_out connect $port_side
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm Y] connect $port_side
+    incr port_buffers 2
+}
+puts "scan ports: $port_buffers buffers"
+
 # Port buffers and timing-driven repair added cells after the grid was built.
 global_connect

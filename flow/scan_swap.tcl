@@ -51,6 +51,32 @@ if {[llength $plain_left]} {
 }
 puts "scan swap: $swapped flops replaced"
 
+# REGISTER FILE CLOCK GATES
+# Sized up to drive the macro clock pin within the slew limit (physical.mk).
+set gate_master [$db findMaster $::env(REGISTER_FILE_GATE_CELL)]
+if {$gate_master eq "NULL"} {
+    utl::error FLW 913 "no master $::env(REGISTER_FILE_GATE_CELL) for the register file clock gates"
+}
+set sized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach pattern $::env(REGISTER_FILE_GATE_PATTERN) {
+        if {[string match $pattern $name]} {
+            if {![string match ICG* [[$inst getMaster] getName]]} {
+                utl::error FLW 914 "$name matches a register file gate pattern but is [[$inst getMaster] getName]"
+            }
+            $inst swapMaster $gate_master
+            incr sized
+            break
+        }
+    }
+}
+# Eight context banks and the snapshot file, a read and a write gate each.
+if {$sized != 18} {
+    utl::error FLW 915 "$sized register file clock gates sized, expected 18"
+}
+puts "register file clock gates: $sized sized to $::env(REGISTER_FILE_GATE_CELL)"
+
 # STARTING UTILIZATION
 # Taken here, with the scan flops in and before placement repair trades
 # synthesis buffers for its own, and read again by the floorplan check.
