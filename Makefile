@@ -35,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # cell lists that it reads in place of the set-up script.
 
 TECH_INPUTS := flow/tech/setup.tcl flow/config.mk
-SYNTH_INPUTS := $(RTL_FILES) flow/config.mk flow/constraints/txsch.sdc flow/constraints/flow.sdc $(TECH_DIR)/dont_use.txt $(TECH_DIR)/synthesis_cells.txt
+SYNTH_INPUTS := $(RTL_FILES) flow/config.mk flow/keep_registers.tcl flow/constraints/txsch.sdc flow/constraints/flow.sdc $(TECH_DIR)/dont_use.txt $(TECH_DIR)/synthesis_cells.txt
 FLOORPLAN_INPUTS := $(TECH_DIR)/cells.mk flow/config.mk flow/physical.mk flow/scan_area.tcl flow/core_size.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/rc.tcl
 GLOBAL_PLACE_INPUTS := flow/physical.mk flow/scan_stitch.tcl
 PLACE_INPUTS := flow/physical.mk flow/release_region.tcl flow/legalize.tcl

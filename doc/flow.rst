@@ -158,6 +158,20 @@ register-to-register path:
 A unit synthesis of the ready set missed the period when ABC mapped against
 1,164 ps and met it by 164 ps at 850 ps.
 
+Synthesis keeps the RTL's registers as they are, because the sign-off
+comparison with the RTL pairs registers by name and behaviour and does not
+recover a register that synthesis has removed. State machines keep the RTL's
+encoding (``-nofsm``), since Yosys recoded ``regs.state`` from three bits to
+five and neither side found a partner (run r15). ``flow/keep_registers.tcl``
+marks every flop ``keep`` before the coarse passes, since ``opt_merge`` folded
+130 registers that load the same value as another (``ctx_banks.p2_read_qid``
+into ``issue.p2_qid``, the second context reader's early fields into the
+first's, and others). With those folded, the comparison left 4,110 registers
+behind them unproved (run r16's floorplan). With the flops kept, a trial
+synthesis (run r16k, through the floorplan) proved all 12,092 registers and
+1,312 macro inputs equal to the RTL, for 112 more flops and 1.2% more
+synthesized area. Run r16 was synthesized before this setting.
+
 Floorplan
 ---------
 
@@ -276,8 +290,21 @@ A chain never ends on a flop whose D comes straight from a flop of the other
 clock, which is the first stage of a synchronizer. SDFH has only QN, so every
 chain inverts at each stage.
 
+The flow buffers the ports before global placement, when the scan ports have
+no loads yet, so the stitching script puts a ``BUFx2`` behind each
+``scan_in`` and ahead of each ``scan_out``. The chain's last net also carries
+the flop's functional loads, and without its own buffer 14 scan ports met a
+flop directly (run r15).
+
 Clock tree and repair
 ---------------------
+
+Before extraction, wires are estimated with the layer RC of ``flow/rc.tcl``.
+The kit's values read capacitance under OpenRCX extraction on run r15's
+routed wire by the median of 7.7% (M2) to 17.2% (M6), and resistance over it
+by up to 17.7% (M2) (``make report-rc``). Each layer's value is the kit's
+divided by one plus its median error, and a signal net before global route
+takes the mean of M3 and M4, which carry most of the wire.
 
 The tree is built by the flow's tree builder on the buffer list of the
 technology set-up (``BUFx4``, ``BUFx8``, ``BUFx12f`` in LVT), routed on M4 to
@@ -287,7 +314,11 @@ tree is not overbuffered.
 
 Every register file's read and write clock comes from its own clock gate
 behind ``txsch_clock_gate``, so the macros hang on the register tree below
-their gates and no separate macro tree is built. ``make report-clock`` prints
+their gates and no separate macro tree is built. Each of these 18 gates drives
+one macro clock pin of 25 fF, which the RTL's ``ICGx1`` drove at 0.39 to
+0.42 ns of slew at SS against the limit of 0.32 ns (run r15). The tree builder
+leaves such one-pin nets alone, so ``flow/scan_swap.tcl`` sizes the gates to
+``ICGx4`` right after the floorplan. ``make report-clock`` prints
 the arrival at every register file clock pin against the mean arrival at the
 ``clk`` registers, and the insertion delay and skew of each clock, in one
 session a corner.
@@ -297,9 +328,12 @@ delays count from the mean clock arrival at the registers, which exists only
 once the tree is built, so ``flow/cts_repair.tcl`` sets ``clock_tree_built``,
 reads the flow SDC again (through ``FLOW_SDC``, because the flow unsets
 ``SDC_FILE`` at this stage), and then repairs setup and hold on both corners
-with a hold margin of 5 ps beyond the SDC's 8 ps of uncertainty before it
-legalizes the placement again. A margin of 20 ps put a buffer on 9,700 scan
-and data paths that missed it by a picosecond or so (run r08). Both corners
+with a setup margin of 20 ps and a hold margin of 10 ps beyond the SDC's 8 ps
+of uncertainty before it legalizes the placement again. A hold margin of
+20 ps put a buffer on 9,700 scan and data paths that missed it by a
+picosecond or so (run r08), and 5 ps left run r15 12 ps short at FF after
+routing. The setup margin covers what run r15 lost from global route to
+sign-off beyond the wire estimate, which is now correlated (below). Both corners
 carry the register files' Liberty view.
 
 Stitching by location joins scan flops behind differently gated branches,

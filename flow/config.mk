@@ -35,6 +35,7 @@ export ADDER_MAP_FILE =
 # bits to five, and the sign-off comparison with the RTL found no partner for
 # either (run r15).
 export SYNTH_ARGS = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/keep_registers.tcl
 export ABC_AREA = 0
 
 # ABC maps against the logic budget of the pick loop, not the period. The
