@@ -39,6 +39,17 @@ proc eco_slacks {label} {
 if {![info exists ::env(ECO_HOLD_MARGIN)]} {
     set ::env(ECO_HOLD_MARGIN) 2
 }
+# A hold buffer goes only where setup keeps this much slack after it. The
+# tree stage keeps 100 ps, which left r15's worst hold endpoints unmended here.
+if {![info exists ::env(ECO_HOLD_SETUP_RESERVE)]} {
+    set ::env(ECO_HOLD_SETUP_RESERVE) 40
+}
+# The installed resizer counts iterations per endpoint. On run r15's routed
+# database each took about 25 s at three threads, and the worst slack went
+# from -61.5 to -25.8 ps in the first 27 and then stopped moving.
+if {![info exists ::env(ECO_MAX_ITERATIONS)]} {
+    set ::env(ECO_MAX_ITERATIONS) 8
+}
 
 eco_extract $spef
 lassign [eco_slacks "routed"] setup hold
@@ -55,20 +66,53 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Setup is repaired first. The incremental route is then brought up to date
-# before hold is repaired, so that hold buffers see the setup repair's nets.
-set repair_args [list -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) \
-                     -max_iterations $::env(REPAIR_MAX_ITERATIONS) -verbose]
-# The routes that the router's guides leave in the database are not complete
-# for every net (RSZ-0074 on a net of seven pins, run r15), so the global
-# route is made again, with the flow's layer settings, before the repair.
+# The resizer builds a buffered net from the global route as soon as the
+# parasitics come from routing, and the router's guides in the routed database
+# do not reach every pin (RSZ-0074 on net22353, seven pins, run r15), so setup
+# is repaired by sizing, threshold swaps and pin swaps only, which keep every
+# net as it is. Hold is mended as after the tree, one buffer at each short
+# endpoint whose setup can pay for it, put in by odb.
 source $::env(FLOW_DIR)/global_route.tcl
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 global_route -start_incremental
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) {*}$repair_args
-global_route -end_incremental
-global_route -start_incremental
-repair_timing -hold {*}$repair_args
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) \
+    -max_iterations $::env(ECO_MAX_ITERATIONS) \
+    -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+eco_slacks "after setup repair"
+
+set hold_master [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)]
+set eco_buffers 0
+for {set round 1} {$round <= $::env(HOLD_MEND_ROUNDS)} {incr round} {
+    # Paths are gone once a slack query updates timing, so pins come first.
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+                      -slack_max $::env(ECO_HOLD_MARGIN)] {
+        lappend endpoints [$path pin]
+    }
+    set loads {}
+    foreach pin $endpoints {
+        if {![$pin is_top_level_port] && [get_property $pin slack_max] > $::env(ECO_HOLD_SETUP_RESERVE)} {
+            lappend loads [sta::sta_to_db_pin $pin]
+        }
+    }
+    if {![llength $loads]} {
+        break
+    }
+    foreach iterm $loads {
+        set net [$iterm getNet]
+        set buffer [odb::dbInst_create $block $hold_master eco_hold_$eco_buffers]
+        $buffer setLocation {*}[[$iterm getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        set buffered [odb::dbNet_create $block eco_hold_net_$eco_buffers]
+        $iterm disconnect
+        $iterm connect $buffered
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffered
+        incr eco_buffers
+    }
+    puts "eco: hold round $round, [llength $loads] buffers"
+}
+puts "eco: $eco_buffers hold buffers"
+eco_slacks "after hold mending"
 
 # Cells that stayed as they were are locked, so that legalization moves only
 # the new and resized ones.
