@@ -389,23 +389,26 @@ ECO round
 reads the router's database (``5_2_route_drt.odb``), reads the flow SDC again,
 extracts it with the kit's OpenRCX rules and reads that extraction for each
 corner. If setup slack is negative or hold slack is under ``ECO_HOLD_MARGIN``
-(2 ps beyond the SDC's uncertainty), it repairs hold and then setup within the
-same iteration and endpoint bounds as the earlier stages, holds every cell
-that kept its master in place while the placement is legalized, removes the
-wires of each net on a new, resized or moved cell, and routes those nets
-again, incrementally in the global router and then in the detailed router.
-It then extracts again and prints the slack. With nothing to repair it writes
-the database unchanged. Fill and the final report read what it writes. A
-round that stops is written as FAIL to ``checks/eco.result``, which fails
-``make signoff``, and the router's database goes on unrepaired, so that the
-GDS and the sign-off run still show what is left.
+(2 ps beyond the SDC's uncertainty), it repairs setup and then hold, holds
+every cell that kept its master in place while the placement is legalized,
+removes the wires of each net on a new, resized or moved cell, and routes
+those nets again, incrementally in the global router and then in the
+detailed router. It then extracts again and prints the slack. With nothing to
+repair it writes the database unchanged. Fill and the final report read what
+it writes. A round that stops is written as FAIL to ``checks/eco.result``,
+which fails ``make signoff``, and the router's database goes on unrepaired,
+so that the GDS and the sign-off run still show what is left.
 
-On run r15's routed database the round stopped in ``repair_timing`` with
-``RSZ-0074`` (a net whose global route reached one of its seven pins), with
-setup or hold repaired first and with the global route made again first,
-which routes nothing on a database whose nets all have wires; without the
-incremental global route the same call stopped with signal 11. The round
-therefore does not yet repair a routed database (``runs/r15_full_pass.rst``).
+Setup is repaired by sizing, threshold swaps and pin swaps only. The
+resizer's buffering moves build their net from the global route whenever the
+parasitics come from routing, and on r15's routed database they stopped with
+``RSZ-0074`` (a net whose guides reach one of its seven pins) or with
+signal 11. Sizing alone took that database from -61.5 to -11.9 ps, mostly by
+threshold swaps (run r16's record). The installed resizer counts
+``ECO_MAX_ITERATIONS`` (8) per endpoint. Hold is mended as after the tree,
+one ``BUFx2`` at each short endpoint per round, where setup keeps
+``ECO_HOLD_SETUP_RESERVE`` (40 ps). The round's detailed route loads the whole
+block and took 36 GB at 3 threads, so no other router may run beside it.
 
 Final report and views
 ----------------------

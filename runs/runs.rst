@@ -201,6 +201,24 @@ the cell area with macros.
      - 0
      - 11,971 um2, 83,771 cells (routed)
      - ``r15_full_pass.rst``
+   * - r16
+     - detailed route, killed (signal 9) beside an ECO trial's router
+     - +7.2 (tree), +8.0 (global route)
+     - 0 (tree)
+     - +10.0 (global route, FF)
+     - 0 (flow's global route)
+     - n/a
+     - 85,040 cells (global route)
+     - ``r16_correlated_rc.rst``
+   * - r16k
+     - floorplan, flops kept in synthesis (rtl check only)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,505 (synthesis)
+     - ``r16_correlated_rc.rst``
 
 Overflow figures are from global routes of placed databases without a tree
 unless stated. DRC is the detailed router's count at its end.
