@@ -42,7 +42,7 @@ PLACE_INPUTS := flow/physical.mk flow/release_region.tcl flow/legalize.tcl
 CTS_INPUTS := flow/route.mk flow/rc.tcl flow/cts_repair.tcl flow/mend_hold.tcl flow/slvt_cap.tcl flow/repair_bound.tcl flow/legalize.tcl
 GLOBAL_ROUTE_INPUTS := flow/route.mk flow/rc.tcl flow/global_route.tcl flow/slvt_cap.tcl flow/repair_bound.tcl flow/legalize.tcl
 ROUTE_INPUTS := flow/route.mk
-ECO_INPUTS := flow/route.mk flow/eco.tcl flow/final_rc.tcl
+ECO_INPUTS := flow/route.mk flow/eco.tcl flow/eco_apply.tcl flow/final_rc.tcl
 FINAL_INPUTS := flow/route.mk flow/final_rc.tcl flow/final_timing.tcl
 VIEWS_INPUTS := scripts/write_views.tcl
 
@@ -115,9 +115,11 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/global_route.done
 # router's database goes on unrepaired, so that the GDS and the sign-off run
 # still show what is left.
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
-	rm -f $(RESULTS)/5_2_route.odb $(CHECKS)/eco.result
+	rm -f $(RESULTS)/5_2_route.odb $(CHECKS)/eco.result $(FLOW_BUILD)/objects/asap7/txsch/base/eco_swaps.txt
 	mkdir -p $(CHECKS)
-	if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && test -f $(RESULTS)/5_2_route.odb; then \
+	if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+		&& $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply \
+		&& test -f $(RESULTS)/5_2_route.odb; then \
 		echo PASS > $(CHECKS)/eco.result; \
 	else \
 		echo FAIL > $(CHECKS)/eco.result; \

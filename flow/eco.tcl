@@ -19,6 +19,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set spef $::env(OBJECTS_DIR)/eco_drt.spef
 
+# Masters before the round, to list the swaps at the end.
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
 # EXTRACTION
 
 define_process_corner -ext_model_index 0 X
@@ -137,4 +143,21 @@ for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
 puts "eco: $setup_swaps swaps"
 source $::env(FLOW_DIR)/slvt_cap.tcl
 eco_slacks "after the ECO"
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+# SWAP LIST
+# Extraction rewrites the order of every wire, and the database written after
+# it broke the routing, DRC and LVS checks of run r15e (a 3 nm M2 stub moved
+# to a path's end, which the GDS stream drops). This session writes no
+# database, and flow/eco_apply.tcl makes the swaps on the router's database
+# as read.
+set swap_file [open $::env(OBJECTS_DIR)/eco_swaps.txt w]
+set listed 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict get $before [$inst getName]] ne $master} {
+        puts $swap_file [list [$inst getName] $master]
+        incr listed
+    }
+}
+close $swap_file
+puts "eco: $listed cells listed for the swap"

@@ -19,8 +19,8 @@ txsch,exceptions,10
 txsch,hold_slack_ns,-0.01243
 txsch,max_delays_ns,11.164
 txsch,period_ns,1.164
-txsch,power_mw,39.2372
-txsch,setup_slack_ns,-0.061522
+txsch,power_mw,39.2464
+txsch,setup_slack_ns,0.009141
 txsch,synth_cells,86510
 txsch,timed_endpoints,51020
 txsch,wire_length_um,822938
