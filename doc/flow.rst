@@ -388,27 +388,30 @@ ECO round
 ``make eco`` (``flow/eco.tcl``) runs between detailed routing and fill. It
 reads the router's database (``5_2_route_drt.odb``), reads the flow SDC again,
 extracts it with the kit's OpenRCX rules and reads that extraction for each
-corner. If setup slack is negative or hold slack is under ``ECO_HOLD_MARGIN``
-(2 ps beyond the SDC's uncertainty), it repairs setup and then hold, holds
-every cell that kept its master in place while the placement is legalized,
-removes the wires of each net on a new, resized or moved cell, and routes
-those nets again, incrementally in the global router and then in the
-detailed router. It then extracts again and prints the slack. With nothing to
-repair it writes the database unchanged. Fill and the final report read what
-it writes. A round that stops is written as FAIL to ``checks/eco.result``,
-which fails ``make signoff``, and the router's database goes on unrepaired,
-so that the GDS and the sign-off run still show what is left.
+corner. While setup slack is negative, each round moves every cell on a
+failing path one threshold flavour faster (RVT to LVT to SLVT), where the
+faster flavour is not dont-use, has the same width, and the cell's own hold
+slack exceeds 20 ps. Clock tree cells are left alone. The kit's flavours of a
+cell share one layout apart from the implant, so a swap changes no pin and no
+wire, and the routed database needs no new route. The SLVT cap is applied
+afterwards. The session extracts the block, which rewrites the order of every
+wire, so it writes only the list of swaps, and ``flow/eco_apply.tcl`` makes
+them on the router's database as read in a second session. A database written
+after the extraction failed routing, DRC and LVS (run r15e). With nothing to
+repair the database is written unchanged.
+Fill and the final report read what it writes. A round that stops is written
+as FAIL to ``checks/eco.result``, which fails ``make signoff``, and the
+router's database goes on unrepaired, so that the GDS and the sign-off run
+still show what is left.
 
-Setup is repaired by sizing, threshold swaps and pin swaps only. The
-resizer's buffering moves build their net from the global route whenever the
-parasitics come from routing, and on r15's routed database they stopped with
-``RSZ-0074`` (a net whose guides reach one of its seven pins) or with
-signal 11. Sizing alone took that database from -61.5 to -11.9 ps, mostly by
-threshold swaps (run r16's record). The installed resizer counts
-``ECO_MAX_ITERATIONS`` (8) per endpoint. Hold is mended as after the tree,
-one ``BUFx2`` at each short endpoint per round, where setup keeps
-``ECO_HOLD_SETUP_RESERVE`` (40 ps). The round's detailed route loads the whole
-block and took 36 GB at 3 threads, so no other router may run beside it.
+On r15's routed database two rounds swapped 1,647 cells and took setup from
+-61.5 to +9.1 ps with hold unchanged, and sign-off read +9.1 ps (run r15e). Buffering there
+stopped in the resizer with ``RSZ-0074`` (a net whose guides reach one of its
+seven pins) or with signal 11, and an incremental detailed route of 48 nets
+held 36 GB and had 1,855,167 violations a third of the way into its first
+pass. Hold is therefore left to the repair before routing. Swapping cells on
+short paths to a slower flavour did not move r15's worst hold path, which is
+set by its clock branches, and cost setup.
 
 Final report and views
 ----------------------

@@ -25,8 +25,7 @@ redone. It answers r15's sign-off misses in the flow:
 Detailed routing was killed by the kernel (signal 9) after 1 h 36 min, at a
 peak of 34.6 GB, in its third pass (violations 47,821, 14,343, 12,872). An
 ECO trial on r15's routed database ran its own detailed route on the same
-machine at the time and held 36 GB. An ECO round's router loads the whole
-block, so it is run only when no other router is running.
+machine at the time and held 36 GB (trial v5 below).
 
 Placement, tree and global route
 --------------------------------
@@ -127,14 +126,23 @@ threads, on r15's router database (setup -61.5 ps, TNS -5.13 ns, hold
    * - v5
      - hold mending with the endpoints taken before any slack query, setup
        repair left out to reach the router sooner
-     - 25 hold buffers in 2 rounds, hold -13.6 to -12.4 ps, 48 nets
-       rerouted; see below
+     - 25 hold buffers in 2 rounds, hold -13.6 to -12.4 ps, 48 nets to route
+       again; the detailed route read all 1,002,992 guides, held 36 GB and
+       had 1,855,167 violations at 30% of its first pass, and was stopped
+   * - v6
+     - threshold swaps only, no new route: each round moves every cell on a
+       failing path one flavour faster; a second phase moved cells on short
+       paths one flavour slower where their setup slack exceeded 40 ps
+     - setup -61.5 to -1.8 ps (1,642 swaps) and +9.1 ps (7 more), hold
+       unchanged at -13.6 ps; the hold phase's 13 swaps left hold at -13.6 ps
+       and took setup to -4.1 ps
 
 The resizer builds a buffered net from the global route whenever the
 parasitics come from routing, and the guides of the routed database do not
-reach every pin, so every buffering move stops. Sizing and swaps keep each
-net as it is. v4's signal 11 came from reading a path after a slack query
-had updated the timing, which the mending after the tree already avoids.
-The mending stopped with hold endpoints left that are ports or keep 100 ps
-of setup slack or less, which the tree stage's mending asks for, so the ECO
-round asks for 40 ps.
+reach every pin, so every buffering move stops. v4's signal 11 came from
+reading a path after a slack query had updated the timing. v5 shows that a
+detailed route on the routed block does not stay incremental here, and that
+it needs the memory of a full route. The ECO round of the flow is v6's setup
+phase alone (commit d5d150d): swaps keep every pin and wire, so nothing is
+routed again. A cell is made faster only where its own hold slack exceeds
+20 ps.

@@ -201,6 +201,16 @@ the cell area with macros.
      - 0
      - 11,971 um2, 83,771 cells (routed)
      - ``r15_full_pass.rst``
+   * - r15e
+     - r15's router database through the ECO round, GDS and full sign-off
+       (SIGNOFF FAIL: routing, drc, lvs; open: slack, electrical, rtl)
+     - +9.1 (routed, extracted)
+     - 0 (routed)
+     - -12.4 (routed, FF)
+     - 0 (r15's global route)
+     - 0 (r15's router)
+     - 83,771 cells (routed)
+     - ``r15e_eco.rst``
    * - r16
      - detailed route, killed (signal 9) beside an ECO trial's router
      - +7.2 (tree), +8.0 (global route)
