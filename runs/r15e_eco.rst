@@ -59,3 +59,23 @@ router's database as read.
 The ``electrical`` and ``rtl`` failures are r15's, since the round changes
 neither the clock gates, the scan ports nor the netlist's registers. Power in
 the workload is 39.2 mW, as in r15.
+
+Swaps on the router's database as read (r15f)
+---------------------------------------------
+
+Run r15f applies r15e's 1,646 swaps (the masters that differ between r15's
+router database and r15e's) with ``flow/eco_apply.tcl`` to r15's router
+database as read, then takes it through the same final stages. Its final
+report reads the same slack as r15e's (SS setup +9.1 ps, hold -11.5 ps at SS
+and -12.4 ps at FF), and its GDS merge gave no joined-path warning.
+``signoff run signoff/txsch.toml --only routing,drc,lvs,slack -j 14``, with
+r15e's pending rows in place::
+
+   FAIL  lvs     7 of 8 items passed: nothing fails under the pending row txsch:lvs:gds/wires
+   FAIL  drc     3 of 5 items passed: nothing fails under the pending rows txsch:drc:gds/wires and txsch:drc:rule/*
+   OPEN  slack   30 of 36 items passed: the six hold items of r15; setup passes
+   FAIL  routing 5 of 6 items passed: nothing fails under the pending row txsch:routing:rules/*
+
+So routing, DRC and LVS pass on r15f, and those rows are gone from
+``signoff/pending``. The other groups were not run on r15f; they read the
+same netlist and extraction as r15e's.

@@ -211,6 +211,16 @@ the cell area with macros.
      - 0 (r15's router)
      - 83,771 cells (routed)
      - ``r15e_eco.rst``
+   * - r15f
+     - r15e's swaps on r15's router database as read, GDS, sign-off of
+       routing, drc, lvs and slack (routing, drc, lvs pass; slack open: hold)
+     - +9.1 (routed, extracted)
+     - 0 (routed)
+     - -12.4 (routed, FF)
+     - 0 (r15's global route)
+     - 0
+     - 83,771 cells (routed)
+     - ``r15e_eco.rst``
    * - r16
      - detailed route, killed (signal 9) beside an ECO trial's router
      - +7.2 (tree), +8.0 (global route)

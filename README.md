@@ -6,7 +6,7 @@ Kunene-TXSCH is the transmit scheduler of one 400 GbE port of an RDMA NIC. It ke
 
 The picture is the routed and filled database of run r15 (RTL of commit 98e7c61, flow of commit 33fa8ea): the ready set in its region at the west end, the nine register files upright along the south edge with the snapshot file in the middle, the rest of the logic above and east of the row, and the signal wires on M2 to M7. `clk` enters at the north centre; the register and doorbell pins are on the west edge.
 
-**The block is not signed off.** Run r15 is routed and streamed with no router or DRC markers, and its sign-off passed 25 groups, LVS and DRC among them. Run r15e takes r15's routed database through the ECO round, which swapped 1,647 cells to faster threshold flavours with no new route, and its full sign-off reads setup +9.1 ps at SS, so setup now passes. It fails routing, DRC and LVS, which r15 passed on the same wires, because the ECO session wrote its database after extraction, which rewrites the order of every wire; from commit 9cc1178 the swaps are made on the router's database as read. Hold still misses by up to 12.4 ps (`slack`), the outputs of all 18 register file clock gates and 3 data pins exceed the slew limit and 14 scan ports lack a port buffer (`electrical`), and the comparison with the RTL leaves 4,112 of 11,969 registers unproved (`rtl`). Each stands in `signoff/pending` with its cause.
+**The block is not signed off.** Run r15 is routed and streamed with no router or DRC markers, and its sign-off passed 25 groups, LVS and DRC among them. Run r15e takes r15's routed database through the ECO round, which swapped 1,647 cells to faster threshold flavours with no new route, and its full sign-off reads setup +9.1 ps at SS, so setup now passes. It fails routing, DRC and LVS, which r15 passed on the same wires, because the ECO session wrote its database after extraction, which rewrites the order of every wire. From commit 9cc1178 the swaps are made on the router's database as read, and run r15f, r15e's swaps made that way, passes routing, DRC and LVS with setup at +9.1 ps (`--only routing,drc,lvs,slack`). Hold still misses by up to 12.4 ps (`slack`), the outputs of all 18 register file clock gates and 3 data pins exceed the slew limit and 14 scan ports lack a port buffer (`electrical`), and the comparison with the RTL leaves 4,112 of 11,969 registers unproved (`rtl`). Each stands in `signoff/pending` with its cause.
 
 Run r16 takes the flow changes that answer those misses (layer RC correlated with r15's extraction, 20 ps setup and 10 ps hold margins, the register file clock gates sized up, buffers on the scan ports) and reached +8.0 ps setup and +10.0 ps hold after global route with no overflow. Its detailed route was killed when an ECO trial's router ran beside it and memory ran out, so these changes have no routed sign-off yet. The `rtl` failure is traced to register folding in synthesis; with every flop kept (from commit 90c628f), a trial synthesis proved all 12,092 registers and 1,312 macro inputs equal to the RTL.
 
@@ -24,8 +24,8 @@ Run r15 is the RTL of commit 98e7c61 (frozen) with the flow of commit 33fa8ea, f
 | port budgets north, south, west, register port | 524, 465, 640 ps, 5 ns | constrained as specified; the one failing port path is the hold of `scan_in[15]` | sign-off `slack`, r15 |
 | starting utilization | 48% | 48.01% at the floorplan; 54.2% of the free rows and 50.7% of the core with the macros after routing | r15, `make report-cells` |
 | SLVT share | at most 32% of cells | 12.9% (10,819 of 83,771) | r15 final database, `make report-cells` |
-| signal layers | M1 to M7, M8 and M9 power only | routed on M2 to M7, 822,938 um; global route with no overflow; no router marker, open or short in r15; **r15e fails** with 21,000 or so markers from the ECO session's rewrite of the wires | sign-off `routing`, r15 and r15e |
-| DRC and LVS | clean | both clean in r15; **r15e fails** both (5 M2 wires missing from the GDS, and DRC markers), from the same rewrite | sign-off `drc` and `lvs`, r15 and r15e |
+| signal layers | M1 to M7, M8 and M9 power only | routed on M2 to M7, 822,938 um; global route with no overflow; no router marker, open or short in r15; r15e failed with 21,000 or so markers from the ECO session's rewrite of the wires; r15f passes | sign-off `routing`, r15, r15e and r15f |
+| DRC and LVS | clean | both clean in r15; r15e failed both (5 M2 wires missing from the GDS, and DRC markers) from the same rewrite; r15f passes both | sign-off `drc` and `lvs`, r15, r15e and r15f |
 | RTL against the final netlist | every register and macro input equal | **fails**: 4,112 of 11,969 registers not shown equal (4 differ, 29 undecided, the rest unmatched); 244 of 1,312 macro inputs unmatched, from 130 registers that synthesis folded into others; with the flops kept (commit 90c628f) all 12,092 registers and 1,312 macro inputs are proved on a trial floorplan netlist | sign-off `rtl`, r15; `--only rtl`, r16k |
 | power | | 39.2 mW in the workload | sign-off `power`, r15 |
 | static IR drop per rail | within 3% | VDD 1.37% worst | sign-off `ir`, r15 |
@@ -55,7 +55,7 @@ Closed:
 
 Open (`signoff/pending` has each with its figure and cause):
 - A routed run with the flow as it stands. Run r16 stopped in detailed routing (killed beside an ECO trial that held 36 GB), and the flops-kept synthesis of commit 90c628f has only been taken through the floorplan (run r16k). The next run is the whole flow from synthesis with both, then the ECO round, sign-off and `make views`.
-- Routing, DRC and LVS of r15e, broken by the ECO session's database write; the flow's fix (commit 9cc1178) has not been through a full sign-off.
+- A full sign-off of the ECO round as it now stands: r15f passed routing, DRC and LVS and setup in a partial run only.
 - Setup closed at sign-off only after the ECO round (r15e, +9.1 ps); r16 repairs before routing on the correlated layer RC and had +8.0 ps after global route.
 - Hold at FF (-12.4 ps in r15, from a gated branch 79 ps ahead of the capture register's branch) and at the `reg_clk` chain's scan input (-11.6 ps at SS). r16 has a 10 ps margin and a buffer on every scan input, not yet routed.
 - The ECO round does not repair hold. Buffering on the routed database stopped in the resizer, and an incremental detailed route held 36 GB with 1.86 million violations a third into its first pass (`runs/r16_correlated_rc.rst`).
