@@ -1,6 +1,7 @@
 # ECO ROUND ON THE ROUTED DATABASE
-# Setup is repaired by threshold swaps only, and hold is left to the repair
-# before routing. The kit's flavours of a cell share one layout apart
+# Setup and hold are repaired by threshold swaps only: setup by a faster
+# flavour on failing setup paths, hold by a slower one on failing hold paths
+# that have setup slack to spare. The kit's flavours of a cell share one layout apart
 # from the implant, so a swap changes no pin and no wire, and the routed
 # database needs no new route. Buffering on the routed database stopped in
 # the resizer (RSZ-0074, signal 11), and an incremental detailed route of 48
@@ -140,7 +141,59 @@ for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
     eco_slacks "setup round $round, [llength $swaps] swaps,"
 }
 
-puts "eco: $setup_swaps swaps"
+puts "eco: $setup_swaps setup swaps"
+
+# HOLD
+# Every cell on a failing hold path whose pins all keep setup slack above the
+# guard moves one flavour slower in each round: the path's own cells and its
+# launching register, never a clock cell. A round that leaves setup failing
+# where it passed before is undone, and the hold rounds stop there.
+
+proc worst_pin_slack {cell min_max} {
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects $cell] {
+        set slack [get_property $pin slack_$min_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+if {![info exists ::env(ECO_HOLD_ROUNDS)]} {
+    set ::env(ECO_HOLD_ROUNDS) 4
+}
+set setup_guard 30
+set hold_swaps 0
+for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
+    if {[sta::worst_slack -min] >= 0} {
+        break
+    }
+    set setup_before [sta::worst_slack -max]
+    set swaps {}
+    foreach cell $candidates {
+        set slower [flavour_target $cell -1]
+        if {$slower ne "" && [output_slack $cell min] < 0 && [worst_pin_slack $cell max] > $setup_guard} {
+            lappend swaps [list $cell [get_property $cell ref_name] $slower]
+        }
+    }
+    if {![llength $swaps]} {
+        break
+    }
+    foreach swap $swaps {
+        replace_cell [lindex $swap 0] [lindex $swap 2]
+    }
+    if {[sta::worst_slack -max] < 0 && [sta::worst_slack -max] < $setup_before} {
+        foreach swap $swaps {
+            replace_cell [lindex $swap 0] [lindex $swap 1]
+        }
+        eco_slacks "hold round $round undone, [llength $swaps] swaps,"
+        break
+    }
+    incr hold_swaps [llength $swaps]
+    eco_slacks "hold round $round, [llength $swaps] swaps,"
+}
+puts "eco: $hold_swaps hold swaps"
 source $::env(FLOW_DIR)/slvt_cap.tcl
 eco_slacks "after the ECO"
 
