@@ -67,8 +67,11 @@ proc flavour_target {cell step} {
         return ""
     }
     set target [regsub {_(SL|L|R)$} $name "_[lindex $flavours $index]"]
+    # A pattern that matches the present cell as well bars a whole family
+    # from synthesis (SDF* keeps the scan flops for the scan swap), not a
+    # flavour, and does not bar the swap.
     foreach pattern $dont_use {
-        if {[string match $pattern $target]} {
+        if {[string match $pattern $target] && ![string match $pattern $name]} {
             return ""
         }
     }
