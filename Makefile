@@ -42,7 +42,7 @@ PLACE_INPUTS := flow/physical.mk flow/release_region.tcl flow/legalize.tcl
 CTS_INPUTS := flow/route.mk flow/rc.tcl flow/cts_repair.tcl flow/mend_hold.tcl flow/slvt_cap.tcl flow/repair_bound.tcl flow/legalize.tcl
 GLOBAL_ROUTE_INPUTS := flow/route.mk flow/rc.tcl flow/global_route.tcl flow/slvt_cap.tcl flow/repair_bound.tcl flow/legalize.tcl
 ROUTE_INPUTS := flow/route.mk
-ECO_INPUTS := flow/route.mk flow/eco.tcl flow/eco_apply.tcl flow/final_rc.tcl
+ECO_INPUTS := flow/route.mk flow/eco.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/final_rc.tcl
 FINAL_INPUTS := flow/route.mk flow/final_rc.tcl flow/final_timing.tcl
 VIEWS_INPUTS := scripts/write_views.tcl
 
@@ -126,6 +126,15 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 		echo "eco: FAIL, the round stopped; the router's database goes on unrepaired"; \
 		cp $(RESULTS)/5_2_route_drt.odb $(RESULTS)/5_2_route.odb; \
 	fi
+	rm -f $(RESULTS)/5_2_route_hold.odb $(CHECKS)/eco_hold.result
+	if grep -qx PASS $(CHECKS)/eco.result \
+		&& $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_eco_hold; then \
+		if test -f $(RESULTS)/5_2_route_hold.odb; then mv $(RESULTS)/5_2_route_hold.odb $(RESULTS)/5_2_route.odb; fi; \
+		echo PASS > $(CHECKS)/eco_hold.result; \
+	else \
+		echo FAIL > $(CHECKS)/eco_hold.result; \
+		echo "eco hold: FAIL, the round stopped; the swapped database goes on without hold buffers"; \
+	fi
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
@@ -180,6 +189,7 @@ signoff: $(STAMPS)/final.done
 	@status=0; \
 	signoff run signoff/txsch.toml --out $(BUILD)/signoff-full -j $(NUM_CORES) || status=1; \
 	grep -qx PASS $(CHECKS)/eco.result 2>/dev/null || { echo "eco: the ECO round did not pass"; status=1; }; \
+	grep -qx PASS $(CHECKS)/eco_hold.result 2>/dev/null || { echo "eco hold: the hold buffer round did not pass"; status=1; }; \
 	$(MAKE) --no-print-directory reports || status=1; \
 	exit $$status
 

@@ -1,0 +1,171 @@
+# ECO HOLD BUFFERS ON THE ROUTED DATABASE
+# The last hold misses that no threshold swap can mend (a path whose cells are
+# all of the slowest flavour already, such as a scan input's port buffers)
+# get a hold buffer in front of the failing pin, and only the nets that
+# change are routed again.
+#
+# The SDC is sourced after the extraction is read, so that the port budgets'
+# reference registers (at_mean_arrival) are picked on extracted clock
+# arrivals, as sign-off picks them. Picked on the router's estimates, as the
+# flow's SDC had them, run r17's scan_in[0] path read +1.6 ps where sign-off
+# read -1.3 ps; picked here it reads -0.5 ps.
+#
+# The round reads the database that the swaps wrote (5_2_route.odb) and the
+# extraction of the router's database (the swaps change no wire), and writes
+# 5_2_route_hold.odb only if the new nets route with no violation and setup
+# holds. With no failing endpoint it writes nothing.
+
+# More than a handful of misses means that the repair before routing fell
+# short, and the round refuses.
+if {![info exists ::env(ECO_HOLD_BUFFER)]} {
+    set ::env(ECO_HOLD_BUFFER) BUFx2_ASAP7_75t_R
+}
+if {![info exists ::env(ECO_HOLD_BUFFERS_MAX)]} {
+    set ::env(ECO_HOLD_BUFFERS_MAX) 20
+}
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/final_rc.tcl
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/eco_drt.spef
+}
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set setup_before [sta::worst_slack -max]
+puts [format "eco hold: routed setup WNS %.2f ps, hold WNS %.2f ps" $setup_before [sta::worst_slack -min]]
+
+# Pins are collected before any slack query on them.
+set names {}
+foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 50 \
+                  -endpoint_path_count 1 -slack_max 0] {
+    lappend names [get_full_name [get_property $path endpoint]]
+}
+puts "eco hold: [llength $names] failing endpoints: $names"
+if {![llength $names]} {
+    exit
+}
+if {[llength $names] > $::env(ECO_HOLD_BUFFERS_MAX)} {
+    utl::error FLW 951 "eco hold: [llength $names] failing endpoints, more than ECO_HOLD_BUFFERS_MAX ($::env(ECO_HOLD_BUFFERS_MAX)); the repair before routing is short"
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set new_insts {}
+set touched {}
+set count 0
+foreach name $names {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set old_net [$iterm getNet]
+    set box [[$iterm getInst] getBBox]
+    insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [get_pins $name] \
+        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+        -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+    set new_net [$iterm getNet]
+    foreach it [$new_net getITerms] {
+        if {[$it isOutputSignal]} {
+            lappend new_insts [$it getInst]
+        }
+    }
+    lappend touched $old_net $new_net
+    incr count
+}
+
+# Only the new buffers move, with two sites kept free on each side: a buffer
+# placed against a flop took the flop's scan-enable pin's access point, and
+# the router stopped (DRT-1231) on that untouched net.
+set padded {}
+foreach inst $new_insts {
+    lappend padded [get_cells [$inst getName]]
+}
+set_placement_padding -instances $padded -left 2 -right 2
+set locked {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $new_insts {
+    set box [$inst getBBox]
+    puts [format "eco hold: %s (%s) at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+              [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+puts [format "eco hold: estimate with %d buffers, setup WNS %.2f ps, hold WNS %.2f ps" \
+          [llength $new_insts] [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Only the nets whose pins changed lose their wires. The global router then
+# routes only nets without wires, and the detailed router keeps the rest.
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    puts "eco hold: routing [$net getName] again"
+}
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.10
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -verbose -allow_congestion
+# In a session of its own the detailed router can find no access point on a
+# pin of an untouched net (DRT-1231, run r17's trial: a scan-enable pin far
+# from the new buffer). That net loses its wires too, and the router starts
+# again, up to three times.
+set drc_report $::env(REPORTS_DIR)/5_2_eco_hold_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
+        utl::error FLW 955 "eco hold: detailed route stopped: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        utl::error FLW 956 "eco hold: no instance $inst_name for DRT-1231"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    puts "eco hold: no access point on $inst_name/$pin_name, routing [$net getName] again too"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    global_route -verbose -allow_congestion
+}
+
+set markers 0
+if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    foreach line [split [read $file] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $file
+}
+if {$markers} {
+    utl::error FLW 952 "eco hold: the router left $markers violations"
+}
+if {![design_is_routed]} {
+    utl::error FLW 953 "eco hold: nets left unrouted"
+}
+set setup_after [sta::worst_slack -max]
+if {$setup_after < 0 && $setup_after < $setup_before} {
+    utl::error FLW 954 [format "eco hold: setup fell from %.2f to %.2f ps" $setup_before $setup_after]
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_hold.odb
+puts "eco hold: [llength $new_insts] buffers routed with no violation"
