@@ -385,33 +385,54 @@ do here.
 ECO round
 ---------
 
-``make eco`` (``flow/eco.tcl``) runs between detailed routing and fill. It
-reads the router's database (``5_2_route_drt.odb``), reads the flow SDC again,
-extracts it with the kit's OpenRCX rules and reads that extraction for each
-corner. While setup slack is negative, each round moves every cell on a
-failing path one threshold flavour faster (RVT to LVT to SLVT), where the
-faster flavour is not dont-use, has the same width, and the cell's own hold
-slack exceeds 20 ps. Clock tree cells are left alone. The kit's flavours of a
-cell share one layout apart from the implant, so a swap changes no pin and no
-wire, and the routed database needs no new route. The SLVT cap is applied
+``make eco`` runs between detailed routing and fill, in three sessions.
+
+``flow/eco.tcl`` reads the router's database (``5_2_route_drt.odb``), reads
+the flow SDC again, extracts it with the kit's OpenRCX rules and reads that
+extraction for each corner. While setup slack is negative, each round moves
+every cell on a failing setup path one threshold flavour faster (RVT to LVT
+to SLVT), where the cell's own hold slack exceeds 20 ps. While hold slack is
+negative, each round then moves every cell on a failing hold path whose pins
+all keep more than 30 ps of setup slack one flavour slower: the path's own
+cells and its launching register, never a clock cell; a hold round that
+leaves setup failing where it passed is undone. A swap goes only to a flavour
+of the same width that is not dont-use; a dont-use pattern that matches the
+present cell too (``SDF*``, which keeps scan flops out of synthesis) does not
+bar it. The kit's flavours of a cell share one layout apart from the
+implant, so a swap changes no pin and no wire. The SLVT cap is applied
 afterwards. The session extracts the block, which rewrites the order of every
 wire, so it writes only the list of swaps, and ``flow/eco_apply.tcl`` makes
 them on the router's database as read in a second session. A database written
-after the extraction failed routing, DRC and LVS (run r15e). With nothing to
-repair the database is written unchanged.
-Fill and the final report read what it writes. A round that stops is written
-as FAIL to ``checks/eco.result``, which fails ``make signoff``, and the
-router's database goes on unrepaired, so that the GDS and the sign-off run
-still show what is left.
+after the extraction failed routing, DRC and LVS (run r15e).
 
-On r15's routed database two rounds swapped 1,647 cells and took setup from
--61.5 to +9.1 ps with hold unchanged, and sign-off read +9.1 ps (run r15e). Buffering there
-stopped in the resizer with ``RSZ-0074`` (a net whose guides reach one of its
-seven pins) or with signal 11, and an incremental detailed route of 48 nets
-held 36 GB and had 1,855,167 violations a third of the way into its first
-pass. Hold is therefore left to the repair before routing. Swapping cells on
-short paths to a slower flavour did not move r15's worst hold path, which is
-set by its clock branches, and cost setup.
+``flow/eco_hold.tcl`` then takes the hold misses that no swap can mend, such
+as a scan input whose buffers are RVT already. It reads the swapped database
+and the router's extraction and sources the SDC after the extraction, so that
+``at_mean_arrival`` picks the port budgets' reference registers on extracted
+clock arrivals, as sign-off does: picked on the router's estimates, run r17's
+``scan_in[0]`` path read +1.6 ps where sign-off read -1.3 ps. Each failing
+hold pin, at most 20, gets a ``BUFx2_ASAP7_75t_R`` in front of it; only the
+new buffers move, with two sites free on each side, and only the nets whose
+pins changed lose their wires. The global router then routes only the nets
+without wires and the detailed router keeps the rest. Where the detailed
+router finds a pin of an untouched net without an access point
+(``DRT-1231``, as in run r17's trial), that net loses its wires too and the
+router starts again, up to three times. The database is written only with no
+router violation, every net routed and setup held.
+
+Fill and the final report read what the round writes. A round that stops is
+written as FAIL to ``checks/eco.result`` or ``checks/eco_hold.result``, which
+fails ``make signoff``; the database of the step before goes on, so that the
+GDS and the sign-off run still show what is left.
+
+On r15's routed database two setup rounds swapped 1,647 cells and took setup
+from -61.5 to +9.1 ps, and sign-off read +9.1 ps (run r15e). There,
+buffering with ``repair_timing`` stopped in the resizer with ``RSZ-0074`` or
+signal 11, and an incremental detailed route of 48 nets held 36 GB with
+1,855,167 violations a third of the way into its first pass. Swapping cells
+on short paths to a slower flavour did not move r15's worst hold path, which
+was set by its clock branches. On r17 the hold swap moved one scan flop to
+RVT and took the flow's hold from -1.7 to +0.4 ps (run r17e).
 
 Final report and views
 ----------------------

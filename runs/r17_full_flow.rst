@@ -1,0 +1,164 @@
+Full flow with the flops kept, and the ECO round's hold repair
+==============================================================
+
+Run r17 is the frozen RTL (commit 98e7c61) with the flow of commit 1871e37:
+the correlated layer RC, the setup and hold margins of 20 and 10 ps, the
+register file clock gates at ``ICGx4``, a buffer on every scan port (all
+from run r16), and synthesis with every flop kept (commit 90c628f). It ran
+``make route NUM_CORES=12`` and then ``make final NUM_CORES=12`` from an
+empty build folder on a new machine. Runs r17e and r17h take r17's router
+database through later versions of the ECO round; every stage up to
+detailed routing is r17's.
+
+Stages
+------
+
+Setup is at the slow corner and hold at the fast one, on placement
+parasitics up to the tree, on global-route parasitics after global route,
+and on the ECO round's extraction after detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - cells, SLVT share
+     - time
+   * - synthesis
+     - n/a
+     - n/a
+     - 88,338 cells, 12,073 flops, 13,505 um2
+     - 5 min
+   * - placement (ideal clocks, no repair)
+     - -27.4
+     - n/a
+     - 
+     - 13 min from the floorplan
+   * - clock tree and repair
+     - +18.5
+     - +7.8
+     - 86,896, 11.5%
+     - 20 min; 3,498 hold buffers in repair, 711 in 6 mending rounds
+   * - global route and repair
+     - +20.0
+     - +10.0
+     - 87,114, 11.5%
+     - 11 min; 171 cells resized (145 threshold swaps), 32 buffers, 186 hold buffers
+   * - detailed route
+     - +0.3
+     - -1.7
+     - 87,114
+     - 1 h 27 min, 34.5 GB peak, 0 violations after 23 iterations
+
+Global route ended with no overflow and 972,010 um; detailed route with
+804,534 um on M2 to M7 and no violation.
+
+The first ECO round (commit 1871e37, in ``make final``) found nothing to
+do: setup was met, and the one hold miss, a scan shift path from
+``regs.counters[0].value[22]`` (``SDFHx1_ASAP7_75t_L``) straight into
+``ready_set.parked[155]/SI``, could only be mended by moving the launching
+scan flop to RVT, which the dont-use pattern ``SDF*`` barred. That pattern
+keeps scan flops out of synthesis and says nothing about flavours; from
+commit 995fb0b a pattern that also matches the present cell no longer bars
+a swap.
+
+Sign-off of r17
+---------------
+
+``signoff run signoff/txsch.toml --record -j 10`` on r17's final database,
+with r16's pending rows still in place: 25 groups pass, among them routing,
+DRC, LVS, equivalence and gate-level simulation. ``rtl`` and ``electrical``
+fail only on their pending rows, which nothing fails under any more: every
+register and macro input is proved equal to the RTL, and no pin breaks the
+slew limit. ``slack``::
+
+   fail hold/func/FF: -0.001746 ns, regs.counters[0].value[22]$_SDFF_PN0_/QN to
+        ready_set.parked[155]$_SDFF_PN0_/SI; 2 of 25587 endpoints miss, by 0.003045 ns in all
+   (hold/shift/FF the same)
+
+Setup passes at every corner (SS +0.3 ps), and hold at SS and TT.
+
+Run r17e: the hold swap
+-----------------------
+
+r17's router database through the ECO round of commit 995fb0b, the final
+stages and the GDS, in a build folder of its own (``make final
+NUM_CORES=12``)::
+
+   eco: routed setup WNS 0.3 ps, TNS 0.0 ps; hold WNS -1.7 ps
+   eco: 0 setup swaps
+   eco: hold round 1, 1 swaps, setup WNS 0.3 ps, TNS 0.0 ps; hold WNS 0.4 ps
+
+The one swap is ``regs.counters[0].value[22]`` to ``SDFHx1_ASAP7_75t_R``.
+The full sign-off on r17e's final database leaves one miss::
+
+   fail hold/func/FF: -0.001299 ns, scan_in[0] to ready_set.class_mask[167]$_SDFF_PN0_/SI;
+        1 of 25587 endpoints miss, by 0.001299 ns in all
+   (hold/shift/FF the same)
+
+The path, from sign-off's report (ns)::
+
+   0.1711   input external delay, referred to shaper.bucket[7].stored[11]/CLK
+   0.2012 v hold24233/Y (BUFx2_ASAP7_75t_R)
+   0.2229 v scan_in_buffer_0/Y (BUFx2_ASAP7_75t_R)
+   0.2347 v hold24234/Y (BUFx2_ASAP7_75t_R)
+   0.2348 v ready_set.class_mask[167]/SI     arrival
+   0.2225   capture clock at ready_set.class_mask[167]/CLK
+   0.2361   required (uncertainty +0.0080, library hold +0.0056)
+  -0.0013   slack
+
+Its three buffers are already RVT, so no swap can slow it, and an RVT
+capture flop holds 1 ps longer (tried in a scratch session: ``parked[28]``
+went from +0.4 to -0.6 ps). The flow had not seen the miss: its SDC refers
+the west ports to ``commit.buffer_count[0]/CLK``, picked by
+``at_mean_arrival`` on the router's estimates, where it read +1.6 ps; sourced
+again after the extraction is read, it picks a register as sign-off does and
+reads -0.55 ps.
+
+Reports on r17e
+---------------
+
+``make reports`` and ``make report-clock`` on r17e's final database:
+
+Layer RC of the flow against OpenRCX, signal nets over 20 um
+(``correlate_rc``, PASS, 10,737 nets; r15 failed with C -7.7% to -17.2%)::
+
+   layer    nets | C median   C mean    C <5% | R median   R mean   R <10%
+   M2        485 |    +2.5%    +8.0%      38% |    +9.4%   +11.3%      55%
+   M3       3624 |    +0.7%    +4.5%      44% |    +3.8%    +4.0%      99%
+   M4       3179 |    +1.4%    +3.4%      46% |    +2.5%    +2.7%     100%
+   M5       1858 |    -1.0%    +6.2%      31% |    +0.0%    +0.2%     100%
+   M6       1392 |    +1.0%    +6.4%      28% |    -1.0%    -0.6%     100%
+   M7        199 |    +1.9%    +3.2%      32% |    -1.0%    -0.6%     100%
+
+Pre-route slack of the 200 worst endpoints against extracted slack
+(``correlate_slack``, FAIL; r15 had 115 of 200)::
+
+   187 of 200 within 30 ps, difference worst -54.7, mean -4.2,
+   mean magnitude 14.4 ps, WNS 19.9 estimated, 0.3 extracted
+
+Slack lost from each stage to the final extraction, 1,000 worst endpoints
+(``stage_slack``)::
+
+   place:        largest 227.8 ps, 95% 88.0 ps, mean 52.0 ps
+   cts:          largest  77.2 ps, 95% 57.1 ps, mean 30.8 ps
+   global_route: largest  38.4 ps, 95% 22.2 ps, mean  8.5 ps
+
+Cells (``cell_share``, PASS): SLVT 10,027 of 87,114 cells, 11.5%;
+utilization 54.7% of the free rows (12,319 um2 of cells in 22,529 um2), 51.1%
+of the core with the macros.
+
+Clock arrivals with the extraction (``report_clock``)::
+
+   slow clk registers: 11989 pins, insertion 315.6 mean, 268.2 to 349.0, skew 80.8 ps
+   slow reg_clk registers: 82 pins, insertion 151.4 mean, skew 21.5 ps
+   fast clk registers: 11989 pins, insertion 183.6 mean, 161.1 to 220.0, skew 58.9 ps
+   fast reg_clk registers: 82 pins, insertion 85.3 mean, skew 15.1 ps
+   register file clock pins: -33.5 to +23.8 ps from the clk register mean (slow),
+   -33.8 to +0.3 ps (fast)
+
+``scripts/scan_shift.sh`` on r17e's ``6_final.v``: all 16 chains shift with
+no wrong bit (128 s). Sign-off's power group reads 39.6 mW in the workload,
+19.3 mW of it in the register files by their Liberty; ``ir`` reads 1.38%
+(9.6 mV) worst static drop.
