@@ -874,6 +874,14 @@ The figures below are of that RTL; synthesis and floorplan are from run r15
    * - cells after the tree and repair
      - 83,509 (SLVT 12.9%), before fill and taps
 
+With every flop kept in synthesis (``flow/keep_registers.tcl``, from run
+r17, so that each register of the RTL has its own flop for the comparison
+with the RTL), the same RTL gives 88,338 cells, of which 12,073 flops, 218
+clock gates and 9 macros, and 13,505 um2 by Liberty. The core at 48%
+starting utilization is then 340.25 x 85.05 um (28,938.6 um2) and the die
+344.574 x 89.370 um; 87,114 cells after the tree, repair and routing, before
+fill and taps (run r17).
+
 The count is well above the requirements' estimate of 50,000 placed
 instances, which was made at ``WINDOW_DEPTH`` 48. The ready set alone, with
 1,024 ready bits, 1,024 parked bits and their class and group masks, is

@@ -116,6 +116,69 @@ the west ports to ``commit.buffer_count[0]/CLK``, picked by
 again after the extraction is read, it picks a register as sign-off does and
 reads -0.55 ps.
 
+Run r17h: the hold buffer
+-------------------------
+
+r17's router database through the ECO round of commit 0b29037 (``make
+final NUM_CORES=12`` in the main build folder): the swap of r17e, then
+``flow/eco_hold.tcl``, fill, the final report and the GDS. The hold round
+took 27 minutes, most of it in two starts of the detailed router::
+
+   eco hold: routed setup WNS 0.28 ps, hold WNS -0.55 ps
+   eco hold: 1 failing endpoints: {ready_set.class_mask[167]$_SDFF_PN0_/SI}
+   eco hold: eco_hold_027496 (BUFx2_ASAP7_75t_R) at 3.942 4.590
+   eco hold: estimate with 1 buffers, setup WNS 0.28 ps, hold WNS 0.40 ps
+   eco hold: routing net24233 again
+   eco hold: routing eco_hold_net_027495 again
+   eco hold: no access point on regs.class_regs\[31\].burst\[12\]$_DFF_P_/SE, routing net23488 again too
+   eco hold: 1 buffers routed with no violation
+
+The first start of the router stopped with ``DRT-1231`` on a scan-enable pin
+of an untouched flop, as it had in two trials of the same round in a scratch
+folder (the first of them with three buffers and no padding); with that
+26-pin net's wires taken too, the second start ended with no violation.
+The final report (``6_timing_by_corner.rpt``)::
+
+   slow max worst slack 0.280109
+   slow min worst slack 7.364359
+   fast max worst slack 249.265274
+   fast min worst slack 0.400596
+
+``make views NUM_CORES=12`` then wrote the GDS, LEF, the slow and fast
+Liberty views (each in a session of its own corner), netlist, SPEF and SDC
+to ``build/views``.
+
+Sign-off of r17h
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/txsch.toml --out build/signoff-r17h --record -j 10``
+on r17h's final database, with ``signoff/pending`` holding only the
+project's own floorplan density row (commit 389b498), 15.5 minutes::
+
+   SIGNOFF PASS txsch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Worst slack by mode and corner (ns)::
+
+   func   SS setup +0.00028  hold +0.007364
+   func   TT setup +0.179471 hold +0.008574
+   func   FF setup +0.251237 hold +0.000401
+   shift  SS setup +4.355733 hold +0.007364
+   shift  TT setup +4.549397 hold +0.008574
+   shift  FF setup +4.63299  hold +0.000401
+
+Power 39.6 mW in the workload (19.3 mW in the register files by their
+Liberty, 8.2 mW in the clock network, 1.35 mW leakage at the power corner);
+static IR drop 1.38% (9.6 mV) worst; wire 804,536 um. ``runs/signoff.csv``
+holds the recorded figures. ``scripts/scan_shift.sh`` on r17h's
+``6_final.v`` shifted through all 16 chains with no wrong bit (173 s).
+
+Before this sign-off, a ``make views`` started with a different thread count
+changed every stage hash and synthesized again before it was stopped; the
+build folder's synthesis outputs were then copied back from r17e's folder
+(the same r17 synthesis), the stage hashes recomputed at 12 threads matched
+r17e's up to detailed routing, and ``make views NUM_CORES=12`` ran on the
+final database alone. The layout stages were not run again.
+
 Reports on r17e
 ---------------
 

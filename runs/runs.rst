@@ -239,6 +239,33 @@ the cell area with macros.
      - n/a
      - 13,505 (synthesis)
      - ``r16_correlated_rc.rst``
+   * - r17
+     - GDS and full sign-off, flops kept (rtl and electrical pass; hold misses by 1.7 ps at FF)
+     - +18.5 (tree), +20.0 (global route), +0.3 (routed)
+     - 0
+     - -1.7 (routed, FF)
+     - 0 (flow's global route)
+     - 0
+     - 87,114 cells (routed)
+     - ``r17_full_flow.rst``
+   * - r17e
+     - r17's routes through the ECO hold swap, GDS and full sign-off (hold misses by 1.3 ps at FF)
+     - +0.3 (routed)
+     - 0
+     - -1.3 (sign-off, FF)
+     - 0 (r17's global route)
+     - 0
+     - 87,114 cells (routed)
+     - ``r17_full_flow.rst``
+   * - r17h
+     - r17e with one hold buffer routed on the ECO's nets, GDS, views and full sign-off
+     - +0.3 (routed)
+     - 0
+     - +0.4 (sign-off, FF)
+     - 0 (r17's global route)
+     - 0
+     - 87,115 cells (routed)
+     - ``r17_full_flow.rst``
 
 Overflow figures are from global routes of placed databases without a tree
 unless stated. DRC is the detailed router's count at its end.

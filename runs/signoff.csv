@@ -11,16 +11,16 @@ txsch,bench_selections_per_kcycle_3q,1000
 txsch,bench_selections_per_kcycle_long,916
 txsch,bench_squash_restart_cycles,11
 txsch,bench_unshaped_selections_per_kcycle,895
-txsch,cell_area_um2,11970.9
-txsch,core_area_um2,28654.5
-txsch,die_area_um2,30503
+txsch,cell_area_um2,12238.4
+txsch,core_area_um2,28938.6
+txsch,die_area_um2,30794.6
 txsch,excepted_endpoints,440
 txsch,exceptions,10
-txsch,hold_slack_ns,-0.01243
+txsch,hold_slack_ns,0.000401
 txsch,max_delays_ns,11.164
 txsch,period_ns,1.164
-txsch,power_mw,39.2464
-txsch,setup_slack_ns,0.009141
-txsch,synth_cells,86510
-txsch,timed_endpoints,51020
-txsch,wire_length_um,822938
+txsch,power_mw,39.6258
+txsch,setup_slack_ns,0.00028
+txsch,synth_cells,88338
+txsch,timed_endpoints,51444
+txsch,wire_length_um,804536
