@@ -179,10 +179,12 @@ build folder's synthesis outputs were then copied back from r17e's folder
 r17e's up to detailed routing, and ``make views NUM_CORES=12`` ran on the
 final database alone. The layout stages were not run again.
 
-Reports on r17e
----------------
+Reports on r17e and r17h
+------------------------
 
-``make reports`` and ``make report-clock`` on r17e's final database:
+``make reports`` and ``make report-clock`` on r17e's final database, and
+again on r17h's, which gave the same figures but for one more cell
+(87,115):
 
 Layer RC of the flow against OpenRCX, signal nets over 20 um
 (``correlate_rc``, PASS, 10,737 nets; r15 failed with C -7.7% to -17.2%)::

@@ -8,7 +8,7 @@ The picture is the routed and filled database of run r17h (RTL of commit 98e7c61
 
 **Run r17h is signed off: `signoff run signoff/txsch.toml` reads SIGNOFF PASS, 28 groups passed, no sign-off item pending** (RTL of commit 98e7c61, flow of commit 0b29037). It is the whole flow from an empty build folder with every flop kept in synthesis (run r17), through detailed routing with no violation, and an ECO round on the routed database that moved one scan flop to RVT and put one hold buffer on a scan input, with only its nets routed again. Setup closes at SS with 0.3 ps to spare and hold at FF with 0.4 ps; routing, DRC, LVS, the comparison with the RTL, electrical limits, power and IR drop pass. The hand-off views (GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC) come from `make views` on the same database.
 
-Still open: the slack correlation of the project's own report (13 of the 200 worst endpoints differ from the extracted slack by more than 30 ps), the ready-set region's density against the 55% target of the project's floorplan check, and the cell count against the requirements' estimate; see the end of this page.
+Still open: six surviving mutants without a directed test, the slack correlation of the project's own report (13 of the 200 worst endpoints differ from the extracted slack by more than 30 ps), the ready-set region's density against the 55% target of the project's floorplan check, and the cell count against the requirements' estimate; see the end of this page.
 
 ## Targets and results
 
@@ -20,25 +20,25 @@ Run r17 is the frozen RTL (commit 98e7c61) with the flow of commit 1871e37, from
 | setup at SS, 0.63 V, 100 C, OCV, 35 ps uncertainty | slack >= 0 at 1,164 ps | +0.3 ps at SS (TT +179 ps, FF +251 ps) in `func`, +4.36 ns in `shift`; +20.0 ps after global route | sign-off `slack`, r17h (98e7c61, 0b29037) |
 | hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +0.4 ps at FF, +7.4 ps at SS, +8.6 ps at TT, both modes; before the ECO hold round -1.7 ps (r17, one scan shift path) and after the swap alone -1.3 ps (r17e, `scan_in[0]`) | sign-off `slack`, r17h, r17e, r17 |
 | slew, capacitance, fanout | Liberty and SDC limits | no pin over its limit; every scan port buffered | sign-off `electrical`, r17h |
-| clock tree | | `clk` insertion 315.6 ps mean at SS (268.2 to 349.0), 183.6 ps at FF; register skew 80.8 ps (SS), 58.9 ps (FF); register file clock pins -33.5 to +23.8 ps from the register mean at SS; `reg_clk` 151.4 ps, skew 21.5 ps | r17e final database, `make report-clock` |
+| clock tree | | `clk` insertion 315.6 ps mean at SS (268.2 to 349.0), 183.6 ps at FF; register skew 80.8 ps (SS), 58.9 ps (FF); register file clock pins -33.5 to +23.8 ps from the register mean at SS; `reg_clk` 151.4 ps, skew 21.5 ps | r17h final database, `make report-clock` (r17e the same) |
 | port budgets north, south, west, register port | 524, 465, 640 ps, 5 ns | constrained as specified and met | sign-off `slack`, r17h |
-| starting utilization | 48% | 48.0% at the floorplan (core 340.25 x 85.05 um); 54.7% of the free rows and 51.1% of the core with the macros after routing | r17 floorplan, r17e `make report-cells` |
-| SLVT share | at most 32% of cells | 11.5% (10,027 of 87,114) | r17e final database, `make report-cells` |
+| starting utilization | 48% | 48.0% at the floorplan (core 340.25 x 85.05 um); 54.7% of the free rows and 51.1% of the core with the macros after routing | r17 floorplan, r17h `make report-cells` |
+| SLVT share | at most 32% of cells | 11.5% (10,027 of 87,115) | r17h final database, `make report-cells` |
 | signal layers | M1 to M7, M8 and M9 power only | routed on M2 to M7, 804,535 um; global route with no overflow; no router marker, open or short | sign-off `routing`, r17h |
 | DRC and LVS | clean | clean | sign-off `drc` and `lvs`, r17h |
 | RTL against the final netlist | every register and macro input equal | every register and macro input proved equal (flops kept in synthesis from commit 90c628f) | sign-off `rtl`, r17h |
-| power | | 39.6 mW in the workload, 19.3 mW of it in the register files by their Liberty | sign-off `power`, r17e |
-| static IR drop per rail | within 3% | 1.38% (9.6 mV) worst | sign-off `ir`, r17e |
-| RC correlation | 5% C, 10% R | passes: median C error -1.0% to +2.5% per layer, R +9.4% on M2 and within 4% above (r15 failed at -7.7% to -17.2% C) | `make report-rc`, r17e |
-| slack correlation and stage margins | 30 ps | **fails**: 187 of 200 worst endpoints within 30 ps (r15: 115), mean -4.2 ps, worst -54.7 ps; loss to sign-off from global route 8.5 ps mean, 38.4 ps largest | `make report-slack`, `make report-stages`, r17e |
+| power | | 39.6 mW in the workload, 19.3 mW of it in the register files by their Liberty | sign-off `power`, r17h (r17e the same) |
+| static IR drop per rail | within 3% | 1.38% (9.6 mV) worst | sign-off `ir`, r17h (r17e the same) |
+| RC correlation | 5% C, 10% R | passes: median C error -1.0% to +2.5% per layer, R +9.4% on M2 and within 4% above (r15 failed at -7.7% to -17.2% C) | `make report-rc`, r17h (r17e the same) |
+| slack correlation and stage margins | 30 ps | **fails**: 187 of 200 worst endpoints within 30 ps (r15: 115), mean -4.2 ps, worst -54.7 ps; loss to sign-off from global route 8.5 ps mean, 38.4 ps largest | `make report-slack`, `make report-stages`, r17h (r17e the same) |
 | cells | planned 50,000 placed instances | 88,338 synthesized (12,073 flops), 87,114 after routing, before fill and taps (the estimate was made at a window depth of 48) | r17 |
 | line and branch coverage | 90% | 100% and 100% | sign-off `coverage`, r17h |
 | mutants | 26 of 30, 14 of 20 in control | passes the bars | sign-off `mutants`, r17h |
 | protocol models | pass | pass (`make model`, 350 s, bounds 16 and 15 cycles) | 84c4e02 |
-| scan shift through all 16 chains | no wrong bit | pass on the final netlist | `scripts/scan_shift.sh`, r17e `6_final.v` |
+| scan shift through all 16 chains | no wrong bit | pass on the final netlist | `scripts/scan_shift.sh`, r17h `6_final.v` (173 s) |
 | gate-level simulation, equivalence, crossings, structure, grid, macros, placement | pass | pass | sign-off, r17h |
 
-Figures that rest on the register files' typical-only Liberty are estimates. The figures from r17e are of the same wires as r17h but for one hold buffer and its two nets.
+Figures that rest on the register files' typical-only Liberty are estimates. r17e's wires are r17h's but for one hold buffer and the three nets routed again.
 
 ## RTL freeze
 
@@ -51,16 +51,15 @@ Closed:
 - RTL of every unit at `WINDOW_DEPTH` 32, frozen, and the self-checking testbench with eleven runs, all passing under `signoff` on the RTL and the routed netlist, with coverage and mutants at their bars.
 - Constraints for `func` and `shift`, technology set-up, floorplan with the ready-set region at the west end, power grid, scan swap and stitch, placement, clock tree with repair and hold mending, global route with no overflow, detailed route with no marker, the ECO round (threshold swaps for setup and hold, hold buffers with a route of the changed nets only), fill and GDS (run r17h).
 - Full sign-off of run r17h: SIGNOFF PASS, every group (lock, design, bench, coverage, mutants, goals, equivalence, RTL comparison, gate-level simulation, crossings, structure, constrained, clocks, SDC, exceptions, corners, parasitics, placement, size, macros, grid, electrical, slack, routing, power, IR drop, DRC and LVS), with `signoff/pending` holding only the project's own floorplan density row.
-- Layer RC correlation with OpenRCX (`make report-rc`, r17e).
+- Layer RC correlation with OpenRCX (`make report-rc`, r17h).
 
 Open:
-- Five mutants survive within the bars: 13 (a snapshot write-data bit inverted), 14, 16 and 26 in the ready set's park and wait logic, 92 (the register-port reset synchronizer's reset stuck) and 97 (a carry bit in the issue unit's comparator). Each wants a directed test; none has one yet.
-- Slack correlation: 13 of the 200 worst endpoints differ from the extracted slack by more than 30 ps (worst -54.7 ps), though setup closes at sign-off (`make report-slack`, r17e).
+- Six mutants survive within the bars: 13 (a snapshot write-data bit inverted), 14, 16 and 26 in the ready set's park and wait logic, 92 (the register-port reset synchronizer's reset stuck) and 97 (a carry bit in the issue unit's comparator). Each wants a directed test; none has one yet.
+- Slack correlation: 13 of the 200 worst endpoints differ from the extracted slack by more than 30 ps (worst -54.7 ps), though setup closes at sign-off (`make report-slack`, r17h).
 - The ready-set region at 64% density against 55% for a unit's region (`floorplan_unit_density` in `signoff/pending`).
 - The size: about 87,000 placed cells against the requirements' estimate of 50,000, which was made at a window depth of 48.
 - Register files turned so that their pins face north leave 52 of 210 pins without an access point next to the kit's M4 supply bars (`runs/r12_macros_turned.rst`), so the row stays upright.
 - Setup closes with 0.3 ps to spare at SS after routing, against +20 ps after global route: the last picoseconds rest on the correlated RC, and any change to the netlist needs the ECO round's setup swaps.
-- The reports on r17h's own database (`make reports`, `make report-clock`) were run on r17e, whose wires differ only in the one hold buffer's two nets.
 
 ## Use
 
