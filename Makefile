@@ -191,6 +191,7 @@ signoff: $(STAMPS)/final.done
 	grep -qx PASS $(CHECKS)/eco.result 2>/dev/null || { echo "eco: the ECO round did not pass"; status=1; }; \
 	grep -qx PASS $(CHECKS)/eco_hold.result 2>/dev/null || { echo "eco hold: the hold buffer round did not pass"; status=1; }; \
 	$(MAKE) --no-print-directory reports || status=1; \
+	bash scripts/scan_shift.sh $(RESULTS)/6_final.v || status=1; \
 	exit $$status
 
 # CHECKS

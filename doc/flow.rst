@@ -480,6 +480,29 @@ flow.
   ``clk`` chains within 5% of each other, the SLVT share, and a density of at
   most 55% in each unit's region.
 
+``make signoff`` runs the full sign-off on the final database and then the
+project's own reports. Each fails on a miss unless its key stands in
+``signoff/pending``.
+
+- ``scripts/correlate_rc.tcl`` (``make report-rc``) applies the flow's layer
+  RC to the routed wire of every signal net over 20 um and compares it with
+  the OpenRCX extraction, per layer, by the median error (5% of capacitance,
+  10% of resistance).
+- ``scripts/correlate_slack.tcl`` (``make report-slack``) times the routed
+  netlist on global-route parasitics and on the extraction, and holds the
+  200 worst endpoints by the estimate to 30 ps. It splits each difference
+  into launch, data and required time, and compares the wire capacitance of
+  every routed net by its size.
+- ``scripts/stage_slack.tcl`` and ``scripts/stage_slack.py``
+  (``make report-stages``) take every endpoint's setup slack at placement,
+  after the tree, after global route and at sign-off, and fail when one of
+  the 1,000 worst sign-off endpoints loses more than its stage's margin
+  (Kunene-TXSCH design plan, section Stage margins).
+- ``scripts/cell_share.tcl`` (``make report-cells``) counts the cells, the
+  SLVT share (at most 32%) and the utilization.
+- ``scripts/scan_shift.sh`` shifts a pattern through every chain of the
+  final netlist.
+
 Figures
 -------
 

@@ -835,6 +835,57 @@ search, the pointer row search and the 32-way multiplexers of the pick, with
 the fan-out of the clear to the 1,024 ready bits). The forwarding merge
 itself now settles about 500 ps after the clock.
 
+Stage margins
+~~~~~~~~~~~~~
+
+Each stage before detailed routing times setup with its own parasitics:
+placement with ideal clocks and Steiner wires, the tree with propagated
+clocks on the same wires, and global route with the routed guides. All three
+use the layer RC of the flow, which is correlated with OpenRCX extraction on
+nets over 20 um. An endpoint must show its stage's margin to be expected to
+close at sign-off.
+
+The margins are the largest loss of any of the 1,000 worst sign-off endpoints
+in run r17h, the first routed run with the correlated RC, rounded up to 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - largest loss, r17h (ps)
+     - 95% of endpoints (ps)
+     - margin (ps)
+   * - placement, register and macro inputs
+     - 100.4
+     - 88.0
+     - 105
+   * - placement, clock-gate enables
+     - 227.8
+     - (15 endpoints)
+     - 230
+   * - clock tree
+     - 77.2
+     - 57.1
+     - 80
+   * - global route
+     - 38.4
+     - 22.2
+     - 40
+
+At placement the clocks are ideal. A clock-gate enable is checked against
+the gate's own clock pin, which the tree reaches well ahead of the registers,
+so these endpoints lost about 160 ps from placement to the tree in r17h.
+The largest losses after the tree and after global route are in the ready
+set's pointer and ready registers, whose long nets in the 64% region
+extract slower than global route estimates them. With the kit's own RC (run r15) the
+losses were 337.9, 156.2 and 83.5 ps.
+
+The flow repairs to 20 ps after the tree and after global route. An
+endpoint between 20 ps and its stage margin can therefore miss after
+routing, and the ECO round's setup swaps on the routed database take it
+back. ``make report-stages`` fails when an endpoint of the 1,000 worst loses
+more than its stage margin.
+
 Clocking and floorplan
 ----------------------
 

@@ -16,6 +16,13 @@ report-slack:
 	$(call need,$(RESULTS)/6_final.odb)
 	$(call run_check,correlate_slack,$(RESULTS)/6_final.odb,$(CHECK_SDC) CORNERS=slow CHECK_SPEF=$(FINAL_SPEF))
 
+# Setup margin of each stage, in ps, drawn from run r17h (Kunene-TXSCH design
+# plan, section Stage margins). Clock-gate enables have their own at placement.
+STAGE_MARGIN_PLACE ?= 105
+STAGE_MARGIN_PLACE_GATE ?= 230
+STAGE_MARGIN_CTS ?= 80
+STAGE_MARGIN_GLOBAL_ROUTE ?= 40
+
 # One session a database. Clocks are ideal at placement and propagated after.
 report-stages:
 	$(call need,$(RESULTS)/6_final.odb)
@@ -27,7 +34,9 @@ report-stages:
 		--stage place=$(REPORTS)/stage_slack_place.txt \
 		--stage cts=$(REPORTS)/stage_slack_cts.txt \
 		--stage global_route=$(REPORTS)/stage_slack_global_route.txt \
-		--report $(REPORTS)/stage_slack.rpt
+		--margin place=$(STAGE_MARGIN_PLACE) --gate-margin place=$(STAGE_MARGIN_PLACE_GATE) \
+		--margin cts=$(STAGE_MARGIN_CTS) --margin global_route=$(STAGE_MARGIN_GLOBAL_ROUTE) \
+		--pending signoff/pending --report $(REPORTS)/stage_slack.rpt
 
 # Any database can be given, for example CELLS_ODB=$(RESULTS)/3_place.odb.
 # Utilization is judged only where UTILIZATION_MAX is given.

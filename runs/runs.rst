@@ -265,7 +265,7 @@ the cell area with macros.
      - 0 (r17's global route)
      - 0
      - 87,115 cells (routed)
-     - ``r17_full_flow.rst``
+     - ``r17_full_flow.rst``, ``r17h_correlation.rst``
 
 Overflow figures are from global routes of placed databases without a tree
 unless stated. DRC is the detailed router's count at its end.

@@ -28,14 +28,43 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--stage", action="append", default=[], metavar="NAME=FILE", required=True)
 parser.add_argument("--final", required=True)
 parser.add_argument("--count", type=int, default=1000)
+parser.add_argument("--margin", action="append", default=[], metavar="NAME=PS", required=True)
+parser.add_argument("--gate-margin", action="append", default=[], metavar="NAME=PS")
+parser.add_argument("--pending")
 parser.add_argument("--report", required=True)
 arguments = parser.parse_args()
+
+
+def read_margins(entries):
+    margins = {}
+    for entry in entries:
+        name, _, value = entry.partition("=")
+        try:
+            margins[name] = float(value)
+        except ValueError:
+            sys.exit(f"margin {entry}: not a number of picoseconds")
+    return margins
+
+
+# Clock-gate enables are timed against the gate's own clock pin, which sits
+# higher in the tree than the registers, so they carry a margin of their own.
+margins = read_margins(arguments.margin)
+gate_margins = read_margins(arguments.gate_margin)
+pending_keys = set()
+if arguments.pending:
+    with open(arguments.pending) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and not fields[0].startswith("#"):
+                pending_keys.add(fields[0])
 
 final = read_slacks(arguments.final)
 worst = sorted(final, key=final.get)[:arguments.count]
 stages = []
 for entry in arguments.stage:
     name, _, path = entry.partition("=")
+    if name not in margins:
+        sys.exit(f"stage {name}: no margin given")
     stages.append((name, read_slacks(path)))
 
 # LOSS PER STAGE
@@ -67,3 +96,37 @@ with open(arguments.report, "w") as report:
 for name, count, missing, largest, high, mean, smallest in summary:
     print(f"stage slack {name}: loss to sign-off largest {largest:.1f} ps, 95% {high:.1f} ps, "
           f"mean {mean:.1f} ps over {count} endpoints ({missing} not timed at the stage)")
+
+# MARGINS
+# An endpoint that the stage did not time is a miss as well, since its loss is unknown.
+
+misses = []
+for name, slacks in stages:
+    for endpoint in worst:
+        margin = margins[name]
+        if endpoint.endswith("/ENA"):
+            margin = gate_margins.get(name, margin)
+        if endpoint not in slacks:
+            misses.append(f"{endpoint} not timed at stage {name}")
+            continue
+        loss = slacks[endpoint] - final[endpoint]
+        if loss > margin:
+            misses.append(f"{endpoint} loses {loss:.1f} ps from stage {name}, margin {margin:.0f} ps")
+
+with open(arguments.report, "a") as report:
+    report.write("\nmargins (ps): " + ", ".join(f"{name} {margin:.0f}" for name, margin in margins.items()))
+    if gate_margins:
+        report.write("; clock-gate enables: " + ", ".join(f"{name} {margin:.0f}" for name, margin in gate_margins.items()))
+    report.write(f"\nendpoints over their stage margin: {len(misses)}\n")
+    for miss in misses:
+        report.write(f"  {miss}\n")
+
+for miss in misses[:20]:
+    print(f"  {miss}")
+if not misses:
+    print(f"stage margins: PASS, no endpoint of the {len(worst)} worst loses more than its stage margin")
+elif "stage_margins" in pending_keys:
+    print(f"PENDING (stage_margins): {len(misses)} endpoints over their stage margin")
+else:
+    print(f"stage margins: FAIL, {len(misses)} endpoints over their stage margin")
+    sys.exit(1)
