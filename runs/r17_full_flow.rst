@@ -166,6 +166,43 @@ Worst slack by mode and corner (ns)::
    shift  TT setup +4.549397 hold +0.008574
    shift  FF setup +4.63299  hold +0.000401
 
+The worst setup path at SS in ``func`` is the ready set's pick loop, from a
+group pointer register to a ready bit, 15 cells deep (sign-off's
+``timing/func/SS/setup.rpt``, ns)::
+
+   0.3434 ^ ready_set.pointer_group[10]$_SDFFE_PN0P_/CLK (SDFHx1_ASAP7_75t_L)
+   0.4858 ^ ready_set.pointer_group[10]$_SDFFE_PN0P_/QN
+   0.7611 ^ _100261_/Y (AND5x1_ASAP7_75t_R)
+   1.0000 ^ place16875/Y (BUFx2_ASAP7_75t_R)
+   1.1713 ^ place16154/Y (BUFx5_ASAP7_75t_R)      fanout 11, 27.5 fF
+   1.3132 ^ place16152/Y (BUFx2_ASAP7_75t_R)      fanout 7, 22.9 fF
+   1.4474 v ready_set.ready[839]$_SDFF_PN0_/D      arrival
+   1.4751   capture clock at ready_set.ready[839]/CLK
+   1.4477   required (uncertainty -0.0350, CRPR +0.0263, setup -0.0187)
+   0.0003   slack
+
+The worst hold path at FF is a scan path from a register-block flop into
+the ready set's ``SI``, behind one hold buffer (``timing/func/FF/hold.rpt``)::
+
+   0.1612 ^ regs.class_regs[4].estimate[0]$_DFF_P_/CLK (behind its ICG)
+   0.2012 v regs.class_regs[4].estimate[0]$_DFF_P_/QN
+   0.2254 v hold24678/Y (BUFx2_ASAP7_75t_R)
+   0.2267 v ready_set.parked[28]$_SDFF_PN0_/SI     arrival
+   0.2131   capture clock at ready_set.parked[28]/CLK
+   0.2263   required (uncertainty +0.0080, hold +0.0052)
+   0.0004   slack
+
+Global route (r17's, ``5_1_grt.log``) ended with no overflow on any layer::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              570943        262423           45.96%             0 /  0 /  0
+   M3              875962        404406           46.17%             0 /  0 /  0
+   M4              841304        338207           40.20%             0 /  0 /  0
+   M5              812299        186357           22.94%             0 /  0 /  0
+   M6              650621        149075           22.91%             0 /  0 /  0
+   M7              698561         21022            3.01%             0 /  0 /  0
+   Total          4449690       1361490           30.60%             0 /  0 /  0
+
 Power 39.6 mW in the workload (19.3 mW in the register files by their
 Liberty, 8.2 mW in the clock network, 1.35 mW leakage at the power corner);
 static IR drop 1.38% (9.6 mV) worst; wire 804,536 um. ``runs/signoff.csv``
