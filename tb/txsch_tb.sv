@@ -205,6 +205,8 @@ module txsch_tb;
   longint probe_request_edge = -1;
   longint offered_cycles = 0;           // cycles with fetch_req_valid high
   longint queue_request_count[1024];
+  int     request_order[$];             // queues of the requests seen while order_log is set
+  bit     order_log = 1'b0;
 
   // Completion sent a set number of cycles after the request of one descriptor
   int        trigger_queue = -1;
@@ -354,6 +356,9 @@ module txsch_tb;
       request_count++;
       class_request_count[model.queue_class[qid]]++;
       queue_request_count[qid]++;
+      if (order_log) begin
+        request_order.push_back(int'(qid));
+      end
       if (int'(qid) == measure_queue && restart && measure_miss_edge >= 0 && didx == measure_miss_didx) begin
         if (cycle - measure_miss_edge > restart_latency_max) begin
           restart_latency_max = int'(cycle - measure_miss_edge);
@@ -1707,6 +1712,11 @@ module txsch_tb;
     bit [31:0] data;
     bit [31:0] squashes;
     bit [11:0] unlisted[6] = '{12'h003, 12'h0ff, 12'h1a0, 12'h3ff, 12'hc00, 12'hfff};
+    int estimate;
+    int limit;
+    int order_last[2] = '{12'h0b4, 12'h1dc};
+    int order_before[2] = '{12'h0b0, 12'h1cd};
+    int order_after[2] = '{12'h0c3, 12'h1e9};
 
     set_quiet_traffic();
     latency_min = 10;
@@ -1938,6 +1948,77 @@ module txsch_tb;
     release_held(qid);
     post_more(qid, 4);
     wait_drained(1500);
+    check_counters();
+
+    // Debt check at estimates of every power of two
+    // An idle queue has no debt, so its selection issues exactly when the estimate is within DEBT_LIMIT.
+    // Each estimate is tried against half and twice its value.
+    qid = 12'h1b7;
+    set_queue(qid, 1'b1, 12);
+    for (int k = 0; k < 13; k++) begin
+      for (int twice = 0; twice < 2; twice++) begin
+        estimate = 1 << k;
+        limit = twice == 1 ? estimate * 2 : estimate / 2;
+        if (limit > 8191) begin
+          limit = 8191;
+        end
+        reg_write(ADDR_CLASS_CFG + 12'd12, {1'b0, 2'b0, 13'(estimate), 16'd0});
+        reg_write(ADDR_DEBT_LIMIT, 32'(limit));
+        count = queue_request_count[qid];
+        post_more(qid, 1);
+        if (estimate <= limit) begin
+          wait_granted(qid, 300, $sformatf("with estimate %0d within DEBT_LIMIT %0d", estimate, limit));
+        end
+        else begin
+          wait_doorbells();
+          wait_cycles(60);
+          if (queue_request_count[qid] != count) begin
+            fail($sformatf("idle queue %0d issued with estimate %0d above DEBT_LIMIT %0d", qid, estimate, limit));
+          end
+          reg_write(ADDR_DEBT_LIMIT, 32'd8191);
+          wait_granted(qid, 300, "after DEBT_LIMIT was raised to its largest value");
+        end
+      end
+    end
+    reg_write(ADDR_DEBT_LIMIT, 32'd4095);
+    model.debt_limit_max = 13'd4095;
+    reg_write(ADDR_CLASS_CFG + 12'd12, 32'h0001_0000);
+    wait_drained(300);
+
+    // Round-robin order after a wake of every parked queue
+    // Two queues parked on their debt are woken in one cycle by a DEBT_LIMIT write, one numbered just
+    // below the last selected queue and one in the next group. Round-robin order takes the higher one
+    // first. The last selected queue is the first ready queue of its group, reached from another group.
+    reg_write(ADDR_CLASS_CFG + 12'd13, {1'b0, 2'b0, 13'd8, 16'd0});
+    foreach (order_last[i]) begin
+      reg_write(ADDR_DEBT_LIMIT, 32'd6);
+      set_queue(order_before[i], 1'b1, 13);
+      set_queue(order_after[i], 1'b1, 13);
+      set_queue(order_last[i], 1'b1, 0);
+      count = model.requests;
+      post_more(order_before[i], 1);
+      wait_doorbells();
+      post_more(order_after[i], 1);
+      wait_doorbells();
+      wait_cycles(20);
+      if (model.requests != count) begin
+        fail($sformatf("queues %0d and %0d issued with estimate 8 above DEBT_LIMIT 6", order_before[i], order_after[i]));
+      end
+      post_more(order_last[i], 1);
+      wait_granted(order_last[i], 300, "while two queues were parked on their debt");
+      wait_cycles(20);
+      request_order.delete();
+      order_log = 1'b1;
+      reg_write(ADDR_DEBT_LIMIT, 32'd4095);
+      wait_granted(order_before[i], 300, "after DEBT_LIMIT was raised");
+      wait_granted(order_after[i], 300, "after DEBT_LIMIT was raised");
+      order_log = 1'b0;
+      if (request_order.size() != 2 || request_order[0] != order_after[i] || request_order[1] != order_before[i]) begin
+        fail($sformatf("after queue %0d, woken queues %0d and %0d were not selected in round-robin order (requests %p)", order_last[i], order_before[i], order_after[i], request_order));
+      end
+    end
+    reg_write(ADDR_CLASS_CFG + 12'd13, 32'h0001_0000);
+    wait_drained(300);
     check_counters();
 
     // Every class register written and read back
