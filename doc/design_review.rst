@@ -332,3 +332,8 @@ Found in verification
      - A queue that fails its debt or bucket check stays re-pickable from P1 to P3 (the re-pick stop covers only ring and enable failures), so with nothing else ready it is picked every cycle while parked.
      - A failure of any P2 check (ring, enable, debt or bucket) makes the queue's younger in-flight selections not re-pickable.
      - Not visible at the ports, because ``SELECT_COUNT`` counts issued selections only. The ten bench runs pass with the fix; no check observes the re-pick itself.
+   * - V3
+     - low
+     - The interface said that a parked queue is not selected until its class recovers or one of its selections commits. The park mask is kept per group and class, so a recovery also wakes the parked queues of other classes in the same group, which are selected once more and park again, as the plan's Parking and wake-up states. With no count of these selections in the specification, no test can catch a design that makes one more or one fewer (mutants 14 and 92).
+     - The interface's Shaping section now states the group wake and that the number of extra selections is not specified. The RTL is unchanged.
+     - None. Mutants 14 and 92 stay as survivors within the bars.

@@ -213,7 +213,9 @@ Each of the 32 classes has a token bucket in bytes. A class with ``CLASS_CFG.sha
 
 If a commit leaves the bucket overdrawn, the queue's younger selections are squashed exactly as for a miss, with the committed one kept (it is granted). If the queue has no younger selection, nothing is restored. In both cases the queue is eligible again within 7 cycles of the commit.
 
-A selection that fails the debt or bucket check parks its queue. A parked queue is not selected until its class's bucket turns from overdrawn to non-negative, or one of its own selections commits. A wake-up that coincides with the failing check is not lost: the queue is then left eligible instead of parked.
+A selection that fails the debt or bucket check parks its queue. A parked queue is made eligible again when its class's bucket turns from overdrawn to non-negative, when one of its own selections commits, when the queue is squashed, or on a write of ``DEBT_LIMIT`` or ``CLASS_CFG`` (see Register port). A wake-up that coincides with the failing check is not lost: the queue is then left eligible instead of parked.
+
+Parking is recorded per group of 32 queues (``qid[9:5]``) and class, so a class's recovery makes every parked queue of each group that holds a parked queue of that class eligible, whatever their own class. A queue woken for another class is selected once more, issues nothing if its check still fails, and parks again. These extra selections take pick cycles from other queues, and their number is not specified.
 
 Register port
 -------------

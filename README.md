@@ -8,7 +8,7 @@ The picture is the routed and filled database of run r17h (RTL of commit 98e7c61
 
 **On run r17h, `signoff run signoff/txsch.toml` reads SIGNOFF PASS, 28 groups passed, no sign-off item pending** (RTL of commit 98e7c61, flow of commit 0b29037). One of the project's own reports still misses its target: the pre-route slack of 13 of the 200 worst endpoints is more than 30 ps from the extracted slack (`slack_correlation` in `signoff/pending`). The requirements count the block as signed off only when the command passes and the project's own scripts pass as well, so it is not signed off in full. It is the whole flow from an empty build folder with every flop kept in synthesis (run r17), through detailed routing with no violation, and an ECO round on the routed database that moved one scan flop to RVT and put one hold buffer on a scan input, with only its nets routed again. Setup closes at SS with 0.3 ps to spare and hold at FF with 0.4 ps; routing, DRC, LVS, the comparison with the RTL, electrical limits, power and IR drop pass. The hand-off views (GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC) come from `make views` on the same database.
 
-Still open: the slack correlation, six surviving mutants without a directed test, the ready-set region's density against the 55% target of the project's floorplan check, and the cell count against the requirements' estimate; see the end of this page.
+Still open: the slack correlation, four surviving mutants (two of which cannot change an output), the ready-set region's density against the 55% target of the project's floorplan check, and the cell count against the requirements' estimate; see the end of this page.
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ Run r17 is the frozen RTL (commit 98e7c61) with the flow of commit 1871e37, from
 | stage margins | no endpoint loses more than its stage's margin | passes: margins of 105 ps at placement (230 ps for clock-gate enables), 80 ps after the tree and 40 ps after global route, drawn from this run; largest losses 100.4 (227.8), 77.2 and 38.4 ps | `make report-stages`, r17h |
 | cells | planned 50,000 placed instances | 88,338 synthesized (12,073 flops), 87,114 after routing, before fill and taps (the estimate was made at a window depth of 48) | r17 |
 | line and branch coverage | 90% | 100% and 100% | sign-off `coverage`, r17h |
-| mutants | 26 of 30, 14 of 20 in control | passes the bars | sign-off `mutants`, r17h |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 in control (r17h's bench: 26 and 18) | sign-off `mutants` on the testbench of commit 8d55a74 with its directed debt and round-robin cases |
 | protocol models | pass | pass (`make model`, 350 s, bounds 16 and 15 cycles) | 84c4e02 |
 | scan shift through all 16 chains | no wrong bit | pass on the final netlist | `scripts/scan_shift.sh`, r17h `6_final.v` (173 s) |
 | gate-level simulation, equivalence, crossings, structure, grid, macros, placement | pass | pass | sign-off, r17h |
@@ -55,7 +55,9 @@ Closed:
 - Layer RC correlation with OpenRCX (`make report-rc`, r17h), and the setup margin of each stage written in the specification and held by `make report-stages`.
 
 Open:
-- Six mutants survive within the bars: 13 (a snapshot write-data bit inverted), 14, 16 and 26 in the ready set's park and wait logic, 92 (the register-port reset synchronizer's reset stuck) and 97 (a carry bit in the issue unit's comparator). Each wants a directed test; none has one yet.
+- Four mutants survive within the bars: 13, 14, 26 and 92. Mutants 16 (a row bit of the round-robin pointer's group search) and 97 (a carry of the debt check), which survived on r17h's bench, are caught by the directed run, which now checks an idle queue's selection against `DEBT_LIMIT` at every power-of-two estimate and the round-robin order of two queues woken in one cycle.
+- Mutant 13 inverts bit 12 of the snapshot word, which is `pidx`. A restore reads only `fidx` and `issued` from the snapshot, so no output can change. Mutant 26 drops the re-arm term of the park's class-mask guard. A selection at P3 either re-arms or parks, never both, so the term is 0 whenever a park is requested and the mutant changes nothing either. Both were reasoned out and run against the bench, not proved; the sign-off tool's proof did not decide them.
+- Mutants 14 (queue 630 made ready when a park in group 19 turns into a set) and 92 (the doorbell history of the ready set held in reset) change only how often a parked queue is selected without issuing. The interface specifies the group wake but not the number of these selections (Kunene-TXSCH interface, section Shaping), so no test at the ports can catch them.
 - Slack correlation (`slack_correlation` in `signoff/pending`): 13 of the 200 worst endpoints differ from the extracted slack by more than 30 ps (worst -54.7 ps), though setup closes at sign-off (`make report-slack`, r17h). The layer values are within 3% of extraction; the rest comes from global route's estimate of short nets and from the ready set's long nets (`runs/r17h_correlation.rst`). Two attempts have been made, with the kit's RC (r15) and with the correlated RC (r17).
 - The ready-set region at 64% density against 55% for a unit's region, kept as a reviewed exception while detailed routing there is clean (`floorplan_unit_density` in `signoff/pending`).
 - The stage margins were drawn from run r17h, so r17h passes them by construction, and the flow still repairs to 20 ps after the tree and after global route, below them; the ECO round's setup swaps close what loses more.
