@@ -510,7 +510,8 @@ The figures below come from run r15 (RTL of commit 98e7c61, flow of commit
 33fa8ea), recorded in ``runs/r15_full_pass.rst``. The flow as it stands, with
 the flops kept and the ECO round's hold repair, is recorded in
 ``runs/r17_full_flow.rst`` (runs r17, r17e and r17h; r17h passes the full
-sign-off). They rest on the register
+sign-off), and its rebuild from a clean clone in ``runs/r18_clean_rebuild.rst``
+(run r18, which passes the full sign-off too). They rest on the register
 files' typical-only view and are estimates.
 
 .. list-table::

@@ -266,6 +266,15 @@ the cell area with macros.
      - 0
      - 87,115 cells (routed)
      - ``r17_full_flow.rst``, ``r17h_correlation.rst``
+   * - r18
+     - the whole flow from a clean clone, GDS, views and full sign-off (SIGNOFF PASS)
+     - +18.5 (tree), +19.9 (global route), -4.2 (routed), +1.3 (sign-off)
+     - 0 (sign-off)
+     - +0.7 (sign-off, FF)
+     - 0
+     - 0
+     - 87,115 cells (routed)
+     - ``r18_clean_rebuild.rst``
 
 Overflow figures are from global routes of placed databases without a tree
 unless stated. DRC is the detailed router's count at its end.

@@ -16,11 +16,11 @@ txsch,core_area_um2,28938.6
 txsch,die_area_um2,30794.6
 txsch,excepted_endpoints,440
 txsch,exceptions,10
-txsch,hold_slack_ns,0.000401
+txsch,hold_slack_ns,0.000684
 txsch,max_delays_ns,11.164
 txsch,period_ns,1.164
-txsch,power_mw,39.6258
-txsch,setup_slack_ns,0.00028
+txsch,power_mw,39.6241
+txsch,setup_slack_ns,0.001315
 txsch,synth_cells,88338
 txsch,timed_endpoints,51444
-txsch,wire_length_um,804536
+txsch,wire_length_um,804518

@@ -2,44 +2,44 @@
 
 Kunene-TXSCH is the transmit scheduler of one 400 GbE port of an RDMA NIC. It keeps a ready set of 1,024 queues, picks one queue per cycle in round-robin order, issues that queue's next descriptor fetch before its earlier fetches return, commits completions in order per queue and hands them to the packet transmit engine as grants. A fetch miss, an empty ring or a class token-bucket overdraw squashes the queue's younger selections and restores its context from a snapshot. The block is one flat hardened level in the ASAP7 kit at 859.375 MHz, with eight 128x64 context register files and one 64x64 snapshot register file.
 
-![Routed block, run r17h](runs/layout.png)
+![Routed block, run r18](runs/layout.png)
 
-The picture is the routed and filled database of run r17h (RTL of commit 98e7c61, flow of commit 0b29037): the ready set in its region at the west end, the nine register files upright along the south edge with the snapshot file in the middle, the rest of the logic above and east of the row, and the signal wires on M2 to M7. `clk` enters at the north centre; the register and doorbell pins are on the west edge.
+The picture is the routed and filled database of run r18 (RTL of commit 98e7c61, flow as at commit 9aa7c9e): the ready set in its region at the west end, the nine register files upright along the south edge with the snapshot file in the middle, the rest of the logic above and east of the row, and the signal wires on M2 to M7. `clk` enters at the north centre; the register and doorbell pins are on the west edge.
 
-**On run r17h, `signoff run signoff/txsch.toml` reads SIGNOFF PASS, 28 groups passed, no sign-off item pending** (RTL of commit 98e7c61, flow of commit 0b29037). One of the project's own reports still misses its target: the pre-route slack of 13 of the 200 worst endpoints is more than 30 ps from the extracted slack (`slack_correlation` in `signoff/pending`). The requirements count the block as signed off only when the command passes and the project's own scripts pass as well, so it is not signed off in full. It is the whole flow from an empty build folder with every flop kept in synthesis (run r17), through detailed routing with no violation, and an ECO round on the routed database that moved one scan flop to RVT and put one hold buffer on a scan input, with only its nets routed again. Setup closes at SS with 0.3 ps to spare and hold at FF with 0.4 ps; routing, DRC, LVS, the comparison with the RTL, electrical limits, power and IR drop pass. The hand-off views (GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC) come from `make views` on the same database.
+**On run r18, `signoff run signoff/txsch.toml` reads SIGNOFF PASS, 29 groups passed, no sign-off item pending.** Run r18 is the whole flow from a fresh clone with an empty build folder (`make final`, then `make signoff`, 12 threads), through detailed routing with no violation and the ECO round on the routed database (three setup swaps, one hold swap and one routed hold buffer). Setup closes at SS with 1.3 ps to spare and hold at FF with 0.7 ps; routing, DRC, LVS, the comparison with the RTL, electrical limits, power and IR drop pass. The hand-off views (GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC) come from `make views` on the same database. The earlier run r17h, with the same RTL and flow, also passed.
 
-Still open: the slack correlation, four surviving mutants (two of which cannot change an output), the ready-set region's density against the 55% target of the project's floorplan check, and the cell count against the requirements' estimate; see the end of this page.
+One of the project's own reports still misses its target: the pre-route slack of 12 of the 200 worst endpoints is more than 30 ps from the extracted slack (`slack_correlation` in `signoff/pending`). The requirements count the block as signed off only when the command passes and the project's own scripts pass as well, so it is not signed off in full. Also open: four surviving mutants (two of which cannot change an output), the ready-set region's density against the 55% target of the project's floorplan check, and the cell count against the requirements' estimate; see the end of this page.
 
 ## Targets and results
 
-Run r17 is the frozen RTL (commit 98e7c61) with the flow of commit 1871e37, from an empty build folder to GDS (`make route` then `make final`, 12 threads). Runs r17e and r17h take r17's router database through later versions of the ECO round, fill, the final report and the GDS: r17e with the hold swap of commit 995fb0b, r17h with the hold buffer round of commit 0b29037 as well. r17h is the block as it stands; its sign-off run is `signoff run signoff/txsch.toml --record` on the final database (`runs/signoff.csv`). Records: `runs/r17_full_flow.rst`.
+Run r18 is the frozen RTL (commit 98e7c61) with the flow as it stands, built from a clean clone of commit 1d9aa42 and signed off at commit 9aa7c9e, which changed no stage input. Its sign-off run is recorded in `runs/signoff.csv` (`signoff run signoff/txsch.toml --record`). Records: `runs/r18_clean_rebuild.rst`, and for the earlier runs r17, r17e and r17h `runs/r17_full_flow.rst` and `runs/r17h_correlation.rst`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| selections per 1,000 cycles, round trip within the window | 1,000 | 1,000 (also with 1, 2 and 3 busy queues) | sign-off `bench`, r17h |
-| setup at SS, 0.63 V, 100 C, OCV, 35 ps uncertainty | slack >= 0 at 1,164 ps | +0.3 ps at SS (TT +179 ps, FF +251 ps) in `func`, +4.36 ns in `shift`; +20.0 ps after global route | sign-off `slack`, r17h (98e7c61, 0b29037) |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +0.4 ps at FF, +7.4 ps at SS, +8.6 ps at TT, both modes; before the ECO hold round -1.7 ps (r17, one scan shift path) and after the swap alone -1.3 ps (r17e, `scan_in[0]`) | sign-off `slack`, r17h, r17e, r17 |
-| slew, capacitance, fanout | Liberty and SDC limits | no pin over its limit; every scan port buffered | sign-off `electrical`, r17h |
-| clock tree | | `clk` insertion 315.6 ps mean at SS (268.2 to 349.0), 183.6 ps at FF; register skew 80.8 ps (SS), 58.9 ps (FF); register file clock pins -33.5 to +23.8 ps from the register mean at SS; `reg_clk` 151.4 ps, skew 21.5 ps | r17h final database, `make report-clock` (r17e the same) |
-| port budgets north, south, west, register port | 524, 465, 640 ps, 5 ns | constrained as specified and met | sign-off `slack`, r17h |
-| starting utilization | 48% | 48.0% at the floorplan (core 340.25 x 85.05 um); 54.7% of the free rows and 51.1% of the core with the macros after routing | r17 floorplan, r17h `make report-cells` |
-| SLVT share | at most 32% of cells | 11.5% (10,027 of 87,115) | r17h final database, `make report-cells` |
-| signal layers | M1 to M7, M8 and M9 power only | routed on M2 to M7, 804,535 um; global route with no overflow; no router marker, open or short | sign-off `routing`, r17h |
-| DRC and LVS | clean | clean | sign-off `drc` and `lvs`, r17h |
-| RTL against the final netlist | every register and macro input equal | every register and macro input proved equal (flops kept in synthesis from commit 90c628f) | sign-off `rtl`, r17h |
-| power | | 39.6 mW in the workload, 19.3 mW of it in the register files by their Liberty | sign-off `power`, r17h (r17e the same) |
-| static IR drop per rail | within 3% | 1.38% (9.6 mV) worst | sign-off `ir`, r17h (r17e the same) |
-| RC correlation | 5% C, 10% R | passes: median C error -1.0% to +2.5% per layer, R +9.4% on M2 and within 4% above (r15 failed at -7.7% to -17.2% C) | `make report-rc`, r17h (r17e the same) |
-| slack correlation | 200 worst endpoints within 30 ps | **fails** (pending): 187 of 200 within 30 ps (r15: 115), mean -4.2 ps, worst -54.7 ps; global route's estimate puts 11.8% more wire capacitance on the routed nets than extraction, 1.87 times on nets under 0.5 fF | `make report-slack`, r17h (`runs/r17h_correlation.rst`) |
-| stage margins | no endpoint loses more than its stage's margin | passes: margins of 105 ps at placement (230 ps for clock-gate enables), 80 ps after the tree and 40 ps after global route, drawn from this run; largest losses 100.4 (227.8), 77.2 and 38.4 ps | `make report-stages`, r17h |
-| cells | planned 50,000 placed instances | 88,338 synthesized (12,073 flops), 87,114 after routing, before fill and taps (the estimate was made at a window depth of 48) | r17 |
-| line and branch coverage | 90% | 100% and 100% | sign-off `coverage`, r17h |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 in control (r17h's bench: 26 and 18) | sign-off `mutants` on the testbench of commit 8d55a74 with its directed debt and round-robin cases |
+| selections per 1,000 cycles, round trip within the window | 1,000 | 1,000 (also with 1, 2 and 3 busy queues) | sign-off `bench`, r18 |
+| setup at SS, 0.63 V, 100 C, OCV, 35 ps uncertainty | slack >= 0 at 1,164 ps | +1.3 ps at SS (TT +179 ps, FF +251 ps) in `func`, +4.36 ns in `shift`; -4.2 ps after detailed routing and +19.9 ps after global route, before the ECO round | sign-off `slack`, r18 |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +0.7 ps at FF, +7.0 ps at SS, +8.3 ps at TT, both modes; -1.7 ps after detailed routing, before the ECO round | sign-off `slack`, r18 |
+| slew, capacitance, fanout | Liberty and SDC limits | no pin over its limit; every scan port buffered | sign-off `electrical`, r18 |
+| clock tree | | `clk` insertion 315.5 ps mean at SS (268.1 to 348.8), 183.6 ps at FF; register skew 80.8 ps (SS), 58.8 ps (FF); register file clock pins -33.4 to +23.8 ps from the register mean at SS; `reg_clk` 151.4 ps, skew 21.4 ps | r18 final database, `make report-clock` |
+| port budgets north, south, west, register port | 524, 465, 640 ps, 5 ns | constrained as specified and met | sign-off `slack`, r18 |
+| starting utilization | 48% | 48.0% at the floorplan (core 340.25 x 85.05 um); 54.7% of the free rows and 51.1% of the core with the macros after routing | r18, `make report-cells` |
+| SLVT share | at most 32% of cells | 11.5% (10,027 of 87,115) | r18 final database, `make report-cells` |
+| signal layers | M1 to M7, M8 and M9 power only | routed on M2 to M7, 804,518 um; global route with no overflow; no router marker, open or short | sign-off `routing`, r18 |
+| DRC and LVS | clean | clean | sign-off `drc` and `lvs`, r18 |
+| RTL against the final netlist | every register and macro input equal | every register and macro input proved equal (flops kept in synthesis) | sign-off `rtl`, r18 |
+| power | | 39.6 mW in the workload, 19.3 mW of it in the register files by their Liberty | sign-off `power`, r18 |
+| static IR drop per rail | within 3% | 1.38% (9.6 mV) worst | sign-off `ir`, r18 |
+| RC correlation | 5% C, 10% R | passes: median C error -1.1% to +2.2% per layer, R +9.3% on M2 and within 4% above (r15 failed at -7.7% to -17.2% C) | `make report-rc`, r18 |
+| slack correlation | 200 worst endpoints within 30 ps | **fails** (pending): 188 of 200 within 30 ps (r17h: 187, r15: 115), mean -4.1 ps, worst -53.3 ps; global route's estimate puts 11.8% more wire capacitance on the routed nets than extraction, 1.87 times on nets under 0.5 fF | `make report-slack`, r18 (cause in `runs/r17h_correlation.rst`) |
+| stage margins | no endpoint loses more than its stage's margin | passes: margins of 105 ps at placement (230 ps for clock-gate enables), 80 ps after the tree and 40 ps after global route, drawn from r17h; r18 loses at most 101.0 (227.0), 73.6 and 34.6 ps | `make report-stages`, r18 |
+| cells | planned 50,000 placed instances | 88,338 synthesized (12,073 flops), 87,115 after routing, before fill and taps (the estimate was made at a window depth of 48) | r18 |
+| line and branch coverage | 90% | 100% and 100% | sign-off `coverage`, r18 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 in control (r17h's bench: 26 and 18) | sign-off `mutants`, r18, with the directed debt and round-robin cases of commit 8d55a74 |
 | protocol models | pass | pass (`make model`, 350 s, bounds 16 and 15 cycles) | 84c4e02 |
-| scan shift through all 16 chains | no wrong bit | pass on the final netlist | `scripts/scan_shift.sh`, r17h `6_final.v` (173 s) |
-| gate-level simulation, equivalence, crossings, structure, grid, macros, placement | pass | pass | sign-off, r17h |
+| scan shift through all 16 chains | no wrong bit | pass on the final netlist | `scripts/scan_shift.sh` in `make signoff`, r18 `6_final.v` (135 s) |
+| gate-level simulation, equivalence, crossings, structure, grid, macros, placement | pass | pass | sign-off, r18 |
 
-Figures that rest on the register files' typical-only Liberty are estimates. r17e's wires are r17h's but for one hold buffer and the three nets routed again.
+Figures that rest on the register files' typical-only Liberty are estimates.
 
 ## RTL freeze
 
@@ -50,20 +50,20 @@ The RTL is frozen at commit 98e7c61; later changes need a reason from a report, 
 Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), the design reviews including the review of the ready-set region at the west end (`doc/design_review.rst`), and the Murphi models of the protocol (`make model`, `doc/model_check.rst`).
 - RTL of every unit at `WINDOW_DEPTH` 32, frozen, and the self-checking testbench with eleven runs, all passing under `signoff` on the RTL and the routed netlist, with coverage and mutants at their bars.
-- Constraints for `func` and `shift`, technology set-up, floorplan with the ready-set region at the west end, power grid, scan swap and stitch, placement, clock tree with repair and hold mending, global route with no overflow, detailed route with no marker, the ECO round (threshold swaps for setup and hold, hold buffers with a route of the changed nets only), fill and GDS (run r17h).
-- Full sign-off of run r17h: SIGNOFF PASS, every group (lock, design, bench, coverage, mutants, goals, equivalence, RTL comparison, gate-level simulation, crossings, structure, constrained, clocks, SDC, exceptions, corners, parasitics, placement, size, macros, grid, electrical, slack, routing, power, IR drop, DRC and LVS), with `signoff/pending` holding only rows of the project's own reports (floorplan density and slack correlation).
-- Layer RC correlation with OpenRCX (`make report-rc`, r17h), and the setup margin of each stage written in the specification and held by `make report-stages`.
+- Constraints for `func` and `shift`, technology set-up, floorplan with the ready-set region at the west end, power grid, scan swap and stitch, placement, clock tree with repair and hold mending, global route with no overflow, detailed route with no marker, the ECO round (threshold swaps for setup and hold, hold buffers with a route of the changed nets only), fill and GDS, rebuilt from a clean clone with `make final` and `make signoff` (run r18).
+- Full sign-off of run r18 (and of r17h before it): SIGNOFF PASS, every group (lock, design, bench, coverage, mutants, goals, equivalence, RTL comparison, gate-level simulation, crossings, structure, constrained, clocks, SDC, exceptions, corners, parasitics, placement, size, macros, grid, electrical, slack, routing, power, IR drop, DRC and LVS), with `signoff/pending` holding only rows of the project's own reports (floorplan density and slack correlation).
+- Layer RC correlation with OpenRCX (`make report-rc`, r17h and r18), and the setup margin of each stage written in the specification and held by `make report-stages` (drawn from r17h, met by r18).
 
 Open:
 - Four mutants survive within the bars: 13, 14, 26 and 92. Mutants 16 (a row bit of the round-robin pointer's group search) and 97 (a carry of the debt check), which survived on r17h's bench, are caught by the directed run, which now checks an idle queue's selection against `DEBT_LIMIT` at every power-of-two estimate and the round-robin order of two queues woken in one cycle.
 - Mutant 13 inverts bit 12 of the snapshot word, which is `pidx`. A restore reads only `fidx` and `issued` from the snapshot, so no output can change. Mutant 26 drops the re-arm term of the park's class-mask guard. A selection at P3 either re-arms or parks, never both, so the term is 0 whenever a park is requested and the mutant changes nothing either. Both were reasoned out and run against the bench, not proved; the sign-off tool's proof did not decide them.
 - Mutants 14 (queue 630 made ready when a park in group 19 turns into a set) and 92 (the doorbell history of the ready set held in reset) change only how often a parked queue is selected without issuing. The interface specifies the group wake but not the number of these selections (Kunene-TXSCH interface, section Shaping), so no test at the ports can catch them.
-- Slack correlation (`slack_correlation` in `signoff/pending`): 13 of the 200 worst endpoints differ from the extracted slack by more than 30 ps (worst -54.7 ps), though setup closes at sign-off (`make report-slack`, r17h). The layer values are within 3% of extraction; the rest comes from global route's estimate of short nets and from the ready set's long nets (`runs/r17h_correlation.rst`). Two attempts have been made, with the kit's RC (r15) and with the correlated RC (r17).
-- The ready-set region at 64% density against 55% for a unit's region, kept as a reviewed exception while detailed routing there is clean (`floorplan_unit_density` in `signoff/pending`).
-- The stage margins were drawn from run r17h, so r17h passes them by construction, and the flow still repairs to 20 ps after the tree and after global route, below them; the ECO round's setup swaps close what loses more.
+- Slack correlation (`slack_correlation` in `signoff/pending`): 12 of the 200 worst endpoints differ from the extracted slack by more than 30 ps (worst -53.3 ps, r18; 13 and -54.7 ps in r17h), though setup closes at sign-off (`make report-slack`). The layer values are within 3% of extraction; the rest comes from global route's estimate of short nets and from the ready set's long nets (`runs/r17h_correlation.rst`). Two attempts have been made, with the kit's RC (r15) and with the correlated RC (r17).
+- The ready-set region at 64% density against 55% for a unit's region (60.7% by the check's measure after global placement, and the register block's corner at 57.1%), kept as a reviewed exception while detailed routing there is clean (`floorplan_unit_density` in `signoff/pending`).
+- The stage margins were drawn from run r17h, and r18 is the only other run held to them. The flow still repairs to 20 ps after the tree and after global route, below the margins, and the ECO round's setup swaps close what loses more (three swaps in r18).
 - The size: about 87,000 placed cells against the requirements' estimate of 50,000, which was made at a window depth of 48.
 - Register files turned so that their pins face north leave 52 of 210 pins without an access point next to the kit's M4 supply bars (`runs/r12_macros_turned.rst`), so the row stays upright.
-- Setup closes with 0.3 ps to spare at SS after routing, against +20 ps after global route: the last picoseconds rest on the correlated RC, and any change to the netlist needs the ECO round's setup swaps.
+- Setup closes with 1.3 ps to spare at SS (r18; 0.3 ps in r17h), against +19.9 ps after global route. Routing alone left r18 at -4.2 ps, so the close rests on the ECO round's setup swaps.
 
 ## Use
 
