@@ -493,6 +493,15 @@ project's own reports. Each fails on a miss unless its key stands in
   200 worst endpoints by the estimate to 30 ps. It splits each difference
   into launch, data and required time, and compares the wire capacitance of
   every routed net by its size.
+- ``scripts/estimate_split.tcl``, ``scripts/estimate_split.py`` and
+  ``scripts/estimate_variants.tcl`` (``make report-estimate``) trace the
+  global-route estimate wire by wire, split its capacitance into routes and
+  the stubs from each pin to its gcell centre, by net size and by position
+  along the block, and time the 200 worst endpoints again on the estimate
+  without stubs and at uniform scales of 0.97 and 1.03. The report fails on
+  a trace line that it cannot read and on a routed net without stubs. The
+  copy of the estimate's SPEF with the stubs in must time as the estimate
+  does, to 0.1 ps.
 - ``scripts/stage_slack.tcl`` and ``scripts/stage_slack.py``
   (``make report-stages``) take every endpoint's setup slack at placement,
   after the tree, after global route and at sign-off, and fail when one of

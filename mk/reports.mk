@@ -6,7 +6,7 @@ REPORTS := $(FLOW_BUILD)/reports/asap7/txsch/base
 FINAL_SPEF := $(RESULTS)/6_final.spef
 PYTHON ?= python3
 
-.PHONY: reports report-rc report-slack report-stages report-cells
+.PHONY: reports report-rc report-slack report-estimate report-stages report-cells
 
 report-rc:
 	$(call need,$(RESULTS)/6_final.odb)
@@ -15,6 +15,21 @@ report-rc:
 report-slack:
 	$(call need,$(RESULTS)/6_final.odb)
 	$(call run_check,correlate_slack,$(RESULTS)/6_final.odb,$(CHECK_SDC) CORNERS=slow CHECK_SPEF=$(FINAL_SPEF))
+
+# The estimate without its pin stubs and at uniform scales, each timed
+# against extraction. The SPEF copies take about 400 MB.
+ESTIMATE_DIR := $(FLOW_BUILD)/estimate
+ESTIMATE_SCALES ?= 0.97 1.03
+report-estimate:
+	$(call need,$(RESULTS)/6_final.odb)
+	rm -rf $(ESTIMATE_DIR)
+	mkdir -p $(ESTIMATE_DIR) $(REPORTS)
+	$(call run_check,estimate_split,$(RESULTS)/6_final.odb,$(CHECK_SDC) CORNERS=slow CHECK_SPEF=$(FINAL_SPEF) ESTIMATE_DIR=$(ESTIMATE_DIR))
+	$(PYTHON) scripts/estimate_split.py --dir $(ESTIMATE_DIR) --report $(REPORTS)/estimate_split.rpt \
+		$(foreach scale,$(ESTIMATE_SCALES),--scale $(scale))
+	$(call run_check,estimate_variants,$(RESULTS)/6_final.odb,$(CHECK_SDC) CORNERS=slow CHECK_SPEF=$(FINAL_SPEF) \
+		ESTIMATE_DIR=$(ESTIMATE_DIR) ESTIMATE_SCALES="$(ESTIMATE_SCALES)" ESTIMATE_REPORT=$(REPORTS)/estimate_variants.rpt)
+	rm -f $(ESTIMATE_DIR)/*.spef
 
 # Setup margin of each stage, in ps, drawn from run r17h (Kunene-TXSCH design
 # plan, section Stage margins). Clock-gate enables have their own at placement.
@@ -49,7 +64,7 @@ report-cells:
 # Every report runs, and the target fails if any does.
 reports:
 	@status=0; \
-	for target in report-rc report-slack report-stages report-cells; do \
+	for target in report-rc report-slack report-estimate report-stages report-cells; do \
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -274,7 +274,7 @@ the cell area with macros.
      - 0
      - 0
      - 87,115 cells (routed)
-     - ``r18_clean_rebuild.rst``
+     - ``r18_clean_rebuild.rst``, ``r18_estimate_split.rst``
 
 Overflow figures are from global routes of placed databases without a tree
 unless stated. DRC is the detailed router's count at its end.

@@ -30,7 +30,7 @@ Run r18 is the frozen RTL (commit 98e7c61) with the flow as it stands, built fro
 | power | | 39.6 mW in the workload, 19.3 mW of it in the register files by their Liberty | sign-off `power`, r18 |
 | static IR drop per rail | within 3% | 1.38% (9.6 mV) worst | sign-off `ir`, r18 |
 | RC correlation | 5% C, 10% R | passes: median C error -1.1% to +2.2% per layer, R +9.3% on M2 and within 4% above (r15 failed at -7.7% to -17.2% C) | `make report-rc`, r18 |
-| slack correlation | 200 worst endpoints within 30 ps | **fails** (pending): 188 of 200 within 30 ps (r17h: 187, r15: 115), mean -4.1 ps, worst -53.3 ps; global route's estimate puts 11.8% more wire capacitance on the routed nets than extraction, 1.87 times on nets under 0.5 fF | `make report-slack`, r18 (cause in `runs/r17h_correlation.rst`) |
+| slack correlation | 200 worst endpoints within 30 ps | **fails** (pending): 188 of 200 within 30 ps (r17h: 187, r15: 115), mean -4.1 ps, worst -53.3 ps; the estimate's pin stubs are 11.9% of its wire capacitance and overstate short nets, while the ready-set region's routes read 7.5 to 8.8% under extraction; without the stubs 124 of 200, at 0.97 and 1.03 times the capacitance 181 and 169 | `make report-slack` and `make report-estimate`, r18 (`runs/r18_estimate_split.rst`) |
 | stage margins | no endpoint loses more than its stage's margin | passes: margins of 105 ps at placement (230 ps for clock-gate enables), 80 ps after the tree and 40 ps after global route, drawn from r17h; r18 loses at most 101.0 (227.0), 73.6 and 34.6 ps | `make report-stages`, r18 |
 | cells | planned 50,000 placed instances | 88,338 synthesized (12,073 flops), 87,115 after routing, before fill and taps (the estimate was made at a window depth of 48) | r18 |
 | line and branch coverage | 90% | 100% and 100% | sign-off `coverage`, r18 |
@@ -58,7 +58,7 @@ Open:
 - Four mutants survive within the bars: 13, 14, 26 and 92. Mutants 16 (a row bit of the round-robin pointer's group search) and 97 (a carry of the debt check), which survived on r17h's bench, are caught by the directed run, which now checks an idle queue's selection against `DEBT_LIMIT` at every power-of-two estimate and the round-robin order of two queues woken in one cycle.
 - Mutant 13 inverts bit 12 of the snapshot word, which is `pidx`. A restore reads only `fidx` and `issued` from the snapshot, so no output can change. Mutant 26 drops the re-arm term of the park's class-mask guard. A selection at P3 either re-arms or parks, never both, so the term is 0 whenever a park is requested and the mutant changes nothing either. Both were reasoned out and run against the bench, not proved; the sign-off tool's proof did not decide them.
 - Mutants 14 (queue 630 made ready when a park in group 19 turns into a set) and 92 (the doorbell history of the ready set held in reset) change only how often a parked queue is selected without issuing. The interface specifies the group wake but not the number of these selections (Kunene-TXSCH interface, section Shaping), so no test at the ports can catch them.
-- Slack correlation (`slack_correlation` in `signoff/pending`): 12 of the 200 worst endpoints differ from the extracted slack by more than 30 ps (worst -53.3 ps, r18; 13 and -54.7 ps in r17h), though setup closes at sign-off (`make report-slack`). The layer values are within 3% of extraction; the rest comes from global route's estimate of short nets and from the ready set's long nets (`runs/r17h_correlation.rst`). Two attempts have been made, with the kit's RC (r15) and with the correlated RC (r17).
+- Slack correlation (`slack_correlation` in `signoff/pending`): 12 of the 200 worst endpoints differ from the extracted slack by more than 30 ps (worst -53.3 ps, r18; 13 and -54.7 ps in r17h), though setup closes at sign-off (`make report-slack`). The layer values are within 3% of extraction. Three attempts have been made: with the kit's RC (r15), with the correlated RC (r17), and a trace of the global-route estimate wire by wire on r18 (`make report-estimate`, `runs/r18_estimate_split.rst`). The trace finds two errors of opposite sign. The stub that the estimator adds from every pin to the centre of its 0.57 um gcell is 11.9% of the estimate and makes the short-net paths east of the ready set pessimistic, and inside the 64% ready-set region the routes read 7.5 to 8.8% under extraction. Without the stubs only 124 endpoints are within 30 ps, and scaling all capacitance by 0.97 or 1.03 gives 181 or 169, so no uniform change of the layer values helps. No setting of the installed router changes the gcell or the stub. A ready-set region at 55% density has not been run.
 - The ready-set region at 64% density against 55% for a unit's region (60.7% by the check's measure after global placement, and the register block's corner at 57.1%), kept as a reviewed exception while detailed routing there is clean (`floorplan_unit_density` in `signoff/pending`).
 - The stage margins were drawn from run r17h, and r18 is the only other run held to them. The flow still repairs to 20 ps after the tree and after global route, below the margins, and the ECO round's setup swaps close what loses more (three swaps in r18).
 - The size: about 87,000 placed cells against the requirements' estimate of 50,000, which was made at a window depth of 48.
@@ -75,6 +75,7 @@ Tools: the installed `signoff` command (the project's sign-off, required), OpenR
 | `make` | the flow from synthesis to the GDS, with the ECO round after detailed routing |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/views` |
 | `make signoff` | the full sign-off run on the final database, then the correlation, stage-margin and cell reports and the scan shift |
+| `make report-estimate` | the global-route estimate split into routes and pin stubs, and the worst endpoints timed without the stubs and at uniform scales |
 | `make report-endpoints` | failing setup endpoints of the placed design by register group |
 | `make model` | the Murphi models, outside CI |
 | `bash scripts/scan_shift.sh [netlist]` | shifts a pattern through every scan chain |
