@@ -68,7 +68,7 @@ in gives the estimate's own slacks, to 0.1 ps::
   above the stub-free estimate (32.8 against 36.1 fF on the BUFx6f's
   13-load net, whose wire delay is 43.9 against 56.9 ps).
 - Scaling all wire capacitance by 0.97 or 1.03 lowers the count to 181 or
-  169. The correlated layer values (``flow/rc.tcl``) are the better
+  169. The correlated layer values (``flow/rc.tcl``) are the best
   choice of the three, and the 5% layer RC target leaves little room either way.
 - With the stubs, the misses are the eleven pessimistic endpoints east of
   the region, where the stubs put the estimate 12 to 29% over extraction
