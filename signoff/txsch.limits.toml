@@ -78,3 +78,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_selections_per_kcycle"   # workload run, steady state
 min = 1000
+
+# OUTLINE, FROM RTL FREEZE
+[[goal]]
+figure = "die_area_um2"                  # 4:1 outline at 48% starting utilization of the frozen RTL, about 351 x 87.8 um
+max = 30850
