@@ -18,8 +18,10 @@ foreach inst [$block getInsts] {
 }
 
 # CORE OUTLINE
-# The starting utilization counts macros and scan flops. The height is a whole
-# number of rows and the width a whole number of sites.
+# The starting utilization counts macros and scan flops. The aspect ratio is
+# the die's, which is the outline that the top sees in the abstract, so the
+# core is a little longer than 4:1 by the margin. The height is a whole number
+# of rows and the width a whole number of sites.
 
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
@@ -31,17 +33,22 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set core_area [expr {($cell_area + $macro_area) / ($::env(UTILIZATION_TARGET) / 100.0)}]
-set core_height [expr {sqrt($core_area / $::env(ASPECT_RATIO))}]
+
+# (core_area / h + 2 m) = ratio (h + 2 m), solved for the core height h
+set ratio $::env(ASPECT_RATIO)
+set margin $::env(CORE_MARGIN)
+set linear [expr {2.0 * $margin * ($ratio - 1.0)}]
+set core_height [expr {(-$linear + sqrt($linear * $linear + 4.0 * $ratio * $core_area)) / (2.0 * $ratio)}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {$core_area / $core_height}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 
-set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-puts [format "core size: cells %.0f um2 with scan flops, macros %.0f um2, core %.2f x %.2f um at %.1f%%" \
+puts [format "core size: cells %.0f um2 with scan flops, macros %.0f um2, core %.2f x %.2f um at %.1f%%, die %.3f x %.3f um (%.3f:1)" \
     $cell_area $macro_area $core_width $core_height \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+    $die_width $die_height [expr {$die_width / $die_height}]]

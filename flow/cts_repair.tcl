@@ -12,6 +12,7 @@ estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/legalize.tcl
 source $::env(FLOW_DIR)/repair_bound.tcl
+set ::env(SETUP_SLACK_MARGIN) $::env(STAGE_MARGIN_CTS)
 repair_timing_helper
 source $::env(FLOW_DIR)/mend_hold.tcl
 source $::env(FLOW_DIR)/slvt_cap.tcl

@@ -10,8 +10,10 @@ set_global_routing_layer_adjustment M4-M7 0.10
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# The repair after global routing is bounded like the one after the tree.
+# The repair after global routing is bounded like the one after the tree, and
+# aims at its own stage margin.
 source $::env(FLOW_DIR)/repair_bound.tcl
+set ::env(SETUP_SLACK_MARGIN) $::env(STAGE_MARGIN_GLOBAL_ROUTE)
 source $::env(FLOW_DIR)/legalize.tcl
 
 # CLOCK NET RULES

@@ -23,7 +23,9 @@ export READY_SET_DENSITY = 0.64
 
 # PLACEMENT
 
+include $(FLOW_DIR)/margins.mk
 export PLACE_DENSITY = 0.55
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/release_region.tcl
 export SCAN_CHAINS = 16

@@ -9,14 +9,14 @@ export SKIP_REPORT_METRICS = 1
 # it is skipped and the hook repairs once the SDC has been read again.
 
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_DIR)/legalize.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 
 # TIMING REPAIR
+# The repairs after placement, the tree and global routing each set
+# SETUP_SLACK_MARGIN to their stage margin (flow/margins.mk). The value here
+# serves the floorplan's repair of the netlist before placement.
 
-# Run r15 lost 62 ps of setup from the repair after global routing to the
-# extracted sign-off, 30 ps of it on average from the flow's estimate. The
-# layer RC is now correlated (rc.tcl), and the repair keeps 20 ps for the rest.
 export SETUP_SLACK_MARGIN = 20
 export REPAIR_MAX_ITERATIONS ?= 200
 export TNS_END_PERCENT ?= 5

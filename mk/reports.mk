@@ -31,12 +31,8 @@ report-estimate:
 		ESTIMATE_DIR=$(ESTIMATE_DIR) ESTIMATE_SCALES="$(ESTIMATE_SCALES)" ESTIMATE_REPORT=$(REPORTS)/estimate_variants.rpt)
 	rm -f $(ESTIMATE_DIR)/*.spef
 
-# Setup margin of each stage, in ps, drawn from run r17h (Kunene-TXSCH design
-# plan, section Stage margins). Clock-gate enables have their own at placement.
-STAGE_MARGIN_PLACE ?= 105
-STAGE_MARGIN_PLACE_GATE ?= 230
-STAGE_MARGIN_CTS ?= 80
-STAGE_MARGIN_GLOBAL_ROUTE ?= 40
+# Setup margin of each stage, in ps, as the flow's repairs aim at them.
+include flow/margins.mk
 
 # One session a database. Clocks are ideal at placement and propagated after.
 report-stages:

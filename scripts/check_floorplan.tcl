@@ -93,8 +93,36 @@ if {abs($starting - $::env(UTILIZATION_TARGET)) > 0.5} {
 if {$utilization > 60.0} {
     fail [format "utilization %.1f%% is over 60%%" $utilization]
 }
-if {abs($aspect - $::env(ASPECT_RATIO)) > 0.1} {
-    fail [format "core aspect %.2f, expected %s" $aspect $::env(ASPECT_RATIO)]
+
+# OUTLINE
+# The die is the outline that the top places, so its aspect is held to half a
+# percent, the most that rounding the core to whole rows can move it. Its area
+# bar is the specification's, read from the limits.
+
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set die_aspect [expr {$die_width / $die_height}]
+set die_area [expr {$die_width * $die_height}]
+set limits_file [file join $::env(PROJECT_ROOT) signoff txsch.limits.toml]
+set die_area_max ""
+if {[file exists $limits_file]} {
+    set record [open $limits_file]
+    set text [read $record]
+    close $record
+    regexp {figure\s*=\s*"die_area_um2"[^\n]*\n\s*max\s*=\s*([0-9.]+)} $text -> die_area_max
+}
+puts [format "die %.3f x %.3f um, aspect %.3f, area %.1f um2 (limit %s)" $die_width $die_height $die_aspect $die_area $die_area_max]
+if {$die_area_max eq ""} {
+    fail "no die_area_um2 limit in $limits_file"
+} elseif {$die_area > $die_area_max} {
+    fail [format "die area %.1f um2 is over the %s um2 limit" $die_area $die_area_max]
+}
+if {abs($die_aspect / $::env(ASPECT_RATIO) - 1.0) > 0.005} {
+    fail [format "die aspect %.3f, expected %s" $die_aspect $::env(ASPECT_RATIO)]
+}
+if {$die_width < $die_height} {
+    fail "the long side of the die is not east-west"
 }
 
 # MACRO ROW
