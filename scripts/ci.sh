@@ -34,14 +34,38 @@ signoff_partial() {
 
 mkdir -p build/ci
 
+# FLOW THROUGH GLOBAL PLACEMENT
+# The flow runs beside the function checks, in a subshell that reports its
+# counts through a file. Global placement gains little past four threads.
+flow_jobs=$(( jobs > 8 ? jobs / 2 : 4 ))
+function_jobs=$jobs
+rm -f build/ci/flow.counts
+(
+    passed=0
+    failed=0
+    failures=""
+    step flow make ci-flow NUM_CORES="$flow_jobs"
+    step early signoff_partial build/ci/early.log run signoff/txsch.toml --early build/flow/results/asap7/txsch/base/3_3_place_gp.odb --out build/ci/early -j "$flow_jobs"
+    echo "$passed $failed $failures" > build/ci/flow.counts
+) > build/ci/flow.log 2>&1 &
+flow_pid=$!
+
 # FUNCTION
-step function signoff_partial build/ci/function.log run signoff/txsch.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j "$jobs"
+step function signoff_partial build/ci/function.log run signoff/txsch.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j "$function_jobs"
 step unit-benches bash tests/unit/run.sh
 step four-state-reset bash scripts/xprop_reset.sh
 
-# FLOW THROUGH GLOBAL PLACEMENT
-step flow make ci-flow NUM_CORES="$jobs"
-step early signoff_partial build/ci/early.log run signoff/txsch.toml --early build/flow/results/asap7/txsch/base/3_3_place_gp.odb --out build/ci/early -j "$jobs"
+wait "$flow_pid"
+cat build/ci/flow.log
+if [ -r build/ci/flow.counts ] && read -r flow_passed flow_failed flow_failures < build/ci/flow.counts; then
+    passed=$((passed + flow_passed))
+    failed=$((failed + flow_failed))
+    failures="$failures $flow_failures"
+else
+    failed=$((failed + 1))
+    failures="$failures flow"
+    echo "ci: the flow branch left no counts"
+fi
 
 if [ "$failed" -ne 0 ]; then
     echo "ci: failed:$failures"
