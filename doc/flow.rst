@@ -41,6 +41,9 @@ content costs nothing.
    * - ``make report-clock``
      - clock arrivals at the registers and register files, one session a
        corner
+   * - ``make report-integration``
+     - the layout tables of the integration notes from a final database
+       (``INTEGRATION_ODB``) of a named run (``INTEGRATION_RUN``)
 
 Constraints
 -----------
@@ -511,6 +514,70 @@ project's own reports. Each fails on a miss unless its key stands in
   SLVT share (at most 32%) and the utilization.
 - ``scripts/scan_shift.sh`` shifts a pattern through every chain of the
   final netlist.
+
+``scripts/integration_tables.tcl`` (``make report-integration``) writes the
+layout tables of the integration notes from a final database, which need not
+be the build's own. Two sessions, one a corner, measure the clock insertion,
+and a third writes the outline, register files, pins by edge, supply pins,
+straps and scan chains. The tables are written only when every one is
+complete. A missing database or SPEF, an interface group or pin edge with no
+pin, a port outside every group, a supply net without M9 pins, a chain that
+does not reach its output and clock figures of another database each fail
+the target.
+
+Production baseline
+-------------------
+
+These parts of the flow are frozen as the production baseline. A change to
+any of them needs a reason from a report or a failing check, and a new
+rebuild from a clean checkout.
+
+- The technology set-up (``flow/tech/setup.tcl``) and the cell lists that it
+  writes from the installed kit: the dont-use list, the synthesis cells and
+  ``cells.mk`` with the clock-tree buffers, the hold buffer, the tie cells and
+  the scan map. ``cells.mk`` also sets the SLVT cap (``SLVT_MAX_PERCENT``) of
+  32% of cells, which ``flow/slvt_cap.tcl`` holds after the tree and after
+  global route. Run r18 ended at 11.5% after routing (10,027 of 87,115 cells).
+- The layer RC of ``flow/rc.tcl``. Each value is the kit's divided by one plus
+  the median error of run r15's routed wire under OpenRCX extraction. Runs
+  r17h and r18 pass the correlation on their own extraction (r18: median
+  capacitance error -1.1% to +2.2% per layer, resistance +9.3% on M2 and
+  within 4% above).
+- The setup margin of each stage (Kunene-TXSCH design plan, section Stage
+  margins), drawn from run r17h and met by run r18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - margin (ps)
+     - largest loss, r17h (ps)
+     - largest loss, r18 (ps)
+   * - placement, register and macro inputs
+     - 105
+     - 100.4
+     - 101.0
+   * - placement, clock-gate enables
+     - 230
+     - 227.8
+     - 227.0
+   * - clock tree
+     - 80
+     - 77.2
+     - 73.6
+   * - global route
+     - 40
+     - 38.4
+     - 34.6
+
+The baseline holds each stage to its margin and leaves the repair target of
+the stage out. In run r19 the repair of each stage is changed to target that
+stage's own margin.
+
+The set-up, the cell lists and the stage hooks must rebuild from a clean
+checkout against the installed kit with no hand edit. The run of record for
+this is r18, which rebuilt the whole flow from a fresh clone with an empty
+build folder (Rebuild from a clean checkout, the record of run r18).
 
 Figures
 -------

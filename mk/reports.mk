@@ -6,7 +6,7 @@ REPORTS := $(FLOW_BUILD)/reports/asap7/txsch/base
 FINAL_SPEF := $(RESULTS)/6_final.spef
 PYTHON ?= python3
 
-.PHONY: reports report-rc report-slack report-estimate report-stages report-cells
+.PHONY: reports report-rc report-slack report-estimate report-stages report-cells report-integration
 
 report-rc:
 	$(call need,$(RESULTS)/6_final.odb)
@@ -56,6 +56,28 @@ UTILIZATION_MAX ?=
 report-cells:
 	$(call need,$(CELLS_ODB))
 	$(call run_check,cell_share,$(CELLS_ODB),$(CHECK_SDC) UTILIZATION_MAX=$(UTILIZATION_MAX))
+
+# Layout tables of the integration notes, from any final database, for
+# example INTEGRATION_ODB=/path/6_final.odb INTEGRATION_RUN=r19. The clock
+# figures come from one session a corner and the tables from a third. The
+# run must be named, so that a table never carries the name of another run.
+INTEGRATION_ODB ?= $(RESULTS)/6_final.odb
+INTEGRATION_SPEF ?= $(patsubst %.odb,%.spef,$(INTEGRATION_ODB))
+INTEGRATION_RUN ?=
+INTEGRATION_DIR := $(FLOW_BUILD)/integration
+INTEGRATION_ARGS = CHECK_SPEF=$(INTEGRATION_SPEF) INTEGRATION_DIR=$(INTEGRATION_DIR) \
+	INTEGRATION_MODE_SDC=$(CURDIR)/flow/constraints/func.sdc
+report-integration:
+	@test -n "$(INTEGRATION_RUN)" || { echo "report-integration: name the run of the database, for example INTEGRATION_RUN=r19"; exit 1; }
+	rm -rf $(INTEGRATION_DIR)
+	mkdir -p $(INTEGRATION_DIR)
+	$(call run_check,integration_tables,$(INTEGRATION_ODB),$(CURDIR)/flow/constraints/txsch.sdc $(INTEGRATION_ARGS) \
+		CORNERS=slow INTEGRATION_STEP=clock RUN_LOG_NAME_STEM=check_integration_clock_slow)
+	$(call run_check,integration_tables,$(INTEGRATION_ODB),$(CURDIR)/flow/constraints/txsch.sdc $(INTEGRATION_ARGS) \
+		CORNERS=fast INTEGRATION_STEP=clock RUN_LOG_NAME_STEM=check_integration_clock_fast)
+	$(call run_check,integration_tables,$(INTEGRATION_ODB),$(CURDIR)/flow/constraints/txsch.sdc $(INTEGRATION_ARGS) \
+		INTEGRATION_STEP=tables INTEGRATION_CORNERS="slow fast" INTEGRATION_RUN=$(INTEGRATION_RUN) \
+		INTEGRATION_RST=$(CURDIR)/doc/integration_tables.rst RUN_LOG_NAME_STEM=check_integration_tables)
 
 # Every report runs, and the target fails if any does.
 reports:

@@ -77,6 +77,7 @@ Tools: the installed `signoff` command (the project's sign-off, required), OpenR
 | `make signoff` | the full sign-off run on the final database, then the correlation, stage-margin and cell reports and the scan shift |
 | `make report-estimate` | the global-route estimate split into routes and pin stubs, and the worst endpoints timed without the stubs and at uniform scales |
 | `make report-endpoints` | failing setup endpoints of the placed design by register group |
+| `make report-integration INTEGRATION_RUN=... [INTEGRATION_ODB=...]` | the layout tables of the integration notes from a final database |
 | `make model` | the Murphi models, outside CI |
 | `bash scripts/scan_shift.sh [netlist]` | shifts a pattern through every scan chain |
 
