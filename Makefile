@@ -187,11 +187,13 @@ views: $(STAMPS)/views.done
 .PHONY: signoff
 signoff: $(STAMPS)/final.done
 	@status=0; \
-	signoff run signoff/txsch.toml --out $(BUILD)/signoff-full -j $(NUM_CORES) || status=1; \
+	signoff run signoff/txsch.toml --out $(BUILD)/signoff-full -j $(NUM_CORES) --record || status=1; \
 	grep -qx PASS $(CHECKS)/eco.result 2>/dev/null || { echo "eco: the ECO round did not pass"; status=1; }; \
 	grep -qx PASS $(CHECKS)/eco_hold.result 2>/dev/null || { echo "eco hold: the hold buffer round did not pass"; status=1; }; \
 	$(MAKE) --no-print-directory reports || status=1; \
 	bash scripts/scan_shift.sh $(RESULTS)/6_final.v || status=1; \
+	bash scripts/xprop_reset.sh || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
 # CHECKS

@@ -337,3 +337,35 @@ Found in verification
      - The interface said that a parked queue is not selected until its class recovers or one of its selections commits. The park mask is kept per group and class, so a recovery also wakes the parked queues of other classes in the same group, which are selected once more and park again, as the plan's Parking and wake-up states. With no count of these selections in the specification, no test can catch a design that makes one more or one fewer (mutants 14 and 92).
      - The interface's Shaping section now states the group wake and that the number of extra selections is not specified. The RTL is unchanged.
      - None. Mutants 14 and 92 stay as survivors within the bars.
+
+Found on the production baseline
+--------------------------------
+
+Run r18 signed off, and its database was then held against the requirements
+once more before the production baseline. Each case below was worked on r18's
+database or reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - high
+     - The requirements ask for a 4:1 outline with the long side east-west. r18's core is 340.25 x 85.05 um (4.00:1), but its die, which is the outline the top reads from the abstract, is 344.574 x 89.370 um (3.86:1), and the floorplan check held only the core's aspect.
+     - The core is sized so that the die holds the aspect, 351.162 x 87.750 um (4.002:1, 30,814 um2) at 48% starting utilization. The floorplan check holds the die's aspect to 0.5%, its long side east-west and its area to the specification's limit. On r18's placed database it fails with ``die aspect 3.856, expected 4``.
+     - ``make check-floorplan`` in CI and in run r19.
+   * - B2
+     - medium
+     - The stage margins (105 ps at placement, 80 ps after the tree, 40 ps after global route) were measured but not repaired to. The flow repaired to 20 ps after the tree and after global route, routing left r18 at -4.2 ps, and three setup swaps of the ECO round took it to +1.3 ps.
+     - Each stage's repair aims at its own margin (``flow/margins.mk``), placement included, so that the routed database meets setup before the ECO round.
+     - Run r19, its stage slack report and the ECO round's counts.
+   * - B3
+     - medium
+     - r17h's worst setup path (``ready_set.pointer_group[10]`` to ``ready_set.ready[839]``, 15 cells) launched 32 ps after its own capture clock. r18 had 41.4 ps of clock skew across the ready-set region at SS against the pick loop's 25 ps allowance, from the builder's stock settings.
+     - Tree settings in ``flow/clock_tree.tcl`` chosen for the region (buffers every 50 um, leaf clusters of 12 within 20 um). ``make report-clock`` prints skew per unit region and at the port registers.
+     - ``make report-clock`` on run r19. On r18's placement the settings gave 26.7 ps in the region against 39.7 ps with the stock tree.

@@ -315,6 +315,23 @@ M7. Before routing, clock wires are estimated with the average of M4 and M5
 (``flow/rc.tcl``), which is about a third of the kit's clock estimate, so the
 tree is not overbuffered.
 
+The pick loop's budget allows 25 ps of skew between the ready set's
+registers (Kunene-TXSCH design plan, section Derived sizes), and that is the
+tree's target there. The port budgets count from the mean arrival at the
+``clk`` registers, so the port registers are held to the same 25 ps either
+side of it where the tree allows. With the builder's stock settings, run r18
+had 41.4 ps of skew across the ready-set region at SS, from the upper levels
+of the tree. The sinks under any one leaf buffer are within 1 ps. The
+settings in ``flow/clock_tree.tcl`` add buffers every 50 um along the
+branches and keep leaf clusters to 12 sinks within 20 um. Built on r18's
+placement and compared with the stock tree on the same placement, they took
+the region's skew from 39.7 to 26.7 ps and the worst setup slack after the
+tree from -87 to -70 ps, while the skew over all ``clk`` registers rose from
+80 to 89 ps. Other settings tried on that placement (leaf clusters alone,
+buffers every 30 or 80 um, more clustering levels) left the region at 28 to
+78 ps. ``make report-clock`` prints the skew of each unit, of the ready set
+inside its region, and of the port registers against the ``clk`` mean.
+
 Every register file's read and write clock comes from its own clock gate
 behind ``txsch_clock_gate``, so the macros hang on the register tree below
 their gates and no separate macro tree is built. Each of these 18 gates drives
@@ -331,13 +348,14 @@ delays count from the mean clock arrival at the registers, which exists only
 once the tree is built, so ``flow/cts_repair.tcl`` sets ``clock_tree_built``,
 reads the flow SDC again (through ``FLOW_SDC``, because the flow unsets
 ``SDC_FILE`` at this stage), and then repairs setup and hold on both corners
-with a setup margin of 20 ps and a hold margin of 10 ps beyond the SDC's 8 ps
-of uncertainty before it legalizes the placement again. A hold margin of
+with the tree's setup margin of 80 ps (Kunene-TXSCH design plan, section Stage
+margins) and a hold margin of 10 ps beyond the SDC's 8 ps of uncertainty
+before it legalizes the placement again. The repair after placement
+(``flow/place_repair.tcl``) aims at 105 ps with ideal clocks, and the one
+after global route at 40 ps. A hold margin of
 20 ps put a buffer on 9,700 scan and data paths that missed it by a
 picosecond or so (run r08), and 5 ps left run r15 12 ps short at FF after
-routing. The setup margin covers what run r15 lost from global route to
-sign-off beyond the wire estimate, which is now correlated (below). Both corners
-carry the register files' Liberty view.
+routing. Both corners carry the register files' Liberty view.
 
 Stitching by location joins scan flops behind differently gated branches,
 whose clocks arrive up to 150 ps apart, and ``repair_timing`` gives up on some

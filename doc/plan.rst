@@ -880,10 +880,14 @@ set's pointer and ready registers, whose long nets in the 64% region
 extract slower than global route estimates them. With the kit's own RC (run r15) the
 losses were 337.9, 156.2 and 83.5 ps.
 
-The flow repairs to 20 ps after the tree and after global route. An
-endpoint between 20 ps and its stage margin can therefore miss after
-routing, and the ECO round's setup swaps on the routed database take it
-back. ``make report-stages`` fails when an endpoint of the 1,000 worst loses
+Each stage's setup repair aims at its own margin: 105 ps after placement,
+with ideal clocks, 80 ps after the tree and 40 ps after global route
+(``flow/margins.mk``). An endpoint that a stage's repair brings to its margin
+is then expected to meet setup on the routed database, and the ECO round
+mends only what detailed routing alone moved. The clock-gate enables are
+repaired to 105 ps at placement and not to their own 230 ps, because their
+clocks are built early by the tree and the tree's repair times them as they
+are. ``make report-stages`` fails when an endpoint of the 1,000 worst loses
 more than its stage margin.
 
 Clocking and floorplan
