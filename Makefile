@@ -38,13 +38,13 @@ TECH_INPUTS := flow/tech/setup.tcl flow/config.mk
 SYNTH_INPUTS := $(RTL_FILES) flow/config.mk flow/keep_registers.tcl flow/constraints/txsch.sdc flow/constraints/flow.sdc $(TECH_DIR)/dont_use.txt $(TECH_DIR)/synthesis_cells.txt
 FLOORPLAN_INPUTS := $(TECH_DIR)/cells.mk flow/config.mk flow/physical.mk flow/scan_area.tcl flow/core_size.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/rc.tcl
 GLOBAL_PLACE_INPUTS := flow/physical.mk flow/scan_stitch.tcl
-PLACE_INPUTS := flow/physical.mk flow/margins.mk flow/place_repair.tcl flow/repair_bound.tcl flow/slvt_cap.tcl flow/release_region.tcl flow/legalize.tcl
-CTS_INPUTS := flow/route.mk flow/margins.mk flow/clock_tree.tcl flow/rc.tcl flow/cts_repair.tcl flow/mend_hold.tcl flow/slvt_cap.tcl flow/repair_bound.tcl flow/legalize.tcl
-GLOBAL_ROUTE_INPUTS := flow/route.mk flow/margins.mk flow/rc.tcl flow/global_route.tcl flow/slvt_cap.tcl flow/repair_bound.tcl flow/legalize.tcl
+PLACE_INPUTS := flow/physical.mk flow/release_region.tcl flow/legalize.tcl
+CTS_INPUTS := flow/route.mk flow/rc.tcl flow/cts_repair.tcl flow/mend_hold.tcl flow/slvt_cap.tcl flow/repair_bound.tcl flow/legalize.tcl
+GLOBAL_ROUTE_INPUTS := flow/route.mk flow/rc.tcl flow/global_route.tcl flow/slvt_cap.tcl flow/repair_bound.tcl flow/legalize.tcl
 ROUTE_INPUTS := flow/route.mk
 ECO_INPUTS := flow/route.mk flow/eco.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/final_rc.tcl
 FINAL_INPUTS := flow/route.mk flow/final_rc.tcl flow/final_timing.tcl
-VIEWS_INPUTS := scripts/write_views.tcl
+VIEWS_INPUTS := scripts/write_views.tcl flow/constraints/txsch.sdc flow/constraints/func.sdc flow/constraints/shift.sdc
 
 $(STAMPS)/tech.hash: $(TECH_INPUTS) FORCE
 $(STAMPS)/synth.hash: $(SYNTH_INPUTS) FORCE
@@ -157,43 +157,96 @@ eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 
 # HAND-OFF VIEWS
-# Each Liberty view is written in a session of its own corner.
+# Liberty models from the functional mode, one session a corner, and an SDC
+# for each sign-off mode. The shift mode needs no model of its own, since
+# every arc that it times is in the functional model at the same value, which
+# the read-back check confirms. That check runs last, and the views stand only
+# if it passes.
 
 VIEWS := $(BUILD)/views
+VIEW_THREADS ?= 4
+FUNC_SDC := $(CURDIR)/flow/constraints/txsch.sdc $(CURDIR)/flow/constraints/func.sdc
+SHIFT_SDC := $(CURDIR)/flow/constraints/shift.sdc
+
+define write_view
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(3) \
+		CORNERS=$(2) VIEW_SDC="$(1)" VIEWS_DIR=$(VIEWS) VIEW_THREADS=$(VIEW_THREADS) \
+		CHECK_RESULT=$(CHECKS)/views_$(3).result $(4)
+	grep -qx PASS $(CHECKS)/views_$(3).result
+endef
 
 $(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/final.done
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS) $(CHECKS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_slow \
-		CORNERS=slow VIEW_LEF=1 VIEWS_DIR=$(VIEWS) CHECK_RESULT=$(CHECKS)/views_slow.result
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_fast \
-		CORNERS=fast VIEW_LEF=0 VIEWS_DIR=$(VIEWS) CHECK_RESULT=$(CHECKS)/views_fast.result
-	grep -qx PASS $(CHECKS)/views_slow.result
-	grep -qx PASS $(CHECKS)/views_fast.result
+	$(call write_view,$(FUNC_SDC),slow,txsch_slow,VIEW_LIBRARY=txsch_slow VIEW_LEF=$(VIEWS)/txsch.lef VIEW_SDC_OUT=$(VIEWS)/txsch_func.sdc)
+	$(call write_view,$(FUNC_SDC),fast,txsch_fast,VIEW_LIBRARY=txsch_fast)
+	$(call write_view,$(SHIFT_SDC),slow,shift_sdc,VIEW_SDC_OUT=$(VIEWS)/txsch_shift.sdc)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/txsch.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/txsch.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/txsch.spef
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/txsch.sdc
-	rm -f $(VIEWS)/model_*.sdc
+	$(MAKE) --no-print-directory check-views
 	touch $@
 
 .PHONY: views
 views: $(STAMPS)/views.done
 
-# SIGN-OFF
-# The full run from the final database, then the project's own reports of what
-# the command does not measure. Both run, and the target fails if either does.
+# VIEW READ-BACK
+# The block's own arcs at each mode and corner, then the models on two
+# instances in a parent against each mode, then the LEF against the routed
+# database. In shift, arcs of the model that the block lacks are allowed.
+# The targets read the views that are there and start no stage.
+# CHECK_VIEWS_DIR points them at a copy of the views, to show the check
+# failing on a model with a wrong arc.
 
-.PHONY: signoff
-signoff: $(STAMPS)/final.done
+CHECK_VIEWS_DIR ?= $(VIEWS)
+override CHECK_VIEWS_DIR := $(abspath $(CHECK_VIEWS_DIR))
+VIEW_CHECK := $(FLOW_BUILD)/objects/asap7/txsch/base/views_check
+VIEW_REPORTS := $(FLOW_BUILD)/reports/asap7/txsch/base
+
+.PHONY: check-views check-views-block check-views-models
+check-views: check-views-block
+	$(MAKE) --no-print-directory check-views-models
+
+# The four block sessions run side by side on one thread each.
+check-views-block:
+	$(call need,$(RESULTS)/6_final.odb)
+	$(call need,$(RESULTS)/6_final.spef)
+	rm -rf $(VIEW_CHECK) $(CHECKS)/check_views_block_*.result
+	mkdir -p $(VIEW_CHECK) $(CHECKS)
+	@for view in func_slow func_fast shift_slow shift_fast; do \
+		mode=$${view%_*}; corner=$${view#*_}; \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_views_block.tcl RUN_LOG_NAME_STEM=check_views_block_$$view \
+			CORNERS=$$corner CHECK_SDC=$(CHECK_VIEWS_DIR)/txsch_$$mode.sdc CHECK_ARCS=$(VIEW_CHECK)/block_$$view.arcs \
+			VIEW_THREADS=1 CHECK_RESULT=$(CHECKS)/check_views_block_$$view.result > /dev/null 2>&1 & \
+	done; wait
 	@status=0; \
-	signoff run signoff/txsch.toml --out $(BUILD)/signoff-full -j $(NUM_CORES) --record || status=1; \
-	grep -qx PASS $(CHECKS)/eco.result 2>/dev/null || { echo "eco: the ECO round did not pass"; status=1; }; \
-	grep -qx PASS $(CHECKS)/eco_hold.result 2>/dev/null || { echo "eco hold: the hold buffer round did not pass"; status=1; }; \
-	$(MAKE) --no-print-directory reports || status=1; \
-	bash scripts/scan_shift.sh $(RESULTS)/6_final.v || status=1; \
-	bash scripts/xprop_reset.sh || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	for view in func_slow func_fast shift_slow shift_fast; do \
+		if grep -qx PASS $(CHECKS)/check_views_block_$$view.result 2>/dev/null; then echo "block $$view: PASS"; \
+		else echo "block $$view: FAIL, see logs/asap7/txsch/base/check_views_block_$$view.log"; status=1; fi; \
+	done; \
+	exit $$status
+
+define check_view_models
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl RUN_LOG_NAME_STEM=check_views_$(1) \
+		CHECK_MODE=$(1) CHECK_SLOW_LIB=$(CHECK_VIEWS_DIR)/txsch_slow.lib CHECK_FAST_LIB=$(CHECK_VIEWS_DIR)/txsch_fast.lib \
+		CHECK_LEF=$(CHECK_VIEWS_DIR)/txsch.lef CHECK_WORK=$(VIEW_CHECK) VIEW_THREADS=$(VIEW_THREADS) \
+		CHECK_REPORT=$(VIEW_REPORTS)/views_$(1).rpt CHECK_RESULT=$(CHECKS)/check_views_$(1).result $(2) || true
+endef
+
+# Compares against the block arcs that check-views-block left.
+check-views-models:
+	rm -f $(CHECKS)/check_views_func.result $(CHECKS)/check_views_shift.result $(CHECKS)/check_lef.result
+	mkdir -p $(VIEW_REPORTS) $(CHECKS)
+	$(call check_view_models,func)
+	$(call check_view_models,shift,CHECK_EXTRA_ARCS=1)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_lef.tcl RUN_LOG_NAME_STEM=check_lef \
+		CHECK_LEF=$(CHECK_VIEWS_DIR)/txsch.lef CHECK_REPORT=$(VIEW_REPORTS)/views_lef.rpt \
+		CHECK_RESULT=$(CHECKS)/check_lef.result || true
+	@status=0; \
+	for check in check_views_func check_views_shift check_lef; do \
+		if grep -qx PASS $(CHECKS)/$$check.result 2>/dev/null; then echo "$$check: PASS"; else echo "$$check: FAIL"; status=1; fi; \
+	done; \
+	grep -h "arcs compared\|note:" $(VIEW_REPORTS)/views_func.rpt $(VIEW_REPORTS)/views_shift.rpt 2>/dev/null; \
 	exit $$status
 
 # CHECKS

@@ -31,8 +31,8 @@ content costs nothing.
    * - ``make final`` (also plain ``make``)
      - extraction, final timing per corner and the GDS
    * - ``make views``
-     - GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC in
-       ``build/views``
+     - GDS, abstract LEF, Liberty per corner, netlist, SPEF and SDC per
+       mode in ``build/views``, then their read-back check
    * - ``make signoff``
      - the full sign-off run on the final database, into
        ``build/signoff-full``
@@ -466,12 +466,111 @@ worst setup and hold slack of each corner to ``6_timing_by_corner.rpt``. The
 GDS is streamed with the register files left empty (``GDS_ALLOW_EMPTY``),
 since the kit has no layout for them.
 
-``make views`` writes the hand-off views into ``build/views``. Each Liberty
-model is written in a session that loads only its own corner, because with
-both loaded the fast model takes the slow clock-to-output. The model is
-written from the final SDC without its driving cells, which the parent
-replaces with its own. The abstract LEF comes from the slow session. The GDS,
-netlist, SPEF and SDC are copies of the final results.
+``make views`` writes the hand-off views into ``build/views``. The GDS,
+netlist and SPEF are copies of the final results.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - view
+     - files
+     - written from
+   * - layout
+     - ``txsch.gds``
+     - the final GDS
+   * - abstract
+     - ``txsch.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - timing model, SS and FF
+     - ``txsch_slow.lib``, ``txsch_fast.lib``
+     - ``write_timing_model``, functional mode
+   * - constraints, functional mode
+     - ``txsch_func.sdc``
+     - ``txsch.sdc`` and ``func.sdc``
+   * - constraints, shift mode
+     - ``txsch_shift.sdc``
+     - ``shift.sdc``
+   * - netlist and parasitics
+     - ``txsch.v``, ``txsch.spef``
+     - the final results
+
+Each Liberty model is written in a session that loads only its own corner,
+because with both loaded the fast model takes the slow clock-to-output. The
+SDC is sourced after the extraction is read, as sign-off reads it, with
+``scan_en`` held at 0 and a source latency of 0. The driving cells are left
+out, because ``write_timing_model`` would count the port driver into every
+arc and the parent has drivers of its own. The tool also sets the port
+delays, loads and derates aside, so the arcs are the block's nominal timing
+at the corner. An input has scalar setup and hold arcs, and an output has
+one clock-to-output table over its load, taken from the late arrival.
+
+Scan shift needs no model of its own. Every arc that the shift mode times,
+on the scan chains and the other ports, is in the functional model at the
+same value, which the read-back check confirms on every run. The functional
+model's only extra arcs are those of the fetch request and grant data
+outputs, which have no clocked path in shift. The parent therefore times
+both of its modes on the same two models.
+
+The SDC views are the sign-off files of each mode with the installed helper
+resolved. Each ``at_mean_arrival`` becomes the register clock pin that it
+picks on the routed block at SS, given as ``-reference_pin``, so the files
+read without the project and hold against the block's netlist.
+
+The read-back check (``make check-views``) is the last step of
+``make views``, and the views stand only if it passes. It times the routed
+block with its SPEF at each mode and corner from the SDC views, without
+drivers, port delays or derates, as the models are written. It then reads
+the LEF and both models into a parent of two ``txsch`` instances, as the NIC
+top reads them, and times every setup and hold arc of an input and every
+clock-to-output arc of an output at the 10 fF budget load. Every arc must
+match the block's within 2 ps on both instances, a quarter of the 8 ps hold
+uncertainty. The check fails on an arc missing on either side, a Liberty
+line that it cannot read and a missing file. In shift, arcs of the model
+that the block lacks are allowed and counted. The check also reports what
+the models leave to the parent: the share of the block's 5% derates in each
+arc, and how far the derated early clock-to-output falls below the model's
+late one.
+
+The LEF is compared with the routed database in the same target. Every pin
+must match in name, direction, use, layer, rectangle and die edge, VDD and
+VSS must be M9 pins exactly on the grid's M9 straps, M1 to M7 must be
+obstructed over the whole core, and no supply wire below M9 may lie outside
+the obstructions.
+
+On run r18's database the LEF matches, and every input arc matches to
+within 0.001 ps, 252 arcs at each corner on each instance. The check fails
+on the clock-to-output arcs, so the views do not stand yet. At 10 fF the
+model reads up to 10.5 ps at SS and 13.1 ps at FF below the block, worst on
+``reg_rdata[8]``, and 296 (SS) and 278 (FF) of the 528 clock-to-output values
+miss by more than 2 ps. ``write_timing_model`` builds each table from the
+arrival with no load on the port and adds the output driver's own delay
+table, so it leaves out the resistance of the block's wire from the driver
+to the pin. With the SDC's load kept, the load is counted twice (34 ps at
+SS), which is why the load is left out. The notes on run r18 give up to
+36.4 ps of derate share at SS (20.7 ps at FF) and a derated early
+clock-to-output up to 56.2 ps (29.5 ps at FF) below the model's.
+
+.. list-table:: View check on run r18
+   :header-rows: 1
+
+   * - corner
+     - arcs on each instance
+     - largest input difference
+     - largest clock-to-output difference
+   * - SS
+     - 384 (252 inputs, 132 outputs)
+     - below 0.001 ps
+     - 10.5 ps (``reg_rdata[8]`` rise)
+   * - FF
+     - 384 (252 inputs, 132 outputs)
+     - below 0.001 ps
+     - 13.1 ps (``reg_rdata[8]`` fall)
+
+``make check-views`` runs the block and the parent sessions and the LEF
+comparison. ``make check-views-models`` repeats the
+second against the block arcs of the last run, and ``CHECK_VIEWS_DIR`` points
+either at a copy of the views. That is how the check is shown failing on a
+model with one arc edited.
 
 Checks
 ------

@@ -1,33 +1,101 @@
-# Timing model of the routed block for the one corner that CORNERS names, and
-# the abstract LEF when VIEW_LEF is set. One corner a session, because with
-# several loaded the fast model takes the slow clock-to-output.
-
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+set_thread_count $::env(VIEW_THREADS)
 
-# The model is read by the parent with its own drivers, so the port drivers
-# of the block's SDC are left out. Kept, they would add to every arc.
-set source [open $::env(RESULTS_DIR)/6_final.sdc]
-set constraints [read $source]
-close $source
-set model_sdc $::env(VIEWS_DIR)/model_$::env(CORNERS).sdc
-set sink [open $model_sdc w]
-foreach line [split $constraints "\n"] {
-    if {![string match set_driving_cell* $line]} {
-        puts $sink $line
-    }
-}
-close $sink
-read_sdc $model_sdc
+# ROUTED BLOCK
+# One corner a session, because with several loaded the fast model takes the
+# slow clock-to-output. The SDC is sourced after the extraction is read, so
+# that the port budgets' reference registers are picked on extracted clock
+# arrivals, as sign-off picks them.
+
+read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
+set ::clock_tree_built 1
+
+# MODE CONSTRAINTS
+# The parent times the model with its own drivers and loads. Kept,
+# write_timing_model counts the port driver into every arc, and the SDC's
+# 10 fF output load into the clock-to-output tables once more on top of
+# their own load axis (34 ps at SS on run r18), so set_driving_cell and
+# set_load are skipped while the mode's SDC is sourced.
+
+foreach command {set_driving_cell set_load} {
+    rename ::$command ::kept_$command
+    proc ::$command {args} {}
+}
+foreach sdc $::env(VIEW_SDC) {
+    source $sdc
+}
+foreach command {set_driving_cell set_load} {
+    rename ::$command {}
+    rename ::kept_$command ::$command
+}
+
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name txsch_$::env(CORNERS) -cell_name txsch $::env(VIEWS_DIR)/txsch_$::env(CORNERS).lib
-if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF)} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/txsch.lef
+# TIMING MODEL
+
+if {[info exists ::env(VIEW_LIBRARY)]} {
+    set library $::env(VIEW_LIBRARY)
+    set liberty $::env(VIEWS_DIR)/$library.lib
+    write_timing_model -library_name $library -cell_name txsch $liberty
+
+    # write_timing_model leaves the area attribute without its semicolon,
+    # which stricter Liberty readers reject.
+    set source [open $liberty]
+    set text [read $source]
+    close $source
+    regsub -line {^(\s*area\s*:\s*[0-9.eE+-]+)\s*$} $text {\1;} text
+    set sink [open $liberty w]
+    puts -nonewline $sink $text
+    close $sink
+}
+
+# ABSTRACT
+
+if {[info exists ::env(VIEW_LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}
+
+# HAND-OFF SDC
+# The mode's files in sign-off order, with the kit-side helper resolved: each
+# at_mean_arrival becomes the register clock pin that it picked here, so the
+# file needs no project path. Any other source or environment lookup stops
+# the view.
+
+if {[info exists ::env(VIEW_SDC_OUT)]} {
+    set chosen {}
+    foreach key [array names ::clock_arrival::chosen] {
+        regexp {^([^,]+),(.*)$} $key -> clock pin
+        dict lappend chosen $clock $pin
+    }
+    set sink [open $::env(VIEW_SDC_OUT) w]
+    foreach sdc $::env(VIEW_SDC) {
+        set source [open $sdc]
+        set lines [split [string trimright [read $source]] "\n"]
+        close $source
+        foreach line $lines {
+            if {[regexp {^\s*source\s+/opt/signoff/sdc\.tcl\s*$} $line]} {
+                continue
+            }
+            while {[regexp {\[at_mean_arrival\s+(\S+)\]} $line -> clock]} {
+                set pins [lsort -unique [dict get $chosen $clock]]
+                if {[llength $pins] != 1} {
+                    error "views: $clock has [llength $pins] reference pins: $pins"
+                }
+                set words "\[list -clock $clock -reference_pin \[get_pins {[lindex $pins 0]}\]\]"
+                set line [string map [list "\[at_mean_arrival $clock\]" $words] $line]
+            }
+            if {[regexp {\msource\M|\$::env|mean_clock_arrival|at_mean_arrival} $line]} {
+                error "views: $sdc needs the project to be read: $line"
+            }
+            puts $sink $line
+        }
+        puts $sink ""
+    }
+    close $sink
 }
 
 set result [open $::env(CHECK_RESULT) w]

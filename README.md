@@ -73,7 +73,7 @@ Tools: the installed `signoff` command (the project's sign-off, required), OpenR
 |---|---|
 | `bash scripts/ci.sh` | the test command: function checks with coverage and mutants, unit benches, four-state reset simulation, flow through global placement with the constraint and floorplan checks, and the early sign-off |
 | `make` | the flow from synthesis to the GDS, with the ECO round after detailed routing |
-| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC in `build/views` |
+| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode in `build/views`, then their read-back check (`make check-views`) |
 | `make signoff` | the full sign-off run on the final database, then the correlation, stage-margin and cell reports and the scan shift |
 | `make report-estimate` | the global-route estimate split into routes and pin stubs, and the worst endpoints timed without the stubs and at uniform scales |
 | `make report-endpoints` | failing setup endpoints of the placed design by register group |
