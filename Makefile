@@ -38,9 +38,9 @@ TECH_INPUTS := flow/tech/setup.tcl flow/config.mk
 SYNTH_INPUTS := $(RTL_FILES) flow/config.mk flow/keep_registers.tcl flow/constraints/txsch.sdc flow/constraints/flow.sdc $(TECH_DIR)/dont_use.txt $(TECH_DIR)/synthesis_cells.txt
 FLOORPLAN_INPUTS := $(TECH_DIR)/cells.mk flow/config.mk flow/physical.mk flow/scan_area.tcl flow/core_size.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/rc.tcl
 GLOBAL_PLACE_INPUTS := flow/physical.mk flow/scan_stitch.tcl
-PLACE_INPUTS := flow/physical.mk flow/release_region.tcl flow/legalize.tcl
-CTS_INPUTS := flow/route.mk flow/rc.tcl flow/cts_repair.tcl flow/mend_hold.tcl flow/slvt_cap.tcl flow/repair_bound.tcl flow/legalize.tcl
-GLOBAL_ROUTE_INPUTS := flow/route.mk flow/rc.tcl flow/global_route.tcl flow/slvt_cap.tcl flow/repair_bound.tcl flow/legalize.tcl
+PLACE_INPUTS := flow/physical.mk flow/margins.mk flow/place_repair.tcl flow/repair_bound.tcl flow/slvt_cap.tcl flow/release_region.tcl flow/legalize.tcl
+CTS_INPUTS := flow/route.mk flow/margins.mk flow/clock_tree.tcl flow/rc.tcl flow/cts_repair.tcl flow/mend_hold.tcl flow/slvt_cap.tcl flow/repair_bound.tcl flow/legalize.tcl
+GLOBAL_ROUTE_INPUTS := flow/route.mk flow/margins.mk flow/rc.tcl flow/global_route.tcl flow/slvt_cap.tcl flow/repair_bound.tcl flow/legalize.tcl
 ROUTE_INPUTS := flow/route.mk
 ECO_INPUTS := flow/route.mk flow/eco.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/final_rc.tcl
 FINAL_INPUTS := flow/route.mk flow/final_rc.tcl flow/final_timing.tcl
@@ -247,6 +247,22 @@ check-views-models:
 		if grep -qx PASS $(CHECKS)/$$check.result 2>/dev/null; then echo "$$check: PASS"; else echo "$$check: FAIL"; status=1; fi; \
 	done; \
 	grep -h "arcs compared\|note:" $(VIEW_REPORTS)/views_func.rpt $(VIEW_REPORTS)/views_shift.rpt 2>/dev/null; \
+	exit $$status
+
+# SIGN-OFF
+# The full run from the final database, then the project's own reports of what
+# the command does not measure. Both run, and the target fails if either does.
+
+.PHONY: signoff
+signoff: $(STAMPS)/final.done
+	@status=0; \
+	signoff run signoff/txsch.toml --out $(BUILD)/signoff-full -j $(NUM_CORES) --record || status=1; \
+	grep -qx PASS $(CHECKS)/eco.result 2>/dev/null || { echo "eco: the ECO round did not pass"; status=1; }; \
+	grep -qx PASS $(CHECKS)/eco_hold.result 2>/dev/null || { echo "eco hold: the hold buffer round did not pass"; status=1; }; \
+	$(MAKE) --no-print-directory reports || status=1; \
+	bash scripts/scan_shift.sh $(RESULTS)/6_final.v || status=1; \
+	bash scripts/xprop_reset.sh || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	exit $$status
 
 # CHECKS
