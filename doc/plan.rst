@@ -890,6 +890,38 @@ clocks are built early by the tree and the tree's repair times them as they
 are. ``make report-stages`` fails when an endpoint of the 1,000 worst loses
 more than its stage margin.
 
+Not every stage reaches its margin. In run r19 the repairs left these
+endpoints short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - endpoints short of the margin
+     - worst (ps)
+     - registers
+   * - placement (105 ps)
+     - 144
+     - 79.6
+     - ``doorbell.write_pidx`` (16), ``commit.charge_select`` (31), ``ready_set.pointer_bits`` (29), ``ready_set.parked`` (31), ``ready_set.ready`` (13), ``ready_set.pick_qid`` (7) and 17 endpoints of eight other registers
+   * - clock tree (80 ps)
+     - 4
+     - 57.9
+     - ``issue.p3_park``, ``issue.p3_pass``, ``issue.p3_issued``, ``commit.charge_bytes``
+   * - global route (40 ps)
+     - 0
+     - 42.4
+     -
+
+At placement the repair works on 5% of the endpoints under the margin
+(``TNS_END_PERCENT``) and stops on the worst when no move gains, so the
+endpoints between the worst and the margin are left as placed. The west
+inputs (``db_pidx`` into ``doorbell.write_pidx``) carry the 640 ps port
+budget through the input buffers and the write enable. After the tree, the
+three P3 registers sit behind the P2 checks, which start at the register
+file's read data (240 ps after the macro clock) and are already in SLVT
+cells, so the repair has no move left on them.
+
 Clocking and floorplan
 ----------------------
 
