@@ -213,9 +213,32 @@ Each of the 32 classes has a token bucket in bytes. A class with ``CLASS_CFG.sha
 
 If a commit leaves the bucket overdrawn, the queue's younger selections are squashed exactly as for a miss, with the committed one kept (it is granted). If the queue has no younger selection, nothing is restored. In both cases the queue is eligible again within 7 cycles of the commit.
 
-A selection that fails the debt or bucket check parks its queue. A parked queue is made eligible again when its class's bucket turns from overdrawn to non-negative, when one of its own selections commits, when the queue is squashed, or on a write of ``DEBT_LIMIT`` or ``CLASS_CFG`` (see Register port). A wake-up that coincides with the failing check is not lost: the queue is then left eligible instead of parked.
+A selection that fails the debt or bucket check parks its queue, and a parked queue is not selected until one of the events below makes it eligible again. Eligibility is one bit per queue. The events that come before the queue's next selection give it one selection between them, and an event in the cycle in which the queue is picked makes it eligible again after that pick. Each eligibility is one selection. If the queue's check still fails, that selection issues nothing and the queue parks again.
 
-Parking is recorded per group of 32 queues (``qid[9:5]``) and class, so a class's recovery makes every parked queue of each group that holds a parked queue of that class eligible, whatever their own class. A queue woken for another class is selected once more, issues nothing if its check still fails, and parks again. These extra selections take pick cycles from other queues, and their number is not specified.
+.. list-table:: Events that make parked queues eligible
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Queues made eligible
+   * - Recovery of class c (its bucket turns from overdrawn to non-negative)
+     - Every parked queue of each group of 32 queues (``qid[9:5]``) in which a queue has parked on class c since the group was last woken, whatever their own class. The record of those groups is cleared. Other groups are left as they are. Recoveries are taken one class per cycle, in round-robin order.
+   * - Write of ``DEBT_LIMIT`` or of any ``CLASS_CFG``, when performed
+     - Every parked queue. The record of every group is cleared.
+   * - Commit of a selection of a parked queue
+     - That queue
+   * - Doorbell or ``QUEUE_CFG`` write with enable set, when performed, and a squash
+     - That queue, parked or not
+   * - Park turned into a set (see below)
+     - The parking queue alone, never another queue of its group
+
+A park adds its class to the record of its group, unless the park is turned into a set or the queue is set in the cycle of the park. Only a wake of the group clears its record, so a group can be woken for a class on which none of its queues is parked any more. A park in a group that is woken in the same cycle for another class stands and enters the record after the clear.
+
+A wake-up that coincides with the failing check is not lost, because the park is then turned into a set and the queue is left eligible instead of parked. This happens when, in the cycle of the park or in one of the two cycles before it, the class of the failing selection was woken for a recovery, every parked queue was woken, or a selection of the queue committed. It also happens when, in one of the two cycles before the park, the queue was set: a doorbell or a ``QUEUE_CFG`` write with enable set was performed for it, a squash restored it, or one of its selections was issued with descriptors left in the ring. A set in the cycle of the park makes the queue eligible by itself. A doorbell performed one or two cycles before the park therefore gives the queue two more selections if the queue is picked again by the cycle of the park, one for the doorbell and one for the park, and one selection otherwise.
+
+The cycles are seen at the ports as follows. A doorbell is performed in the last cycle in which ``db_ready`` is low after its handshake. A selection is picked four cycles before its request is offered on ``fetch_req_valid`` when the request queue is empty, and a selection that fails its check parks its queue in the cycle before the one in which its request would have been offered. Under the conditions of Throughput with busy queues in every bank, every cycle holds one selection, so each selection of a woken queue takes a cycle from the busy queues, and one that issues nothing leaves the request port idle for that cycle. With one busy queue, which is picked again while it is in flight, the same holds while the selections of other queues issue nothing and no two of them of different queues are picked in consecutive cycles.
+
+A reset of ``rst_n`` clears every ready and parked bit, every group's record and the record of recent events, so no event before the reset turns a later park into a set. The record of events starts again in the first cycle after the reset.
 
 Register port
 -------------

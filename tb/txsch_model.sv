@@ -78,6 +78,18 @@ package txsch_model_pkg;
     selection_t tag_table[TAGS];
     longint issue_counter;
 
+    // READY AND PARKED BITS
+    // Kept only for the selections that the bench counts, from the cycles it sees at the ports
+    bit        eligible[QUEUES];
+    bit        parked[QUEUES];
+    bit [31:0] group_classes[32];     // classes parked on in each group since its last wake
+    longint    set_edges[QUEUES][$];
+    longint    commit_edges[QUEUES][$];
+    longint    class_wake_edges[CLASSES][$];
+    longint    all_wake_edges[$];
+    longint    eligible_count[QUEUES];  // times the queue was made eligible
+    longint    turned_sets;
+
     // COUNTERS
     longint requests;
     longint grants;
@@ -125,6 +137,21 @@ package txsch_model_pkg;
       drops_expected = 0;
       squashes_known = 0;
       squash_count_exact = 1'b1;
+      for (int q = 0; q < QUEUES; q++) begin
+        eligible[q] = 1'b0;
+        parked[q] = 1'b0;
+        set_edges[q].delete();
+        commit_edges[q].delete();
+        eligible_count[q] = 0;
+      end
+      for (int g = 0; g < 32; g++) begin
+        group_classes[g] = '0;
+      end
+      for (int c = 0; c < CLASSES; c++) begin
+        class_wake_edges[c].delete();
+      end
+      all_wake_edges.delete();
+      turned_sets = 0;
     endfunction
 
     // CONFIGURATION
@@ -561,6 +588,115 @@ package txsch_model_pkg;
       end
       grants++;
       return 1'b1;
+    endfunction
+
+    // PARKING AND WAKE-UP
+    // Edges are bench cycles. Events of one cycle must be given in the order selections,
+    // sets, commits and wakes, parks, because a set wins over the clear of a pick and a
+    // wake acts on the parked bits from before the park of its cycle.
+
+    function bit seen_between(longint edges[$], longint first, longint last);
+      foreach (edges[i]) begin
+        if (edges[i] >= first && edges[i] <= last) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function void keep_recent(ref longint edges[$]);
+      while (edges.size() > 8) begin
+        void'(edges.pop_front());
+      end
+    endfunction
+
+    function void make_eligible(int qid);
+      if (!eligible[qid]) begin
+        eligible_count[qid]++;
+      end
+      eligible[qid] = 1'b1;
+      parked[qid] = 1'b0;
+    endfunction
+
+    // Doorbell, enable write, re-arm or restore performed
+    function void queue_set(int qid, longint at);
+      set_edges[qid].push_back(at);
+      keep_recent(set_edges[qid]);
+      make_eligible(qid);
+    endfunction
+
+    function void queue_committed(int qid, longint at);
+      commit_edges[qid].push_back(at);
+      keep_recent(commit_edges[qid]);
+      if (parked[qid]) begin
+        make_eligible(qid);
+      end
+    endfunction
+
+    function void wake_group(int group);
+      for (int b = 0; b < 32; b++) begin
+        if (parked[group * 32 + b]) begin
+          make_eligible(group * 32 + b);
+        end
+      end
+      group_classes[group] = '0;
+    endfunction
+
+    // Bucket of the class turned from overdrawn to non-negative
+    function void class_woken(int class_index, longint at);
+      class_wake_edges[class_index].push_back(at);
+      keep_recent(class_wake_edges[class_index]);
+      for (int g = 0; g < 32; g++) begin
+        if (group_classes[g][class_index]) begin
+          wake_group(g);
+        end
+      end
+    endfunction
+
+    // Write of DEBT_LIMIT or of a CLASS_CFG performed
+    function void all_woken(longint at);
+      all_wake_edges.push_back(at);
+      keep_recent(all_wake_edges);
+      for (int g = 0; g < 32; g++) begin
+        wake_group(g);
+      end
+    endfunction
+
+    // Returns 0 for a selection of a queue that was not eligible
+    function bit selected(int qid, longint at);
+      if (!eligible[qid]) begin
+        $sformat(message, "selection of queue %0d in cycle %0d, which was not eligible", qid, at);
+        return 1'b0;
+      end
+      eligible[qid] = 1'b0;
+      return 1'b1;
+    endfunction
+
+    // Park of a selection that failed its debt or bucket check; returns 1 when it is turned into a set
+    function bit park(int qid, int class_index, longint at);
+      if (seen_between(set_edges[qid], at - 2, at - 1)
+          || seen_between(commit_edges[qid], at - 2, at)
+          || seen_between(class_wake_edges[class_index], at - 2, at)
+          || seen_between(all_wake_edges, at - 2, at)) begin
+        make_eligible(qid);
+        turned_sets++;
+        return 1'b1;
+      end
+      // A set of the park's own cycle already left the queue eligible, and the mask bit stays clear
+      if (!seen_between(set_edges[qid], at, at)) begin
+        parked[qid] = 1'b1;
+        group_classes[qid / 32][class_index] = 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    function int eligible_queues();
+      int count;
+      count = 0;
+      for (int q = 0; q < QUEUES; q++) begin
+        count += int'(eligible[q]);
+      end
+      return count;
     endfunction
 
     // QUIESCENCE

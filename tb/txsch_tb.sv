@@ -208,6 +208,22 @@ module txsch_tb;
   int     request_order[$];             // queues of the requests seen while order_log is set
   bit     order_log = 1'b0;
 
+  // SELECTION LEDGER
+  // While ledger_on is set, the busy queues leave no cycle without a pick, so each cycle at the
+  // request port is one selection: of a busy queue, of another queue, or one that issued nothing. A selection leaves four cycles after its pick and parks one cycle before
+  // it would have left, so the model's ready and parked bits are stepped four cycles behind.
+  bit     ledger_on = 1'b0;
+  bit     ledger_busy[1024];
+  int     ledger_refill_class = -1;   // class whose next recovery the ports do not show
+  longint ledger_start = 0;
+  int     ledger_slot[longint];       // queue of the cycle's request, -1 for none
+  int     ledger_park[longint];       // queue that parks in the cycle
+  int     ledger_performed[longint];  // queue of the doorbell performed in the cycle
+  longint ledger_selections = 0;      // selections of queues that are not busy
+  longint ledger_idle = 0;            // of those, the ones that issued nothing
+  longint ledger_requests = 0;
+  int     doorbell_open = -1;
+
   // Completion sent a set number of cycles after the request of one descriptor
   int        trigger_queue = -1;
   bit [15:0] trigger_didx = '0;
@@ -239,6 +255,7 @@ module txsch_tb;
     last_request_stalled = 1'b0;
     last_grant_stalled = 1'b0;
     doorbell_stall = 0;
+    doorbell_open = -1;
   endfunction
 
   // The doorbell bound gives one more cycle for each restore of the bank that falls in the wait.
@@ -322,7 +339,15 @@ module txsch_tb;
     end
 
     // Doorbell
+    // It is performed in the last cycle of db_ready low after its handshake
+    if (doorbell_open >= 0 && db_ready === 1'b1) begin
+      if (ledger_on) begin
+        ledger_performed[cycle - 1] = doorbell_open;
+      end
+      doorbell_open = -1;
+    end
     if (db_valid && db_ready) begin
+      doorbell_open = int'(db_qid);
       model.doorbell(int'(db_qid), db_pidx);
       doorbell_edge[db_qid] = cycle;
       void'(doorbell_fifo.pop_front());
@@ -382,11 +407,85 @@ module txsch_tb;
       end
     end
 
+    if (ledger_on) begin
+      ledger_slot[cycle] = (fetch_req_valid && fetch_req_ready) ? int'(fetch_req_data[15:6]) : -1;
+      if (cycle - 4 >= ledger_start) begin
+        ledger_step(cycle - 4);
+      end
+    end
+
     last_request_stalled = fetch_req_valid && !fetch_req_ready;
     last_request_data = fetch_req_data;
     last_grant_stalled = grant_valid && !grant_ready;
     last_grant_data = grant_data;
     cycle++;
+  endfunction
+
+  function automatic bit class_closed(int class_index);
+    return model.class_ever_shaped[class_index] && model.class_rate_zero[class_index] && model.class_charged[class_index];
+  endfunction
+
+  // Eligible queue that an idle cycle belongs to: one that cannot issue, else any
+  function automatic int ledger_idle_queue();
+    int fallback;
+    fallback = -1;
+    for (int q = 0; q < 1024; q++) begin
+      if (model.eligible[q] && !ledger_busy[q]) begin
+        if (!model.queue_enable[q] || model.pidx[q] == model.fetch_next[q] || class_closed(int'(model.queue_class[q]))) begin
+          return q;
+        end
+        if (fallback < 0) begin
+          fallback = q;
+        end
+      end
+    end
+    return fallback;
+  endfunction
+
+  // Selection picked in the cycle, doorbell performed in it, then the park of the cycle
+  function automatic void ledger_step(longint at);
+    int slot;
+    int qid;
+    int park_qid;
+
+    slot = ledger_slot[at + 4];
+    if (slot < 0 || !ledger_busy[slot]) begin
+      qid = slot >= 0 ? slot : ledger_idle_queue();
+      // The recovery is taken to come in the cycle before the first selection that nothing else explains
+      if ((qid < 0 || !model.eligible[qid]) && ledger_refill_class >= 0) begin
+        model.class_woken(ledger_refill_class, at - 1);
+        ledger_refill_class = -1;
+        qid = slot >= 0 ? slot : ledger_idle_queue();
+      end
+      if (qid < 0) begin
+        fail($sformatf("cycle %0d carries no request and no queue is eligible", at + 4));
+        return;
+      end
+      if (!model.selected(qid, at)) begin
+        fail(model.message);
+        return;
+      end
+      ledger_selections++;
+      if (slot >= 0) begin
+        ledger_requests++;
+      end
+      else begin
+        ledger_idle++;
+        // A selection that finds its ring empty or its queue disabled does not park
+        if (model.queue_enable[qid] && model.pidx[qid] != model.fetch_next[qid]) begin
+          ledger_park[at + 3] = qid;
+        end
+      end
+    end
+
+    if (ledger_performed.exists(at)) begin
+      model.queue_set(ledger_performed[at], at);
+    end
+
+    if (ledger_park.exists(at)) begin
+      park_qid = ledger_park[at];
+      void'(model.park(park_qid, int'(model.queue_class[park_qid]), at));
+    end
   endfunction
 
   function automatic bit [15:0] pick_length(bit [9:0] qid);
@@ -1435,6 +1534,171 @@ module txsch_tb;
     return total;
   endfunction
 
+  task automatic wait_performed(input string what);
+    int waited;
+    waited = 0;
+    while (doorbell_fifo.size() != 0 || doorbell_open >= 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 100) begin
+        fail($sformatf("doorbell %s not performed within 100 cycles", what));
+      end
+    end
+  endtask
+
+  // Round-robin order selects a queue made eligible within one round of at most 14 ready queues,
+  // so none may be left eligible after 40 quiet cycles.
+  task automatic ledger_settled(input string what);
+    for (int q = 0; q < 1024; q++) begin
+      if (model.eligible[q] && !ledger_busy[q]) begin
+        fail($sformatf("queue %0d made eligible and not selected within 40 cycles %s", q, what));
+      end
+    end
+  endtask
+
+  // Selections of parked queues, counted cycle by cycle against the model
+  // Group wake: queues 0x300 to 0x307 are busy, one in each bank. Queues 0x268, 0x26d and 0x272 of
+  // group 19 and 0x28c of group 20 park on class 12, which never refills, and queue 0x27c of
+  // group 19 parks on class 13, whose recovery must wake group 19 alone.
+  // Doorbell history: queue 0x301 alone is busy and picked again every cycle, so queue 0x263 of
+  // group 19, parked on class 12, is picked in the cycle after each set. It takes two doorbells,
+  // the second 2 to 9 cycles after the first is performed, which sweeps the second across the
+  // park of the first. A busy queue in every bank would delay that pick by its round-robin turn.
+  // Queue 630 of group 19 stays disabled.
+  task automatic shaping_parked_selections();
+    int doorbelled;
+    int refill;
+    int closed[$];
+    longint first;
+    longint predicted;
+    longint turned_first;
+    int waited;
+
+    doorbelled = 12'h263;
+    refill = 12'h27c;
+    closed = '{12'h268, 12'h26d, 12'h272, 12'h28c};
+    set_quiet_traffic();
+    latency_min = 16;
+    latency_max = 16;
+    set_class(12, 1'b1, 1, 0, 0);
+    set_class(13, 1'b1, 1, 32, 32);
+    set_queue(doorbelled, 1'b1, 12);
+    queue_length[doorbelled] = 16'd200;
+    foreach (closed[i]) begin
+      set_queue(closed[i], 1'b1, 12);
+      queue_length[closed[i]] = 16'd200;
+    end
+    set_queue(refill, 1'b1, 13);
+
+    // Overdraw both classes
+    // Class 13 starts from its burst of 32 bytes, so a 600-byte charge recovers after 18 refills, at 8 bytes.
+    queue_length[refill] = 16'd600;
+    post_more(doorbelled, 1);
+    post_more(refill, 1);
+    wait_granted(doorbelled, 300, "charging class 12");
+    wait_granted(refill, 300, "charging class 13");
+    wait_cycles(40);
+    for (int b = 0; b < 8; b++) begin
+      ledger_busy[12'h300 + b] = 1'b1;
+      post_more(12'h300 + b, b == 1 ? 1600 : 150);
+    end
+    wait_doorbells();
+    wait_cycles(40);
+
+    ledger_slot.delete();
+    ledger_park.delete();
+    ledger_performed.delete();
+    ledger_selections = 0;
+    ledger_idle = 0;
+    ledger_requests = 0;
+    turned_first = model.turned_sets;
+    ledger_start = cycle;
+    ledger_on = 1'b1;
+
+    // Parks on class 12
+    foreach (closed[i]) begin
+      post_more(closed[i], 1);
+      wait_performed("of a queue on class 12");
+      wait_cycles(12);
+    end
+    wait_cycles(40);
+    ledger_settled("after its park on class 12");
+
+    // Park on class 13 and its recovery
+    // The 8-byte descriptor leaves the class at 0 or above, so its commit restores nothing.
+    queue_length[refill] = 16'd8;
+    ledger_refill_class = 13;
+    first = queue_request_count[refill];
+    post_more(refill, 1);
+    waited = 0;
+    while (queue_request_count[refill] == first) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 1500) begin
+        fail($sformatf("queue %0d not selected within 1500 cycles of its park on class 13", refill));
+      end
+    end
+    wait_granted(refill, 100, "after the recovery of class 13");
+    wait_cycles(40);
+    ledger_settled("after the recovery of class 13");
+    if (ledger_refill_class >= 0) begin
+      fail("class 13 recovered with no selection to show it");
+    end
+
+    // Busy queue 0x301 alone
+    // The ledger pauses while the other seven drain, because their last selections can be picked
+    // again and find the ring empty.
+    ledger_on = 1'b0;
+    for (int b = 0; b < 8; b++) begin
+      if (b != 1) begin
+        ledger_busy[12'h300 + b] = 1'b0;
+        wait_granted(12'h300 + b, 1500, "draining beside queue 0x301");
+      end
+    end
+    wait_cycles(40);
+    ledger_start = cycle;
+    ledger_on = 1'b1;
+
+    // Two doorbells about the park of the first
+    for (int k = 0; k < 8; k++) begin
+      post_more(doorbelled, 1);
+      if (k != 0) begin
+        wait_performed("of the parked queue");
+        wait_cycles(k - 1);
+      end
+      post_more(doorbelled, 1);
+      wait_performed("of the parked queue");
+      wait_cycles(40);
+      ledger_settled($sformatf("after two doorbells %0d cycles apart", k + 2));
+    end
+    ledger_on = 1'b0;
+    ledger_busy[12'h301] = 1'b0;
+
+    // Every queue made eligible was selected once for it, and nothing else took a cycle
+    predicted = 0;
+    for (int q = 0; q < 1024; q++) begin
+      predicted += model.eligible_count[q];
+      if (model.eligible[q]) begin
+        fail($sformatf("queue %0d made eligible but not selected (%0d selections of parked queues seen)", q, ledger_selections));
+      end
+    end
+    $display("FIGURE parked_selections %0d", ledger_selections);
+    $display("FIGURE parked_idle_selections %0d", ledger_idle);
+    $display("FIGURE parks_turned_into_sets %0d", model.turned_sets - turned_first);
+    if (ledger_selections != predicted || ledger_idle != predicted - ledger_requests) begin
+      fail($sformatf("%0d selections of parked queues, %0d of them idle, where the model gives %0d and %0d", ledger_selections, ledger_idle, predicted, predicted - ledger_requests));
+    end
+    if (model.turned_sets == turned_first) begin
+      fail("no park of queue 0x263 met a doorbell in the two cycles before it");
+    end
+
+    // Open both classes and drain
+    set_class(12, 1'b1, 1, 65535, 65535);
+    set_class(13, 1'b1, 1, 65535, 65535);
+    wait_drained(4000);
+    check_counters();
+  endtask
+
   // Shaping: an overdrawn class of many queues, a refilling class and unshaped queues
   task automatic test_shaping();
     int stalled[$];
@@ -1696,6 +1960,8 @@ module txsch_tb;
     topup_queues.delete();
     wait_drained(1000);
     check_counters();
+
+    shaping_parked_selections();
   endtask
 
   // Registers, enables, few busy queues, bad completions and back-pressure

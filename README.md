@@ -8,7 +8,7 @@ The picture is the routed and filled database of run r18 (RTL of commit 98e7c61,
 
 **On run r18, `signoff run signoff/txsch.toml` reads SIGNOFF PASS, 29 groups passed, no sign-off item pending.** Run r18 is the whole flow from a fresh clone with an empty build folder (`make final`, then `make signoff`, 12 threads), through detailed routing with no violation and the ECO round on the routed database (three setup swaps, one hold swap and one routed hold buffer). Setup closes at SS with 1.3 ps to spare and hold at FF with 0.7 ps; routing, DRC, LVS, the comparison with the RTL, electrical limits, power and IR drop pass. The hand-off views (GDS, LEF, slow and fast Liberty, netlist, SPEF, SDC) come from `make views` on the same database. The earlier run r17h, with the same RTL and flow, also passed.
 
-One of the project's own reports still misses its target: the pre-route slack of 12 of the 200 worst endpoints is more than 30 ps from the extracted slack (`slack_correlation` in `signoff/pending`). The requirements count the block as signed off only when the command passes and the project's own scripts pass as well, so it is not signed off in full. Also open: four surviving mutants (two of which cannot change an output), the ready-set region's density against the 55% target of the project's floorplan check, and the cell count against the requirements' estimate; see the end of this page.
+One of the project's own reports still misses its target: the pre-route slack of 12 of the 200 worst endpoints is more than 30 ps from the extracted slack (`slack_correlation` in `signoff/pending`). The requirements count the block as signed off only when the command passes and the project's own scripts pass as well, so it is not signed off in full. Also open: two surviving mutants, neither of which can change an output, the ready-set region's density against the 55% target of the project's floorplan check, and the cell count against the requirements' estimate; see the end of this page.
 
 ## Targets and results
 
@@ -34,7 +34,7 @@ Run r18 is the frozen RTL (commit 98e7c61) with the flow as it stands, built fro
 | stage margins | no endpoint loses more than its stage's margin | passes: margins of 105 ps at placement (230 ps for clock-gate enables), 80 ps after the tree and 40 ps after global route, drawn from r17h; r18 loses at most 101.0 (227.0), 73.6 and 34.6 ps | `make report-stages`, r18 |
 | cells | planned 50,000 placed instances | 88,338 synthesized (12,073 flops), 87,115 after routing, before fill and taps (the estimate was made at a window depth of 48) | r18 |
 | line and branch coverage | 90% | 100% and 100% | sign-off `coverage`, r18 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 in control (r17h's bench: 26 and 18) | sign-off `mutants`, r18, with the directed debt and round-robin cases of commit 8d55a74 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control with the counted selections of parked queues in `test=shaping` (r18: 27 and 19, r17h's bench: 26 and 18) | sign-off `mutants` on the RTL, `--only mutants`; r18 with the directed debt and round-robin cases of commit 8d55a74 |
 | protocol models | pass | pass (`make model`, 350 s, bounds 16 and 15 cycles) | 84c4e02 |
 | scan shift through all 16 chains | no wrong bit | pass on the final netlist | `scripts/scan_shift.sh` in `make signoff`, r18 `6_final.v` (135 s) |
 | gate-level simulation, equivalence, crossings, structure, grid, macros, placement | pass | pass | sign-off, r18 |
@@ -55,9 +55,9 @@ Closed:
 - Layer RC correlation with OpenRCX (`make report-rc`, r17h and r18), and the setup margin of each stage written in the specification and held by `make report-stages` (drawn from r17h, met by r18).
 
 Open:
-- Four mutants survive within the bars: 13, 14, 26 and 92. Mutants 16 (a row bit of the round-robin pointer's group search) and 97 (a carry of the debt check), which survived on r17h's bench, are caught by the directed run, which now checks an idle queue's selection against `DEBT_LIMIT` at every power-of-two estimate and the round-robin order of two queues woken in one cycle.
+- Two mutants survive within the bars: 13 and 26. Mutants 16 (a row bit of the round-robin pointer's group search) and 97 (a carry of the debt check), which survived on r17h's bench, are caught by the directed run, which now checks an idle queue's selection against `DEBT_LIMIT` at every power-of-two estimate and the round-robin order of two queues woken in one cycle.
 - Mutant 13 inverts bit 12 of the snapshot word, which is `pidx`. A restore reads only `fidx` and `issued` from the snapshot, so no output can change. Mutant 26 drops the re-arm term of the park's class-mask guard. A selection at P3 either re-arms or parks, never both, so the term is 0 whenever a park is requested and the mutant changes nothing either. Both were reasoned out and run against the bench, not proved; the sign-off tool's proof did not decide them.
-- Mutants 14 (queue 630 made ready when a park in group 19 turns into a set) and 92 (the doorbell history of the ready set held in reset) change only how often a parked queue is selected without issuing. The interface specifies the group wake but not the number of these selections (Kunene-TXSCH interface, section Shaping), so no test at the ports can catch them.
+- Mutants 14 (queue 630 made ready when a park in group 19 turns into a set) and 92 (the doorbell history of the ready set held in reset), which survived on r18's bench, change only how often a parked queue is selected without issuing. The interface now states the wake rule exactly, with the cycles as the ports show them (Kunene-TXSCH interface, section Shaping). The model keeps the ready and parked bits by that rule, and `test=shaping` counts every selection of a parked queue against it, cycle by cycle: a class recovery that must wake group 19 alone, and two doorbells of a parked queue of group 19 swept across the park of the first. Both mutants fail that count. The new case has been run on the RTL only, and its gate-level simulation waits for the next full sign-off run.
 - Slack correlation (`slack_correlation` in `signoff/pending`): 12 of the 200 worst endpoints differ from the extracted slack by more than 30 ps (worst -53.3 ps, r18; 13 and -54.7 ps in r17h), though setup closes at sign-off (`make report-slack`). The layer values are within 3% of extraction. Three attempts have been made: with the kit's RC (r15), with the correlated RC (r17), and a trace of the global-route estimate wire by wire on r18 (`make report-estimate`, `runs/r18_estimate_split.rst`). The trace finds two errors of opposite sign. The stub that the estimator adds from every pin to the centre of its 0.57 um gcell is 11.9% of the estimate and makes the short-net paths east of the ready set pessimistic, and inside the 64% ready-set region the routes read 7.5 to 8.8% under extraction. Without the stubs only 124 endpoints are within 30 ps, and scaling all capacitance by 0.97 or 1.03 gives 181 or 169, so no uniform change of the layer values helps. No setting of the installed router changes the gcell or the stub. A ready-set region at 55% density has not been run.
 - The ready-set region at 64% density against 55% for a unit's region (60.7% by the check's measure after global placement, and the register block's corner at 57.1%), kept as a reviewed exception while detailed routing there is clean (`floorplan_unit_density` in `signoff/pending`).
 - The stage margins were drawn from run r17h, and r18 is the only other run held to them. The flow still repairs to 20 ps after the tree and after global route, below the margins, and the ECO round's setup swaps close what loses more (three swaps in r18).
