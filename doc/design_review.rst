@@ -336,7 +336,7 @@ Found in verification
      - low
      - The interface said that a parked queue is not selected until its class recovers or one of its selections commits. The park mask is kept per group and class, so a recovery also wakes the parked queues of other classes in the same group, which are selected once more and park again, as the plan's Parking and wake-up states. With no count of these selections in the specification, no test can catch a design that makes one more or one fewer (mutants 14 and 92).
      - The interface's Shaping section now states the group wake and that the number of extra selections is not specified. The RTL is unchanged.
-     - None. Mutants 14 and 92 stay as survivors within the bars.
+     - Finding B4 below, which states the number of these selections and counts them.
 
 Found on the production baseline
 --------------------------------
@@ -369,3 +369,8 @@ database or reports.
      - r17h's worst setup path (``ready_set.pointer_group[10]`` to ``ready_set.ready[839]``, 15 cells) launched 32 ps after its own capture clock. r18 had 41.4 ps of clock skew across the ready-set region at SS against the pick loop's 25 ps allowance, from the builder's stock settings.
      - Tree settings in ``flow/clock_tree.tcl`` chosen for the region (buffers every 50 um, leaf clusters of 12 within 20 um). ``make report-clock`` prints skew per unit region and at the port registers.
      - ``make report-clock`` on run r19. On r18's placement the settings gave 26.7 ps in the region against 39.7 ps with the stock tree.
+   * - B4
+     - low
+     - Surviving mutants 14 and 92. Queue 611 of group 19 is parked on class 12, which never refills, while queue 769 alone is busy and picked again every cycle. Two doorbells for queue 611 are performed two cycles apart. The first makes the queue eligible, its pick fails the bucket check and parks it, and the second is performed two cycles before that park. The design turns the park into a set, so the queue is selected three times and each selection issues nothing. With the ready set's doorbell history held in reset (mutant 92) the park stands and the queue is selected twice. With bit 22 of the park decode stuck at 1 (mutant 14) the turned park also makes the disabled queue 630 eligible, and one more cycle is taken from queue 769 with no request. The interface left the number of these selections open, so no check counted them.
+     - The interface's Shaping section states the wake rule: the queues that each event makes eligible (every parked queue of the groups that recorded the recovered class, the parking queue alone for a park turned into a set), the two cycles of recent events that turn a park into a set, the clear of that record by ``rst_n``, and how the cycles are seen at ``db_ready`` and the request port. The testbench's model keeps the ready and parked bits and the group records by that rule. The RTL is unchanged.
+     - Bench run ``test=shaping``: every selection of a parked queue is counted against the model, exactly, through a recovery of class 13 that must wake group 19 alone and through two doorbells of a parked queue 2 to 9 cycles apart. Sign-off ``mutants``: both mutants fail that run (28 of 30 and 20 of 20 caught).
