@@ -36,8 +36,9 @@ mkdir -p build/ci
 
 # FLOW THROUGH GLOBAL PLACEMENT
 # The flow runs beside the function checks, in a subshell that reports its
-# counts through a file. Global placement gains little past four threads.
-flow_jobs=$(( jobs > 8 ? jobs / 2 : 4 ))
+# counts through a file. Both take the whole count, because the benches
+# leave cores idle while global placement runs.
+flow_jobs=$jobs
 function_jobs=$jobs
 rm -f build/ci/flow.counts
 (
