@@ -44,7 +44,7 @@ GLOBAL_ROUTE_INPUTS := flow/route.mk flow/margins.mk flow/rc.tcl flow/global_rou
 ROUTE_INPUTS := flow/route.mk
 ECO_INPUTS := flow/route.mk flow/eco.tcl flow/eco_apply.tcl flow/eco_hold.tcl flow/final_rc.tcl
 FINAL_INPUTS := flow/route.mk flow/final_rc.tcl flow/final_timing.tcl
-VIEWS_INPUTS := scripts/write_views.tcl flow/constraints/txsch.sdc flow/constraints/func.sdc flow/constraints/shift.sdc
+VIEWS_INPUTS := scripts/write_views.tcl scripts/check_views_block.tcl scripts/view_arcs.tcl scripts/correct_output_arcs.py flow/constraints/txsch.sdc flow/constraints/func.sdc flow/constraints/shift.sdc
 
 $(STAMPS)/tech.hash: $(TECH_INPUTS) FORCE
 $(STAMPS)/synth.hash: $(SYNTH_INPUTS) FORCE
@@ -164,23 +164,41 @@ final: $(STAMPS)/final.done
 # if it passes.
 
 VIEWS := $(BUILD)/views
+VIEW_MODELS := $(FLOW_BUILD)/objects/asap7/txsch/base/views_models
+VIEW_REPORTS := $(FLOW_BUILD)/reports/asap7/txsch/base
 VIEW_THREADS ?= 4
 FUNC_SDC := $(CURDIR)/flow/constraints/txsch.sdc $(CURDIR)/flow/constraints/func.sdc
 SHIFT_SDC := $(CURDIR)/flow/constraints/shift.sdc
 
 define write_view
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$(3) \
-		CORNERS=$(2) VIEW_SDC="$(1)" VIEWS_DIR=$(VIEWS) VIEW_THREADS=$(VIEW_THREADS) \
+		CORNERS=$(2) VIEW_SDC="$(1)" VIEW_THREADS=$(VIEW_THREADS) \
 		CHECK_RESULT=$(CHECKS)/views_$(3).result $(4)
 	grep -qx PASS $(CHECKS)/views_$(3).result
 endef
 
+# write_timing_model leaves the block's wire from each output driver to its
+# pin out of the clock-to-output tables, so the models are written aside and
+# reach the views only once their tables are shifted onto the block's own
+# arrivals at the port load, timed as the read-back check times them.
+define correct_view
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_views_block.tcl RUN_LOG_NAME_STEM=views_block_$(1) \
+		CORNERS=$(1) CHECK_SDC=$(VIEWS)/txsch_func.sdc CHECK_ARCS=$(VIEW_MODELS)/block_func_$(1).arcs \
+		VIEW_THREADS=$(VIEW_THREADS) CHECK_RESULT=$(CHECKS)/views_block_$(1).result
+	grep -qx PASS $(CHECKS)/views_block_$(1).result
+	python3 scripts/correct_output_arcs.py --liberty $(VIEW_MODELS)/txsch_$(1).lib \
+		--block-arcs $(VIEW_MODELS)/block_func_$(1).arcs --sdc $(VIEWS)/txsch_func.sdc \
+		--output $(VIEWS)/txsch_$(1).lib --report $(VIEW_REPORTS)/views_correction_$(1).rpt
+endef
+
 $(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/final.done
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS) $(CHECKS)
-	$(call write_view,$(FUNC_SDC),slow,txsch_slow,VIEW_LIBRARY=txsch_slow VIEW_LEF=$(VIEWS)/txsch.lef VIEW_SDC_OUT=$(VIEWS)/txsch_func.sdc)
-	$(call write_view,$(FUNC_SDC),fast,txsch_fast,VIEW_LIBRARY=txsch_fast)
+	rm -rf $(VIEWS) $(VIEW_MODELS) $(CHECKS)/views_block_*.result
+	mkdir -p $(VIEWS) $(VIEW_MODELS) $(VIEW_REPORTS) $(CHECKS)
+	$(call write_view,$(FUNC_SDC),slow,txsch_slow,VIEW_LIBRARY=txsch_slow VIEW_LIBERTY=$(VIEW_MODELS)/txsch_slow.lib VIEW_LEF=$(VIEWS)/txsch.lef VIEW_SDC_OUT=$(VIEWS)/txsch_func.sdc)
+	$(call write_view,$(FUNC_SDC),fast,txsch_fast,VIEW_LIBRARY=txsch_fast VIEW_LIBERTY=$(VIEW_MODELS)/txsch_fast.lib)
 	$(call write_view,$(SHIFT_SDC),slow,shift_sdc,VIEW_SDC_OUT=$(VIEWS)/txsch_shift.sdc)
+	$(call correct_view,slow)
+	$(call correct_view,fast)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/txsch.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/txsch.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/txsch.spef
@@ -201,7 +219,6 @@ views: $(STAMPS)/views.done
 CHECK_VIEWS_DIR ?= $(VIEWS)
 override CHECK_VIEWS_DIR := $(abspath $(CHECK_VIEWS_DIR))
 VIEW_CHECK := $(FLOW_BUILD)/objects/asap7/txsch/base/views_check
-VIEW_REPORTS := $(FLOW_BUILD)/reports/asap7/txsch/base
 
 .PHONY: check-views check-views-block check-views-models
 check-views: check-views-block
@@ -246,7 +263,7 @@ check-views-models:
 	for check in check_views_func check_views_shift check_lef; do \
 		if grep -qx PASS $(CHECKS)/$$check.result 2>/dev/null; then echo "$$check: PASS"; else echo "$$check: FAIL"; status=1; fi; \
 	done; \
-	grep -h "arcs compared\|note:" $(VIEW_REPORTS)/views_func.rpt $(VIEW_REPORTS)/views_shift.rpt 2>/dev/null; \
+	grep -h "compared\|note:" $(VIEW_REPORTS)/views_func.rpt $(VIEW_REPORTS)/views_shift.rpt 2>/dev/null; \
 	exit $$status
 
 # SIGN-OFF

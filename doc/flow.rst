@@ -480,10 +480,10 @@ netlist and SPEF are copies of the final results.
      - the final GDS
    * - abstract
      - ``txsch.lef``
-     - ``write_abstract_lef -bloat_occupied_layers``
+     - ``write_abstract_lef -bloat_occupied_layers``, with ``SYMMETRY X Y``
    * - timing model, SS and FF
      - ``txsch_slow.lib``, ``txsch_fast.lib``
-     - ``write_timing_model``, functional mode
+     - ``write_timing_model``, functional mode, output tables corrected
    * - constraints, functional mode
      - ``txsch_func.sdc``
      - ``txsch.sdc`` and ``func.sdc``
@@ -504,6 +504,51 @@ delays, loads and derates aside, so the arcs are the block's nominal timing
 at the corner. An input has scalar setup and hold arcs, and an output has
 one clock-to-output table over its load, taken from the late arrival.
 
+The output tables of ``write_timing_model`` read early. The tool builds each
+clock-to-output table from the arrival with no load on the port and adds the
+output driver's own table, so it leaves out the resistance of the block's
+wire from the driver to the pin, and with it the slower edge at the pin. We
+therefore write the models into ``objects/.../views_models`` and time the
+block with its SPEF at the same corner from the functional SDC view, without
+derates, as the read-back check times it. ``scripts/correct_output_arcs.py``
+then shifts every ``cell_rise``, ``cell_fall``, ``rise_transition`` and
+``fall_transition`` table of a clock-to-output arc by a constant, so that the
+table reads the block's own arrival and transition at the SDC's 10 fF load.
+The tables run over the total net capacitance,
+which includes the output pin's own capacitance, so the parent reads them at
+10 fF plus that capacitance (34.7 fF on ``reg_rdata[8]``), and that is where
+the shift is taken. The script writes no model when an output has no block
+value, when a line or table cannot be read, or when a file is missing. Only
+the corrected models go to ``build/views``.
+
+.. list-table:: Largest output table corrections on run r18
+   :header-rows: 1
+
+   * - corner
+     - clock-to-output
+     - transition
+   * - SS
+     - +10.5 ps (``reg_rdata[8]`` rise)
+     - +86.1 ps (``reg_rdata[7]`` fall)
+   * - FF
+     - +13.1 ps (``reg_rdata[8]`` fall)
+     - +97.7 ps (``reg_rdata[7]`` fall)
+
+Every shift on r18 is positive, and the clock-to-output shifts run from
+0.4 to 10.5 ps at SS and 0.4 to 13.1 ps at FF. The largest transition
+shifts are on the register port outputs. On ``reg_rdata[7]`` a
+``BUFx2_ASAP7_75t_R`` drives 23.8 fF of wire to the pin, and the edge at SS
+leaves the driver at 279 ps and reaches the pin at 318 ps.
+
+The models carry no derate and only the late arrival, so the top must apply
+two things itself:
+
+- its own OCV derate on the block instance. With the block's 5% derates an
+  arc grows by up to 36.4 ps at SS and 20.7 ps at FF.
+- the fast model for hold, with room for the early arrival. The block's
+  derated early clock-to-output is up to 56.2 ps below the model's late
+  one at SS and 29.5 ps at FF.
+
 Scan shift needs no model of its own. Every arc that the shift mode times,
 on the scan chains and the other ports, is in the functional model at the
 same value, which the read-back check confirms on every run. The functional
@@ -522,9 +567,9 @@ block with its SPEF at each mode and corner from the SDC views, without
 drivers, port delays or derates, as the models are written. It then reads
 the LEF and both models into a parent of two ``txsch`` instances, as the NIC
 top reads them, and times every setup and hold arc of an input and every
-clock-to-output arc of an output at the 10 fF budget load. Every arc must
-match the block's within 2 ps on both instances, a quarter of the 8 ps hold
-uncertainty. The check fails on an arc missing on either side, a Liberty
+clock-to-output arc and both transitions of an output at the 10 fF budget
+load. Every arc and transition must match the block's within 2 ps on both
+instances, a quarter of the 8 ps hold uncertainty. The check fails on an arc missing on either side, a Liberty
 line that it cannot read and a missing file. In shift, arcs of the model
 that the block lacks are allowed and counted. The check also reports what
 the models leave to the parent: the share of the block's 5% derates in each
@@ -535,42 +580,55 @@ The LEF is compared with the routed database in the same target. Every pin
 must match in name, direction, use, layer, rectangle and die edge, VDD and
 VSS must be M9 pins exactly on the grid's M9 straps, M1 to M7 must be
 obstructed over the whole core, and no supply wire below M9 may lie outside
-the obstructions.
+the obstructions. The macro must state ``SYMMETRY X Y`` without ``R90``,
+because the top places the block R0, MX, MY or R180 and never turns it by a
+quarter (pins and M9 supply pins are laid for the long side running east to
+west). ``write_abstract_lef`` writes no ``SYMMETRY``, so ``write_views.tcl``
+adds it after ``SIZE``.
 
-On run r18's database the LEF matches, and every input arc matches to
-within 0.001 ps, 252 arcs at each corner on each instance. The check fails
-on the clock-to-output arcs, so the views do not stand yet. At 10 fF the
-model reads up to 10.5 ps at SS and 13.1 ps at FF below the block, worst on
-``reg_rdata[8]``, and 296 (SS) and 278 (FF) of the 528 clock-to-output values
-miss by more than 2 ps. ``write_timing_model`` builds each table from the
-arrival with no load on the port and adds the output driver's own delay
-table, so it leaves out the resistance of the block's wire from the driver
-to the pin. With the SDC's load kept, the load is counted twice (34 ps at
-SS), which is why the load is left out. The notes on run r18 give up to
-36.4 ps of derate share at SS (20.7 ps at FF) and a derated early
-clock-to-output up to 56.2 ps (29.5 ps at FF) below the model's.
+We ran the views steps and the check on a copy of run r18's build, and
+the check passes with the corrected models. The steps were run one by one,
+as the views recipe runs them, and ``make views`` itself was not run,
+because the placement, tree and global route inputs have changed since r18
+and their stage hashes no longer match r18's stamps. The LEF matches with
+its symmetry, and every arc and output transition of both modes matches the
+block to within 0.001 ps, at both corners and on both instances. Shift
+compares 304 arcs on each instance and leaves 80 arcs of the model untimed.
 
-.. list-table:: View check on run r18
+.. list-table:: View check on run r18, corrected models
    :header-rows: 1
 
    * - corner
-     - arcs on each instance
-     - largest input difference
-     - largest clock-to-output difference
+     - arcs on each instance, functional mode
+     - transitions on each instance
+     - largest difference
    * - SS
      - 384 (252 inputs, 132 outputs)
+     - 264
      - below 0.001 ps
-     - 10.5 ps (``reg_rdata[8]`` rise)
    * - FF
      - 384 (252 inputs, 132 outputs)
+     - 264
      - below 0.001 ps
-     - 13.1 ps (``reg_rdata[8]`` fall)
+
+The check also ran on the uncorrected models of the same run, and fails
+on them in both modes. The clock-to-output arcs read up to 10.5 ps (SS) and
+13.1 ps (FF) below the block, worst on ``reg_rdata[8]``, and 296 (SS) and
+278 (FF) of the 528 clock-to-output values miss by more than 2 ps. All 528
+output transitions at each corner miss, by up to 86.1 ps (SS) and 97.7 ps
+(FF) on ``reg_rdata[7]`` fall. With the SDC's load kept while the model is
+written, the load is counted twice (34 ps at SS), which is why the load is
+left out there.
 
 ``make check-views`` runs the block and the parent sessions and the LEF
 comparison. ``make check-views-models`` repeats the
 second against the block arcs of the last run, and ``CHECK_VIEWS_DIR`` points
-either at a copy of the views. That is how the check is shown failing on a
-model with one arc edited.
+either at a copy of the views. On a copy of r18's corrected views with the
+SS ``cell_rise`` table of ``reg_rdata[8]`` moved 5 ps late and the
+``SYMMETRY`` line taken out of the LEF, the check fails on exactly these.
+The arc reads 5.000 ps late on both instances in both modes, every other
+arc and transition still matches, and the LEF comparison reports the
+symmetry as ``0 0 0``.
 
 Checks
 ------

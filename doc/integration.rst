@@ -50,8 +50,9 @@ around it.
 Orientation
 ~~~~~~~~~~~
 
-The block can be placed in R0, MX, MY or R180. The quarter turns (R90, R270
-and their flips) are not allowed:
+The block can be placed in R0, MX, MY or R180, which the abstract states as
+``SYMMETRY X Y``. The quarter turns (R90, R270 and their flips) are not
+allowed:
 
 - M9 runs north-south in the kit, and the supply pins are north-south
   stripes on M9. A quarter turn would lay them east-west, across the M9
@@ -382,12 +383,11 @@ These items are still open.
        output. Mutants 14 and 92 change only how often a parked queue is
        selected without issuing, which the interface does not specify.
    * - hand-off views
-     - The reworked views and their read-back check have not been run on
-       any database.
+     - The reworked views, with the output tables corrected, pass their
+       read-back check on run r18's database (Implementation flow, section
+       Final report and views). The models carry no derate and only the
+       late arrival, as stated there.
    * - abstract obstruction, run r18
      - The abstract obstructs each layer from x = 0 to 342.414 um, the
        core's east edge, and leaves the east margin up to the die's
        344.574 um open.
-   * - orientation in the abstract, run r18
-     - The abstract states no ``SYMMETRY``, and the allowed orientations
-       stand only in these notes.

@@ -24,6 +24,14 @@ if {[$master getWidth] != $width || [$master getHeight] != $height} {
     fail "size [$master getWidth] x [$master getHeight] against the die's $width x $height"
 }
 
+# SYMMETRY
+# The top may flip the block about either axis but never turn it.
+
+set symmetry [list [$master getSymmetryX] [$master getSymmetryY] [$master getSymmetryR90]]
+if {$symmetry ne {1 1 0}} {
+    fail "symmetry X Y R90 is $symmetry, the top needs exactly X and Y"
+}
+
 # PINS
 # Shapes by layer and rectangle in the die's frame, and the edge that each
 # signal pin sits on.
@@ -191,6 +199,7 @@ dict for {layer rects} $obstructions {
     puts $report "obstruction $layer: [join $rects {, }]"
 }
 puts $report "core $core_rect, die 0 0 $width $height (database units)"
+puts $report "symmetry X Y R90: $symmetry"
 foreach failure $failures {
     puts $report "FAIL $failure"
 }

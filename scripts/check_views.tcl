@@ -12,7 +12,8 @@ set extra_allowed [expr {[info exists ::env(CHECK_EXTRA_ARCS)] && $::env(CHECK_E
 # Largest difference between an arc of the model, as the parent times it, and
 # the same arc of the routed block, a quarter of the 8 ps hold uncertainty.
 # The input checks are scalars and read back to the 5 decimals written. The
-# clock-to-output tables are read at the block's 10 fF budget load.
+# clock-to-output and transition tables are read at the block's 10 fF budget
+# load.
 set tolerance 2.0
 
 set failures {}
@@ -105,6 +106,9 @@ proc block_arcs {file} {
             dict set clocks $clock [list $period $pin]
         } elseif {[regexp {^(nominal|derated) (\S+) (\S+) (\S+) (rise|fall) (-?[0-9.]+)$} $line -> kind port related type rf value]} {
             dict set arcs $kind [list $port $related $type] $rf $value
+            incr count
+        } elseif {[regexp {^slew (\S+) (rise|fall) ([0-9.]+)$} $line -> port rf value]} {
+            dict set arcs slew $port $rf $value
             incr count
         } elseif {[regexp {^end (\d+)$} $line -> written]} {
             if {$written != $count} {
@@ -210,10 +214,12 @@ proc instance_ports {direction instance} {
 }
 
 set parent {}
+set parent_slews {}
 foreach instance {u0 u1} {
     set outputs [instance_ports output $instance]
     foreach corner $corners {
         dict set parent $corner $instance [output_arcs $outputs $corner ${instance}_]
+        dict set parent_slews $corner $instance [output_slews $outputs $corner ${instance}_]
     }
 }
 foreach instance {u0 u1} {
@@ -287,6 +293,36 @@ foreach corner $corners {
         }
     }
 
+    # Output transitions
+    set slews [dict get $block $corner slew]
+    set transitions 0
+    set worst_slew {0 none}
+    foreach instance {u0 u1} {
+        set timed [dict get $parent_slews $corner $instance]
+        foreach port [lsort -unique [concat [dict keys $slews] [dict keys $timed]]] {
+            foreach rf {rise fall} {
+                if {![dict exists $slews $port $rf] || ![dict exists $timed $port $rf]} {
+                    fail "$mode $corner $instance: $port $rf transition present in block and parent: [dict exists $slews $port $rf] [dict exists $timed $port $rf]"
+                    continue
+                }
+                incr transitions
+                set difference [expr {[dict get $timed $port $rf] - [dict get $slews $port $rf]}]
+                if {abs($difference) > [lindex $worst_slew 0]} {
+                    set worst_slew [list [expr {abs($difference)}] "$port $rf"]
+                }
+                set line [format "%s %-6s %-24s transition    %s block %9.3f model %9.3f difference %7.3f" \
+                    $corner $instance $port $rf [dict get $slews $port $rf] [dict get $timed $port $rf] $difference]
+                puts $report $line
+                if {abs($difference) > $tolerance} {
+                    fail "$mode $corner $instance: $line"
+                }
+            }
+        }
+    }
+    if {$transitions == 0} {
+        fail "$mode $corner: no output transition compared"
+    }
+
     # What the model leaves to the parent: the block's derates, and the early
     # clock-to-output, since the model has the late one only.
     set derated [dict get $block $corner derated]
@@ -319,6 +355,10 @@ foreach corner $corners {
     if {$extra_allowed} {
         append summary [format ", %d arcs of the model not timed in %s" [expr {$extra / 2}] $mode]
     }
+    puts $report $summary
+    puts "check views: $summary"
+    set summary [format "%s %s: %d output transitions compared, largest difference %.3f ps (%s)" \
+        $mode $corner $transitions {*}$worst_slew]
     puts $report $summary
     puts "check views: $summary"
     set note [format "%s %s: note: the block's derates add up to %.1f ps to an arc (%s)" $mode $corner {*}$ocv]

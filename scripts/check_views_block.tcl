@@ -57,6 +57,7 @@ set inputs [data_ports input]
 set outputs [data_ports output]
 
 set nominal [dict merge [output_arcs $outputs $corner ""] [input_arcs $inputs $clocks $corner ""]]
+set slews [output_slews $outputs $corner ""]
 foreach derate $derates {
     set_timing_derate {*}$derate
 }
@@ -73,6 +74,12 @@ foreach kind {nominal derated} {
             puts $sink [format "%s %s %s %.5f" $kind [join $key] $rf $value]
             incr count
         }
+    }
+}
+dict for {port values} $slews {
+    dict for {rf value} $values {
+        puts $sink [format "slew %s %s %.5f" $port $rf $value]
+        incr count
     }
 }
 puts $sink "end $count"

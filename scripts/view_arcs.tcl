@@ -2,8 +2,9 @@
 # Both sides of the view check time a port as write_timing_model does. An
 # input is timed from an arrival of 0 at the port, as margin = data arrival -
 # capture clock latency + check, the worst over its endpoints for each capture
-# clock. An output is timed as the arrival from each launching clock edge.
-# Arcs are dicts of {port related_pin timing_type} -> {rise|fall ps}.
+# clock. An output is timed as the arrival from each launching clock edge,
+# and its transition is the late one at the port. Arcs are dicts of
+# {port related_pin timing_type} -> {rise|fall ps}.
 
 proc clock_source {clock} {
     return [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
@@ -51,6 +52,20 @@ proc output_arcs {outputs scene prefix} {
         }
     }
     return $arcs
+}
+
+# The late transition at each output, in ps.
+proc output_slews {outputs scene prefix} {
+    sta::worst_slack_cmd max
+    set slews {}
+    foreach port $outputs {
+        set name [string range [get_full_name $port] [string length $prefix] end]
+        set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+        foreach rf {rise fall} {
+            dict set slews $name $rf [$vertex slew_scenes_string $rf [list [sta::find_scene $scene]] max 0 5]
+        }
+    }
+    return $slews
 }
 
 proc input_arcs {inputs clocks scene prefix} {

@@ -37,10 +37,12 @@ set_clock_latency -source 0 [all_clocks]
 
 # TIMING MODEL
 
+# The clock-to-output tables leave out the block's wire from the output driver
+# to the pin, so the model is written outside the views and shifted onto the
+# block's arrivals by correct_output_arcs.py.
 if {[info exists ::env(VIEW_LIBRARY)]} {
-    set library $::env(VIEW_LIBRARY)
-    set liberty $::env(VIEWS_DIR)/$library.lib
-    write_timing_model -library_name $library -cell_name txsch $liberty
+    set liberty $::env(VIEW_LIBERTY)
+    write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name txsch $liberty
 
     # write_timing_model leaves the area attribute without its semicolon,
     # which stricter Liberty readers reject.
@@ -55,8 +57,26 @@ if {[info exists ::env(VIEW_LIBRARY)]} {
 
 # ABSTRACT
 
+# The top places the block R0, MX, MY or R180, never turned by a quarter,
+# because its pins and M9 supply pins are laid for a long side running east
+# to west. write_abstract_lef gives no SYMMETRY, so it is added after SIZE.
 if {[info exists ::env(VIEW_LEF)]} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+    set lef $::env(VIEW_LEF)
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    set source [open $lef]
+    set text [read $source]
+    close $source
+    if {[regexp -line {^[ \t]*SYMMETRY\M.*$} $text line]} {
+        if {![regexp {^\s*SYMMETRY\s+X\s+Y\s*;\s*$} $line]} {
+            error "views: the abstract has $line, the top needs SYMMETRY X Y"
+        }
+    } elseif {![regsub -line {^([ \t]*)(SIZE[ \t]+[0-9.]+[ \t]+BY[ \t]+[0-9.]+[ \t]*;)[ \t]*$} $text "\\1\\2\n\\1SYMMETRY X Y ;" text]} {
+        error "views: the abstract has no SIZE line to add SYMMETRY after"
+    }
+    set sink [open $lef w]
+    puts -nonewline $sink $text
+    close $sink
 }
 
 # HAND-OFF SDC
