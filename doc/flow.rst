@@ -594,6 +594,11 @@ and their stage hashes no longer match r18's stamps. The LEF matches with
 its symmetry, and every arc and output transition of both modes matches the
 block to within 0.001 ps, at both corners and on both instances. Shift
 compares 304 arcs on each instance and leaves 80 arcs of the model untimed.
+Note that the output tables are set from the same block timing that the
+check compares them with, so for the outputs the check shows that the parent
+reads the corrected tables as the block times them, at the closing load
+only. Away from 10 fF a table's slope is still the driver's alone. The input
+arcs are not corrected, and they match as written.
 
 .. list-table:: View check on run r18, corrected models
    :header-rows: 1
