@@ -24,6 +24,13 @@ if {![info exists ::env(ECO_HOLD_BUFFERS_MAX)]} {
     set ::env(ECO_HOLD_BUFFERS_MAX) 20
 }
 
+# Endpoints within 5 ps of a hold miss get a buffer too. The final database,
+# extracted again after fill, read run r19's worst hold at FF 2.6 ps below
+# this round's reading of the router's extraction (0.37 against -2.19 ps).
+if {![info exists ::env(ECO_HOLD_MARGIN)]} {
+    set ::env(ECO_HOLD_MARGIN) 5
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 
@@ -41,10 +48,10 @@ puts [format "eco hold: routed setup WNS %.2f ps, hold WNS %.2f ps" $setup_befor
 # Pins are collected before any slack query on them.
 set names {}
 foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 50 \
-                  -endpoint_path_count 1 -slack_max 0] {
+                  -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)] {
     lappend names [get_full_name [get_property $path endpoint]]
 }
-puts "eco hold: [llength $names] failing endpoints: $names"
+puts "eco hold: [llength $names] endpoints under $::env(ECO_HOLD_MARGIN) ps of hold slack: $names"
 if {![llength $names]} {
     exit
 }
