@@ -45,6 +45,48 @@ set_propagated_clock [all_clocks]
 set setup_before [sta::worst_slack -max]
 puts [format "eco hold: routed setup WNS %.2f ps, hold WNS %.2f ps" $setup_before [sta::worst_slack -min]]
 
+# CLOCK DRIVERS
+# Sign-off holds clock pins to 60 ps of slew at TT. In run r19 the last leaf
+# of one bucket's gated clock and the reg_clk leaf at the register reset flop
+# reached 62.2 and 61.0 ps there (68.8 and 75.7 ps at SS), with wire delay
+# most of it, so only a larger driver helped: BUFx12f took the bucket's pins
+# to 57.6 ps at TT. Every leaf driver of a pin over ECO_CLOCK_SLEW at SS
+# becomes BUFx12f, which is 1.1 times the TT slew on these nets.
+if {![info exists ::env(ECO_CLOCK_SLEW)]} {
+    set ::env(ECO_CLOCK_SLEW) 63
+}
+set clock_cell BUFx12f_ASAP7_75t_L
+set clock_drivers {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "name == CLK"] {
+    if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        set cell [get_cells -of_objects $driver]
+        if {[string match BUFx*_ASAP7_75t_* [get_property $cell ref_name]]} {
+            dict set clock_drivers [get_full_name $cell] $cell
+        } else {
+            utl::error FLW 957 "eco hold: clock pin [get_full_name $pin] over $::env(ECO_CLOCK_SLEW) ps is driven by [get_property $cell ref_name], not a buffer"
+        }
+    }
+}
+set block [ord::get_db_block]
+set new_insts {}
+set touched {}
+dict for {name cell} $clock_drivers {
+    set before [get_property $cell ref_name]
+    if {$before ne $clock_cell} {
+        replace_cell $cell $clock_cell
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    lappend new_insts $inst
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend touched $net
+        }
+    }
+    puts "eco hold: clock driver $name from $before to $clock_cell"
+}
+
 # Pins are collected before any slack query on them.
 set names {}
 foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 50 \
@@ -52,17 +94,14 @@ foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count
     lappend names [get_full_name [get_property $path endpoint]]
 }
 puts "eco hold: [llength $names] endpoints under $::env(ECO_HOLD_MARGIN) ps of hold slack: $names"
-if {![llength $names]} {
+if {![llength $names] && ![llength $new_insts]} {
     exit
 }
 if {[llength $names] > $::env(ECO_HOLD_BUFFERS_MAX)} {
     utl::error FLW 951 "eco hold: [llength $names] failing endpoints, more than ECO_HOLD_BUFFERS_MAX ($::env(ECO_HOLD_BUFFERS_MAX)); the repair before routing is short"
 }
 
-set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set new_insts {}
-set touched {}
 set count 0
 foreach name $names {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
@@ -175,4 +214,4 @@ if {$setup_after < 0 && $setup_after < $setup_before} {
     utl::error FLW 954 [format "eco hold: setup fell from %.2f to %.2f ps" $setup_before $setup_after]
 }
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_hold.odb
-puts "eco hold: [llength $new_insts] buffers routed with no violation"
+puts "eco hold: [llength $new_insts] buffers routed with no violation, [dict size $clock_drivers] of them clock drivers"
