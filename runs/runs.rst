@@ -275,6 +275,15 @@ the cell area with macros.
      - 0
      - 87,115 cells (routed)
      - ``r18_clean_rebuild.rst``, ``r18_estimate_split.rst``
+   * - r19
+     - 4:1 die, repair to each stage's margin, new tree settings; routed and ECO round, first sign-off FAIL (TT clock slew only); database lost during the third ECO round
+     - +83.8 (placement repair, ideal), +48.6 (tree), +42.4 (global route), +29.9 (routed)
+     - 0 (routed)
+     - +1.5 (routed, FF)
+     - 0
+     - 0
+     - 87,125 cells (placed)
+     - ``r19_closure.rst``
 
 Overflow figures are from global routes of placed databases without a tree
 unless stated. DRC is the detailed router's count at its end.
