@@ -358,17 +358,17 @@ database or reports.
      - high
      - The requirements ask for a 4:1 outline with the long side east-west. r18's core is 340.25 x 85.05 um (4.00:1), but its die, which is the outline the top reads from the abstract, is 344.574 x 89.370 um (3.86:1), and the floorplan check held only the core's aspect.
      - The core is sized so that the die holds the aspect, 351.162 x 87.750 um (4.002:1, 30,814 um2) at 48% starting utilization. The floorplan check holds the die's aspect to 0.5%, its long side east-west and its area to the specification's limit. On r18's placed database it fails with ``die aspect 3.856, expected 4``.
-     - ``make check-floorplan`` in CI and in run r19.
+     - ``make check-floorplan`` in CI and in runs r19 and r20 (r20: 351.162 x 87.750 um, 4.002:1, 30,814.5 um2, pass).
    * - B2
      - medium
      - The stage margins (105 ps at placement, 80 ps after the tree, 40 ps after global route) were measured but not repaired to. The flow repaired to 20 ps after the tree and after global route, routing left r18 at -4.2 ps, and three setup swaps of the ECO round took it to +1.3 ps.
      - Each stage's repair aims at its own margin (``flow/margins.mk``), placement included, so that the routed database meets setup before the ECO round.
-     - Run r19, its stage slack report and the ECO round's counts.
+     - Runs r19 and r20, their stage slack reports and the ECO round's counts. r20 routed at +28.1 ps setup and +1.8 ps hold before the ECO round, which made no setup or hold swap. Placement meets its margin on r20; 29 endpoints lose more than the tree's 80 ps (up to 105.7 ps) and 6 more than global route's 40 ps (up to 52.6 ps), all meeting setup at sign-off, listed as ``stage_margins``.
    * - B3
      - medium
      - r17h's worst setup path (``ready_set.pointer_group[10]`` to ``ready_set.ready[839]``, 15 cells) launched 32 ps after its own capture clock. r18 had 41.4 ps of clock skew across the ready-set region at SS against the pick loop's 25 ps allowance, from the builder's stock settings.
      - Tree settings in ``flow/clock_tree.tcl`` chosen for the region (buffers every 50 um, leaf clusters of 12 within 20 um). ``make report-clock`` prints skew per unit region and at the port registers.
-     - ``make report-clock`` on run r19. On r18's placement the settings gave 26.7 ps in the region against 39.7 ps with the stock tree.
+     - ``make report-clock`` on runs r19 and r20. On r18's placement the settings gave 26.7 ps in the region against 39.7 ps with the stock tree. On r20 the region reads 31.7 ps at SS and 24.6 ps at FF, so the 25 ps target is met at FF only; the pick loop closes with +28.1 ps.
    * - B4
      - low
      - Surviving mutants 14 and 92. Queue 611 of group 19 is parked on class 12, which never refills, while queue 769 alone is busy and picked again every cycle. Two doorbells for queue 611 are performed two cycles apart. The first makes the queue eligible, its pick fails the bucket check and parks it, and the second is performed two cycles before that park. The design turns the park into a set, so the queue is selected three times and each selection issues nothing. With the ready set's doorbell history held in reset (mutant 92) the park stands and the queue is selected twice. With bit 22 of the park decode stuck at 1 (mutant 14) the turned park also makes the disabled queue 630 eligible, and one more cycle is taken from queue 769 with no request. The interface left the number of these selections open, so no check counted them.

@@ -717,14 +717,15 @@ rebuild from a clean checkout.
   ``cells.mk`` with the clock-tree buffers, the hold buffer, the tie cells and
   the scan map. ``cells.mk`` also sets the SLVT cap (``SLVT_MAX_PERCENT``) of
   32% of cells, which ``flow/slvt_cap.tcl`` holds after the tree and after
-  global route. Run r18 ended at 11.5% after routing (10,027 of 87,115 cells).
+  global route. Run r20 ended at 12.7% after routing (11,080 of 87,061 cells; r18 11.5%).
 - The layer RC of ``flow/rc.tcl``. Each value is the kit's divided by one plus
   the median error of run r15's routed wire under OpenRCX extraction. Runs
-  r17h and r18 pass the correlation on their own extraction (r18: median
-  capacitance error -1.1% to +2.2% per layer, resistance +9.3% on M2 and
+  r17h, r18 and r20 pass the correlation on their own extraction (r20: median
+  capacitance error -0.4% to +3.9% per layer, resistance +8.4% on M2 and
   within 4% above).
 - The setup margin of each stage (Kunene-TXSCH design plan, section Stage
-  margins), drawn from run r17h and met by run r18.
+  margins), drawn from run r17h and met by run r18. From run r19 on, each
+  stage's repair aims at its own margin (``flow/margins.mk``).
 
 .. list-table::
    :header-rows: 1
@@ -733,31 +734,41 @@ rebuild from a clean checkout.
      - margin (ps)
      - largest loss, r17h (ps)
      - largest loss, r18 (ps)
+     - largest loss, r20 (ps)
    * - placement, register and macro inputs
      - 105
      - 100.4
      - 101.0
+     - none over 105
    * - placement, clock-gate enables
      - 230
      - 227.8
      - 227.0
+     - 163.5 or less
    * - clock tree
      - 80
      - 77.2
      - 73.6
+     - 105.7
    * - global route
      - 40
      - 38.4
      - 34.6
+     - 52.6
 
-The baseline holds each stage to its margin and leaves the repair target of
-the stage out. In run r19 the repair of each stage is changed to target that
-stage's own margin.
+The margins were drawn from r17h, whose tree and repair targets differ from
+r20's. With each stage repaired to its margin and the tree built by
+``flow/clock_tree.tcl``, r20 loses more than the margin at 35 of the 1,000
+worst sign-off endpoints, mostly from the tree, though every one of them
+still meets setup at sign-off. The margins are kept as they are and the
+miss is listed (``stage_margins`` in ``signoff/pending``) until either a
+run meets them or a new set is drawn from a run with the present tree.
 
 The set-up, the cell lists and the stage hooks must rebuild from a clean
 checkout against the installed kit with no hand edit. The run of record for
-this is r18, which rebuilt the whole flow from a fresh clone with an empty
-build folder (Rebuild from a clean checkout, the record of run r18).
+this is r20, which rebuilt the whole flow from a fresh clone of commit
+fd67eb5 with an empty build folder (Closure on the production baseline, the
+record of run r20); r18 did the same at commit 1d9aa42.
 
 Figures
 -------

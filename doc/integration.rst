@@ -11,13 +11,12 @@ what the top needs to place, supply, clock, constrain and test the block.
 Every figure names the run it comes from. The tables of layout figures are
 written by ``make report-integration`` (``scripts/integration_tables.tcl``)
 from a final database and included here, so they are replaced as a whole
-when a later run is taken. They are now those of run r18. The closure run
-r19 cuts the die at 4:1 instead of the core (about 351 x 87.8 um), and every
-generated table will change with it.
+when a later run is taken. They are now those of run r20, the database of
+release 1.0.
 
 To regenerate the tables from a final database::
 
-   make report-integration INTEGRATION_RUN=r19 INTEGRATION_ODB=.../6_final.odb
+   make report-integration INTEGRATION_RUN=r20 INTEGRATION_ODB=.../6_final.odb
 
 The target fails, and leaves the tables as they were, when the database or
 its SPEF is missing, when an interface group or an edge that carries pins
@@ -27,9 +26,9 @@ M9, or when a scan chain does not reach its output.
 Outline and placement
 ---------------------
 
-In run r18 the core is cut at 4:1 from the cell area at 48% starting
-utilization, with a margin of 2.16 um to the die (Implementation flow,
-section Floorplan). The origin of every coordinate below is the die's
+In run r20 the die is cut at 4:1, long side east-west, from the cell area at
+48% starting utilization, and the core lies inside it with a margin of
+2.16 um on every side (Implementation flow, section Floorplan). The origin of every coordinate below is the die's
 south-west corner.
 
 .. include:: integration_tables.rst
@@ -91,11 +90,11 @@ A top that needs them elsewhere needs a new run of the block.
 Supplies
 --------
 
-The block's grid ends in vertical stripes on M9, 14 for each net, which are
+The block's grid ends in vertical stripes on M9, 15 for each net, which are
 its supply pins. The top connects to them with horizontal straps on the Pad
 layer through V9, or with M9 straps of its own laid over the pins, and it
 must connect every stripe of both nets. The drop below was analysed with an
-ideal supply on each of the 14 pins of a net, and a stripe left open
+ideal supply on each of the 15 pins of a net, and a stripe left open
 raises it.
 
 .. include:: integration_tables.rst
@@ -114,26 +113,26 @@ Static IR drop
 
 The limit is 3% per rail from the top's supply to the cells, and the drops
 of the levels add. The block's share is the drop that sign-off measured
-inside it with ideal supplies at its pins (run r18, sign-off group ``ir``,
-static analysis at 0.70 V with the workload's 39.6 mW). What is left is the
+inside it with ideal supplies at its pins (run r20, sign-off group ``ir``,
+static analysis at 0.70 V with the workload's 37.5 mW). What is left is the
 most that the top's grid may drop between its own supply and the block's M9
 pins, under each of the two instances.
 
-.. list-table:: Static IR drop per rail, run r18
+.. list-table:: Static IR drop per rail, run r20
    :header-rows: 1
 
    * - rail
      - limit
-     - block (worst point at ``snapshot.macro``)
+     - block (worst point)
      - left for the top
    * - VDD
      - 3% (21.0 mV)
-     - 1.35% (9.42 mV)
-     - 1.65% (11.58 mV)
+     - 1.33% (9.33 mV)
+     - 1.67% (11.67 mV)
    * - VSS
      - 3% (21.0 mV)
-     - 1.38% (9.65 mV)
-     - 1.62% (11.35 mV)
+     - 1.32% (9.26 mV)
+     - 1.68% (11.74 mV)
 
 Clocks
 ------
@@ -150,11 +149,10 @@ registers' clock pins from the block's pin, with extracted parasitics.
 The top balances each block pin as a sink whose own insertion is the mean
 in the table, so that the partner registers in the fetch engine, the
 transmit engine and the register master see the same edge as the mean of
-the block's registers. At TT the sign-off run read 230.2 ps for ``clk`` and
-108.1 ps for ``reg_clk`` (run r18). The registers at the ports lie within
-47.5 ps of the ``clk`` mean at SS and 24.3 ps at FF (run r18, sign-off group
-``clocks``), and the block has closed its side of every port with that
-spread included.
+the block's registers. The registers at the ports lie from
+-15.4 to +34.0 ps about the ``clk`` mean at SS and from -14.1 to +29.8 ps at
+FF (run r20, ``make report-clock``), and the block has closed its side of
+every port with that spread included.
 
 Port budgets
 ------------
@@ -164,8 +162,8 @@ registers, not from the clock pin. ``flow/constraints/txsch.sdc`` gives each
 input and output delay with the ``-reference_pin`` that ``at_mean_arrival``
 of the installed sign-off package returns. Once the tree is built, that is
 the clock pin of the register whose arrival is nearest the mean at every
-corner. In r18's final SDC these are ``commit.buffer_count[0]`` for ``clk``
-and ``reg_port.cdc_addr[1]`` for ``reg_clk``. Before the tree it gives the
+corner. In r20's final SDC these are ``issue.read_pointer[1]`` for ``clk``
+and ``reg_port.reg_rdata[31]`` for ``reg_clk``. Before the tree it gives the
 ideal clock alone. The maximum is the top's share of the period, and the
 block closes its paths in the rest. The minimum of 0 ps means that data from
 the top may change at the mean edge and no earlier.
@@ -213,8 +211,8 @@ wire, because the minimum is 0 ps.
 
 The budgets are carried by the SDC of each mode, and the Liberty models
 carry the block's side of every port as closed against them (see Hand-off
-views). Run r18 met every budget at SS, TT and FF in both modes (sign-off
-group ``slack``, setup +1.3 ps and hold +0.7 ps worst).
+views). Run r20 met every budget at SS, TT and FF in both modes (sign-off
+group ``slack``, setup +28.1 ps and hold +5.2 ps worst).
 
 Resets
 ------
@@ -315,8 +313,8 @@ the next clock edge.
 Hand-off views
 --------------
 
-The views are written from the final database by ``make views``. They are
-being reworked into the set below.
+The views are written from the final database by ``make views`` into
+``build/views``, and are built, not kept in the repository.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -344,11 +342,23 @@ only, and scan shift is timed with the ``shift`` SDC. The read-back check
 reads the LEF and both Liberty files into a wrapper of two instances, as the
 top uses them, and times every port's arc against the block's own timing of
 that port. An arc passes when it agrees with the block's own timing within
-the read-back tolerance (tolerance: see flow notes).
+2.0 ps, a quarter of the 8 ps hold uncertainty, read at the 10 fF load of
+the port budgets. The check also compares the abstract's pins, their layers
+and sides, its obstructions on M1 to M7 and its supply pins on M9 with the
+routed database (``make check-views``).
 
-The views of run r18 were written before this rework. They hold one Liberty
-model per corner written from the final SDC, in which ``scan_en`` is not
-held, and one SDC. They have not been read back.
+The views of run r20 pass the read-back check (``make views``). In the
+functional mode 768 arcs were compared at each corner, 384 on each of the two
+instances, and 528 output transitions, with a largest difference of
+0.000 ps; in shift 608 arcs at each corner, with a largest difference of
+0.009 ps, and 80 arcs of the model that shift does not time. The abstract's
+265 pins, their layers and sides, its obstructions on M1 to M9 and its
+15 supply pins on M9 for each net agree with the routed database. The check
+reads the block's timing without the sign-off derates. In the functional
+mode the derates add up to 31.4 ps to an input arc at SS (18.9 ps at FF), and
+the derated early clock-to-output lies up to 48.9 ps below the model's at SS
+(25.7 ps at FF), so the top applies its own derates to the model as it does
+to its own cells.
 
 Estimates and open items
 ------------------------
@@ -359,8 +369,8 @@ estimates:
 
 - the setup and hold slack of every path that touches a register file, at
   every corner, and the Liberty arcs of such paths
-- the power in the workload (39.6 mW, of which 19.3 mW is in the register
-  files by their Liberty, run r18) and the IR drop that follows from it
+- the power in the workload (37.5 mW, run r20) and the IR drop that follows
+  from it
 - the clock insertion, which includes the register files' clock pin loads
 
 These items are still open.
@@ -371,23 +381,25 @@ These items are still open.
    * - item
      - state
    * - ``slack_correlation``, pending in the project's slack report
-     - Of the 200 worst endpoints, 188 are within 30 ps of the extracted
-       slack (run r18), where all 200 should be.
+     - Of the 200 worst endpoints, 195 are within 30 ps of the extracted
+       slack (run r20, worst -41.4 ps), where all 200 should be. Setup
+       closes at sign-off all the same.
+   * - ``stage_margins``, pending in the project's stage report
+     - 35 of the 1,000 worst sign-off endpoints lose more than their stage's
+       setup margin (run r20), though every one meets setup at sign-off.
    * - ``floorplan_unit_density``, pending in the project's floorplan check
-     - The ready-set region reads 60.7% and the register block 57.1% after
-       global placement (CI run on commit 97f80b5), against 55%. The region
-       is kept at 64% as a reviewed exception.
-   * - surviving mutants, run r18
-     - Mutants 13, 14 and 26 of the general draw and 92 of the control draw
-       survive. By reasoning, not by proof, 13 and 26 cannot change an
-       output. Mutants 14 and 92 change only how often a parked queue is
-       selected without issuing, which the interface does not specify.
-   * - hand-off views
-     - The reworked views, with the output tables corrected, pass their
-       read-back check on run r18's database (Implementation flow, section
-       Final report and views). The models carry no derate and only the
-       late arrival, as stated there.
-   * - abstract obstruction, run r18
-     - The abstract obstructs each layer from x = 0 to 342.414 um, the
+     - The ready-set region reads 62.5%, the register block 57.7% and the
+       context banks 56.1% after global placement (run r20), against 55%. The region is kept at 64% as a reviewed exception.
+   * - abstract obstruction, run r20
+     - The abstract obstructs each layer from x = 0 to 349.002 um, the
        core's east edge, and leaves the east margin up to the die's
-       344.574 um open.
+       351.162 um open.
+   * - surviving mutants
+     - Mutants 13 and 26 of the general draw survive. By reasoning, not by
+       proof, neither can change an output.
+   * - ready-set skew
+     - The ready set's registers spread 31.7 ps at SS (24.6 ps at FF) and
+       the port registers reach +34.0 ps from the ``clk`` mean, against
+       the pick loop's 25 ps (run r20, ``make report-clock``). The block
+       closes with it, and the top's balancing is unaffected because the
+       port budgets count from the mean.

@@ -284,6 +284,15 @@ the cell area with macros.
      - 0
      - 87,125 cells (placed)
      - ``r19_closure.rst``
+   * - r20
+     - r19's flow from a clean clone of commit fd67eb5, GDS, views and full sign-off (SIGNOFF PASS, 28 groups); database of release 1.0
+     - +83.8 (placement repair, ideal), +48.6 (tree), +42.4 (global route), +28.1 (routed), +28.1 (sign-off)
+     - 0 (sign-off)
+     - +5.2 (sign-off, FF)
+     - 0
+     - 0
+     - 87,061 cells (routed)
+     - ``r20_closure.rst``
 
 Overflow figures are from global routes of placed databases without a tree
 unless stated. DRC is the detailed router's count at its end.
