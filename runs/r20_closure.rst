@@ -217,7 +217,15 @@ the routed database: ``check_views_func``, ``check_views_shift`` and
 Release
 -------
 
-@@RELEASE
+``signoff run signoff/txsch.toml --release --out build/signoff-release -j 10``
+on the same final database, after ``make signoff`` had recorded its figures,
+printed::
+
+   SIGNOFF PASS txsch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``record`` group compared the run's 30 figures with ``runs/signoff.csv``
+and passed. The release bars do not cover the project's own reports, so the
+three rows of ``signoff/pending`` still stand against a full sign-off.
 
 Not run
 -------
