@@ -47,6 +47,28 @@ module txsch #(
     reset_n <= rst_n;
   end
 
+  // PORT GATES
+  // The port registers are cleared by reset_n one edge after the logic enters reset,
+  // so each handshake output is also gated by its own copy of the sampled reset: no
+  // port can complete a transfer in a cycle in which the logic behind it is in reset.
+  // The copies stay apart (flow/keep_registers.tcl) so that each sits at its port.
+  logic doorbell_port_n;
+  logic fetch_port_n;
+  logic grant_port_n;
+  logic db_ready_q;
+  logic fetch_req_valid_q;
+  logic grant_valid_q;
+
+  always_ff @(posedge clk) begin
+    doorbell_port_n <= rst_n;
+    fetch_port_n <= rst_n;
+    grant_port_n <= rst_n;
+  end
+
+  assign db_ready = db_ready_q & doorbell_port_n;
+  assign fetch_req_valid = fetch_req_valid_q & fetch_port_n;
+  assign grant_valid = grant_valid_q & grant_port_n;
+
   always_ff @(posedge reg_clk) begin
     reg_reset_n <= reg_rst_n;
   end
@@ -162,7 +184,7 @@ module txsch #(
     .rst_n       (reset_n),
     .init_done   (init_done),
     .db_valid    (db_valid),
-    .db_ready    (db_ready),
+    .db_ready    (db_ready_q),
     .db_qid      (db_qid),
     .db_pidx     (db_pidx),
     .write_valid (doorbell_valid),
@@ -316,7 +338,7 @@ module txsch #(
     .overdraw_qid     (overdraw_qid),
     .snapshot_write   (snapshot_write),
     .snapshot_word    (snapshot_word),
-    .fetch_req_valid  (fetch_req_valid),
+    .fetch_req_valid  (fetch_req_valid_q),
     .fetch_req_ready  (fetch_req_ready),
     .fetch_req_data   (fetch_req_data),
     .event_select     (event_select)
@@ -351,6 +373,8 @@ module txsch #(
     .c0_status             (c0_status),
     .c0_length             (c0_length),
     .c0_qid                (c0_qid),
+    .request_taken         (fetch_req_valid & fetch_req_ready),
+    .request_tag           (fetch_req_data[5:0]),
     .alloc_valid           (pick_valid),
     .alloc_slot            (alloc_slot),
     .slot_ge1              (slot_ge1),
@@ -449,7 +473,7 @@ module txsch #(
     .snapshot_read_slot    (snapshot_read_slot),
     .snapshot_fidx         (snapshot_data[31:16]),
     .snapshot_issued       (snapshot_data[44:32]),
-    .grant_valid           (grant_valid),
+    .grant_valid           (grant_valid_q),
     .grant_ready           (grant_ready),
     .grant_data            (grant_data),
     .event_grant           (event_grant),

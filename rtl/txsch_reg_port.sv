@@ -39,16 +39,21 @@ module txsch_reg_port (
   assign busy_seen = clk_side[1];
 
   // HANDSHAKE
+  // reg_rst_n clears the acknowledge register one edge after this side enters reset,
+  // so the port's acknowledge is gated by it as well: no access is acknowledged in a
+  // cycle in which this side is in reset.
   logic start;
   logic finish;
+  logic ack_held;
 
-  assign start = reg_rst_n & reg_req & ~reg_ack & ~cdc_req & ~ack_seen & ~busy_seen;
+  assign reg_ack = ack_held & reg_rst_n;
+  assign start = reg_rst_n & reg_req & ~ack_held & ~cdc_req & ~ack_seen & ~busy_seen;
   assign finish = cdc_req & ack_seen;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       cdc_req <= 1'b0;
-      reg_ack <= 1'b0;
+      ack_held <= 1'b0;
     end else begin
       if (start) begin
         cdc_req <= 1'b1;
@@ -56,9 +61,9 @@ module txsch_reg_port (
         cdc_req <= 1'b0;
       end
       if (finish) begin
-        reg_ack <= 1'b1;
+        ack_held <= 1'b1;
       end else if (!reg_req) begin
-        reg_ack <= 1'b0;
+        ack_held <= 1'b0;
       end
     end
   end

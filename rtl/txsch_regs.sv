@@ -73,7 +73,9 @@ module txsch_regs #(
 
   // Requests wait in IDLE through reset and the context clear.
   assign capture = (state == IDLE) & request_seen & init_done;
-  assign queue_access = access_addr[11] ^ access_addr[10];
+  // QUEUE_CFG (0x400 to 0x7FF) is read and written in the context banks, QUEUE_STATE
+  // (0x800 to 0xBFF) only read there: a write to it is acknowledged and changes nothing.
+  assign queue_access = (~access_addr[11] & access_addr[10]) | (access_addr[11] & ~access_addr[10] & ~access_we);
 
   always_comb begin
     next_state = state;

@@ -12,6 +12,9 @@ module txsch_window #(
   input  logic [15:0]            c0_length,
   input  logic [9:0]             c0_qid,
 
+  input  logic                   request_taken,  // fetch request handshake
+  input  logic [5:0]             request_tag,
+
   input  logic                   alloc_valid,
   output logic [5:0]             alloc_slot,
   output logic                   slot_ge1,
@@ -103,6 +106,9 @@ module txsch_window #(
   logic [SLOTS-1:0]            done;        // completed ok
   logic [SLOTS-1:0]            committed;   // picked by commit, waiting for its grant
   logic [SLOTS-1:0]            held;        // taken at P1, not yet filled or returned
+  logic [SLOTS-1:0]            requested;   // its fetch request has had its handshake
+  logic [SLOTS-1:0]            requested_1; // as requested, one cycle later
+  logic [SLOTS-1:0]            requested_2; // as requested, two cycles later
   logic [SLOTS-1:0][SLOTS-1:0] order;       // row i holds the older live slots of i's queue
   logic [SLOTS-1:0]            same_queue;  // slots of the P3 queue, found at P2
   logic [SLOTS-1:0]            live;
@@ -169,6 +175,7 @@ module txsch_window #(
   logic       hit_dead;
   logic       hit_done;
   logic       hit_committed;
+  logic       hit_requested;
   logic       accepted;
   logic       dead_complete;
   logic       ok_complete;
@@ -177,7 +184,10 @@ module txsch_window #(
   assign hit_dead = |(dead & c1_line);
   assign hit_done = |(done & c1_line);
   assign hit_committed = |(committed & c1_line);
-  assign accepted = c1_valid & hit_busy & ~hit_done & ~hit_committed & c1_qid_match;
+  assign hit_requested = |(requested_2 & c1_line);
+  // A completion is taken only for a slot whose request had its handshake in an earlier
+  // cycle than the completion's, which is the cycle two before C1.
+  assign accepted = c1_valid & hit_busy & hit_requested & ~hit_done & ~hit_committed & c1_qid_match;
   assign dead_complete = accepted & hit_dead;
   assign ok_complete = accepted & ~hit_dead & ~c1_miss;
   assign c1_squash_valid = accepted & ~hit_dead & c1_miss;
@@ -246,6 +256,9 @@ module txsch_window #(
       done <= '0;
       committed <= '0;
       held <= '0;
+      requested <= '0;
+      requested_1 <= '0;
+      requested_2 <= '0;
       slot_ge1 <= 1'b0;
       slot_ge2 <= 1'b0;
     end else begin
@@ -254,6 +267,9 @@ module txsch_window #(
       done <= (done | ({SLOTS{ok_complete}} & c1_line)) & ~p3_line;
       committed <= (committed | commit_pick) & ~p3_line;
       held <= held_next;
+      requested <= (requested | slot_decode(request_taken, request_tag)) & ~p3_line;
+      requested_1 <= requested & ~p3_line;
+      requested_2 <= requested_1 & ~p3_line;
       slot_ge1 <= avail_count[0];
       slot_ge2 <= avail_count[1];
     end
