@@ -158,7 +158,7 @@ The settled cases change the plan, so they were reviewed again in the same way, 
    * - C8
      - medium
      - A busy synchronizer that resets to idle lets a late acknowledge of a dropped write complete the next request.
-     - The busy synchronizer resets to busy. The ``clk`` side captures the request when it accepts it.
+     - The busy and acknowledge synchronizers are never reset, so they follow the ``clk`` side through ``reg_rst_n`` and no request is raised until it is seen idle. The ``clk`` side captures the request when it accepts it.
      - Bench run ``test=resets``.
    * - C9
      - medium

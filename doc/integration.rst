@@ -238,7 +238,7 @@ asynchronous source must be synchronized in the top first.
      - 4 ``reg_clk`` cycles
    * - both
      - both
-     - 4 cycles of each clock, overlapping in at least one ``reg_clk`` cycle
+     - 4 cycles of each clock, both low at one rising edge of ``reg_clk`` at least
 
 The interface sets no order of release. After ``rst_n`` the block clears its
 1,024 queue contexts in 128 cycles, and only then raises ``db_ready`` and

@@ -178,7 +178,7 @@ Queues and descriptors
 
 Each queue has a ring of descriptors indexed modulo 65,536. The producer index ``pidx`` is the index one past the last posted descriptor, and the fetch index ``fidx`` is the next descriptor that the block will fetch. A queue has work when it is enabled and ``pidx`` differs from ``fidx``. After reset every queue is disabled, in class 0, with ``pidx``, ``fidx`` and its credit counters at 0.
 
-A doorbell sets the queue's ``pidx`` to ``db_pidx``. It is an absolute index, so a later doorbell of the same queue replaces an earlier one. Doorbells of one queue are performed in the order they were accepted. The producer must only move ``pidx`` forward and must keep it within 65,535 descriptors of the last granted one.
+A doorbell sets the queue's ``pidx`` to ``db_pidx``. It is an absolute index, so a later doorbell of the same queue replaces an earlier one. Doorbells of one queue are performed in the order they were accepted. Before its transfer a doorbell may be changed or withdrawn, and only the values at the transfer count. The producer must only move ``pidx`` forward and must keep it within 65,535 descriptors of the last granted one.
 
 Selection and fetch
 ~~~~~~~~~~~~~~~~~~~
@@ -192,10 +192,10 @@ Fetch requests leave in the order they were issued, one per ``fetch_req_ready`` 
 Completions
 ~~~~~~~~~~~
 
-The fetch engine returns exactly one completion for each request, in any order, at most one per cycle, by a one-cycle pulse of ``fetch_cpl_valid``. The tag of a request is in use from the request until its completion (and, for an ok completion, until its grant is accepted), so the engine never sees one tag twice in flight.
+The fetch engine returns exactly one completion for each request, in any order, at most one per cycle, by a one-cycle pulse of ``fetch_cpl_valid``. The tag of a request is in use from the request's handshake until its completion (and, for an ok completion, until its grant is accepted), so the engine never sees one tag twice in flight.
 
 * ok: the descriptor is done. It commits when every older selection of its queue has committed or been squashed.
-* miss or empty: the selection and every younger selection of the same queue are squashed. Their fetches still complete, and those completions are dropped. The queue's ``fidx`` and credit debt return to their values before the oldest squashed selection, so the missed descriptor is fetched again, and the queue is eligible for selection again within 7 cycles of the completion. An empty status is handled like a miss; the block repeats the fetch when the queue is next selected.
+* miss or empty: the selection and every younger selection of the same queue are squashed. Their fetches still complete, and those completions are dropped. The queue's ``fidx`` returns to its value before the oldest squashed selection, and the estimates of the squashed selections leave its credit debt, so the missed descriptor is fetched again, and the queue is eligible for selection again within 7 cycles of the completion. An empty status is handled like a miss; the block repeats the fetch when the queue is next selected.
 
 A completion whose selection was already squashed is dropped and frees its tag. A completion whose tag is not in use, or whose qid echo differs from the queue of its tag, is dropped, leaves every queue and slot unchanged, and counts in ``DROP_COUNT``. The tag stays in use until its real completion arrives.
 
@@ -209,7 +209,7 @@ A low ``grant_ready`` fills the grant queue, after which commits stop. Completio
 Shaping
 ~~~~~~~
 
-Each of the 32 classes has a token bucket in bytes. A class with ``CLASS_CFG.shaped`` clear is never charged and never overdrawn. For a shaped class, each commit subtracts the descriptor length, and every 32 cycles the bucket gains ``CLASS_CFG.rate`` bytes, up to ``CLASS_BURST``. A bucket below zero is overdrawn.
+Each of the 32 classes has a token bucket in bytes. A class with ``CLASS_CFG.shaped`` clear is never charged and never overdrawn. For a shaped class, each commit subtracts the descriptor length. Every 32 cycles the bucket of every class, shaped or not, gains ``CLASS_CFG.rate`` bytes, up to ``CLASS_BURST``. A bucket at or above ``CLASS_BURST`` gains nothing and keeps its level. A bucket below zero is overdrawn.
 
 If a commit leaves the bucket overdrawn, the queue's younger selections are squashed exactly as for a miss, with the committed one kept (it is granted). If the queue has no younger selection, nothing is restored. In both cases the queue is eligible again within 7 cycles of the commit.
 
@@ -329,7 +329,7 @@ Ordering where requests meet
    * - A doorbell and a selection of the same queue in one cycle
      - The selection uses the ``pidx`` it read. If it finds the ring empty, the doorbell, once performed, makes the queue eligible again. The new descriptors are issued, at most one selection later.
    * - A doorbell while its queue is being squashed
-     - The doorbell's ``pidx`` is kept. The squash restores only ``fidx`` and the credit debt.
+     - The doorbell's ``pidx`` is kept. The squash changes only ``fidx`` and the credit debt.
    * - Restore, commit, issue write-back, doorbell and register write on one context bank
      - Restore and commit are never delayed. A write-back never meets them. Doorbells and register writes take free cycles, oldest first. Each is performed within 8 cycles plus one cycle for each restore of that bank that falls in the wait, and ``db_ready`` may be low meanwhile.
    * - A register write of a queue's class or enable while it has selections in flight
@@ -364,17 +364,17 @@ Both resets are synchronous and active low. Each is sampled by a register in its
      - 4 ``reg_clk`` cycles
      - The ``reg_clk`` side of the register port returns to idle. A request in flight is dropped without ``reg_ack``. A write in flight may or may not have been performed.
    * - both
-     - 4 cycles of each clock, overlapping in at least one ``reg_clk`` cycle
+     - 4 cycles of each clock, both low at one rising edge of ``reg_clk`` at least
      - Both of the above.
 
-While ``rst_n`` is low and during the context clear, ``db_ready``, ``fetch_req_valid`` and ``grant_valid`` are low, completions are ignored, and a register request waits. It is performed and acknowledged after the context clear. A fetch request or grant that was offered when the reset began is withdrawn. The fetch engine and the packet transmit engine must be reset with ``rst_n``, or at least return no completion for a request issued before it, because a tag is reused after the reset.
+From the cycle after ``rst_n`` is first sampled low until the context clear ends, ``db_ready``, ``fetch_req_valid`` and ``grant_valid`` are low, completions are ignored, and a register request waits. It is performed and acknowledged after the context clear. Completions are taken from the cycle before ``db_ready`` rises. A register access in flight when ``rst_n`` is asserted is acknowledged once. It is performed before the reset, after the context clear, or both, and a write performed before the reset is cleared by it. A fetch request or grant that was offered when the reset began is withdrawn. The fetch engine and the packet transmit engine must be reset with ``rst_n``, or at least return no completion for a request issued before it, because a tag is reused after the reset.
 
 During and after a reset of ``reg_clk`` alone, the ``clk`` side finishes any access it had started, and the ``reg_clk`` side raises no new request into the ``clk`` domain until that access is over. A request that the master holds up through the reset, or raises after it, is then performed once and acknowledged, so a late acknowledge of the dropped request is never taken for a new one.
 
 Throughput
 ----------
 
-With ``fetch_req_ready`` high, a fetch round trip (request handshake to completion) of at most ``WINDOW_DEPTH`` cycles, ``grant_ready`` high, no squash, and ready queues spread over the eight context banks, the block issues one selection per cycle. This holds with a single busy queue as well. Doorbells and register writes to a bank steal write cycles from it, so they can cost selections of that bank's queues.
+With ``fetch_req_ready`` high, a fetch round trip (request handshake to completion) of at most ``WINDOW_DEPTH`` cycles, ``grant_ready`` high, no squash, and ready queues spread over the eight context banks (a queue's bank is ``qid[2:0]``), the block issues one selection per cycle. This holds with a single busy queue as well. Doorbells and register writes to a bank steal write cycles from it, so they can cost selections of that bank's queues.
 
 Scan
 ----

@@ -457,10 +457,11 @@ Resets and clock gates:
 
 * The enable of every clock gate is forced on while its domain's internal
   reset is asserted, so that gated control flops see the reset.
-* The ``reg_clk`` side's synchronizer of the ``clk`` side's busy flag
-  resets to busy, so after ``reg_rst_n`` no request is raised until the
-  ``clk`` side is seen idle. The ``clk`` side captures the request's address
-  and data when it accepts the request.
+* The ``reg_clk`` side's synchronizers of the ``clk`` side's busy and
+  acknowledge flags are never reset, so through and after ``reg_rst_n`` they
+  follow the ``clk`` side, and no request is raised until it is seen idle.
+  The ``clk`` side captures the request's address and data when it accepts
+  the request.
 * A grant pending when ``rst_n`` is asserted is withdrawn. The fetch engine
   and the transmit engine must be reset with ``rst_n``, or the fetch engine
   must return no completion for a request issued before it. This is a
