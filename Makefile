@@ -280,6 +280,8 @@ signoff: $(STAMPS)/final.done
 	bash scripts/scan_shift.sh $(RESULTS)/6_final.v || status=1; \
 	bash scripts/xprop_reset.sh || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	rows=$$(grep -c '^[^#[:space:]]' $(PENDING_FILE) 2>/dev/null); \
+	if [ "$${rows:-0}" -ne 0 ]; then echo "signoff: not signed off, $$rows rows stand in signoff/pending"; status=1; fi; \
 	exit $$status
 
 # CHECKS
@@ -295,12 +297,13 @@ define run_check
 	@rm -f $(CHECKS)/$(1).result
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/$(1).tcl RUN_LOG_NAME_STEM=check_$(1) \
 		CHECK_ODB=$(2) CHECK_SDC=$(3) CHECK_RESULT=$(CHECKS)/$(1).result \
-		PENDING_FILE=$(CURDIR)/signoff/pending || true
+		PENDING_FILE=$(PENDING_FILE) PENDING_CHECK=$(CURDIR)/scripts/pending_figure.py || true
 	@grep -qx PASS $(CHECKS)/$(1).result 2>/dev/null || { echo "$(1): FAIL"; exit 1; }
 	@echo "$(1): PASS"
 endef
 
 CHECK_SDC ?= $(CURDIR)/flow/constraints/flow.sdc
+PENDING_FILE ?= $(CURDIR)/signoff/pending
 
 .PHONY: check-constraints check-floorplan ci-flow
 check-constraints: $(STAMPS)/global_place.done

@@ -47,7 +47,7 @@ report-stages:
 		--stage global_route=$(REPORTS)/stage_slack_global_route.txt \
 		--margin place=$(STAGE_MARGIN_PLACE) --gate-margin place=$(STAGE_MARGIN_PLACE_GATE) \
 		--margin cts=$(STAGE_MARGIN_CTS) --margin global_route=$(STAGE_MARGIN_GLOBAL_ROUTE) \
-		--pending signoff/pending --report $(REPORTS)/stage_slack.rpt
+		--pending $(PENDING_FILE) --report $(REPORTS)/stage_slack.rpt
 
 # Any database can be given, for example CELLS_ODB=$(RESULTS)/3_place.odb.
 # Utilization is judged only where UTILIZATION_MAX is given.

@@ -14,7 +14,7 @@ proc fail {message} {
     puts "FAIL: $message"
 }
 
-# A miss that stands in signoff/pending under its own key is printed but not counted.
+# A miss that stands in signoff/pending under its own key is held to the figures of its row.
 set pending_keys {}
 if {[info exists ::env(PENDING_FILE)] && [file exists $::env(PENDING_FILE)]} {
     set pending [open $::env(PENDING_FILE)]
@@ -24,13 +24,6 @@ if {[info exists ::env(PENDING_FILE)] && [file exists $::env(PENDING_FILE)]} {
         }
     }
     close $pending
-}
-proc miss {key message} {
-    if {[lsearch -exact $::pending_keys $key] >= 0} {
-        puts "PENDING ($key): $message"
-    } else {
-        fail $message
-    }
 }
 
 set block [ord::get_db_block]
@@ -87,7 +80,7 @@ set aspect [expr {double([$core dx]) / [$core dy]}]
 puts [format "utilization %.1f%% starting (target %s%%), %.1f%% now, %.1f%% in synthesized cells, %d cells, core %.1f x %.1f um, aspect %.2f" \
     $starting $::env(UTILIZATION_TARGET) $utilization $remaining [llength $cells] [um [$core dx]] [um [$core dy]] $aspect]
 if {abs($starting - $::env(UTILIZATION_TARGET)) > 0.5} {
-    miss floorplan_starting_utilization [format "starting utilization %.1f%% is off the %s%% target" $starting $::env(UTILIZATION_TARGET)]
+    fail [format "starting utilization %.1f%% is off the %s%% target" $starting $::env(UTILIZATION_TARGET)]
 }
 # Above 60% the clock tree and hold repair have no room left.
 if {$utilization > 60.0} {
@@ -452,6 +445,8 @@ proc percentile {values fraction} {
     set sorted [lsort -integer $values]
     return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
 }
+set dense_units {}
+set unit_densities {}
 set centres {}
 foreach inst $cells {
     set box [$inst getBBox]
@@ -496,8 +491,20 @@ dict for {unit points} $units {
     set density [expr {100.0 * $used / $box_area}]
     puts [format "unit %-16s %5d cells, region %.0f x %.0f um, density %.1f%%" $unit [llength $points] \
         [um [expr {$x2 - $x1}]] [um [expr {$y2 - $y1}]] $density]
+    lappend unit_densities [format "%s=%.1f" $unit $density]
     if {$density > 55.0} {
-        miss floorplan_unit_density [format "unit $unit region is at %.1f%% density, over 55%%" $density]
+        puts [format "unit $unit region is at %.1f%% density, over 55%%" $density]
+        lappend dense_units [format "%s=%.1f" $unit $density]
+    }
+}
+
+# A listed miss passes only while no unit is denser than the figure of its row.
+if {[llength $dense_units]} {
+    if {[lsearch -exact $pending_keys floorplan_unit_density] < 0} {
+        fail "unit regions over 55% density: [join $dense_units {, }]"
+    } elseif {[catch {exec python3 $::env(PENDING_CHECK) --pending $::env(PENDING_FILE) --key floorplan_unit_density \
+            --limit 55 {*}$unit_densities >@ stdout 2>@ stderr}]} {
+        fail "unit regions denser than their pending row: [join $dense_units {, }]"
     }
 }
 

@@ -55,6 +55,7 @@ flow_pid=$!
 step function signoff_partial build/ci/function.log run signoff/txsch.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j "$function_jobs"
 step unit-benches bash tests/unit/run.sh
 step four-state-reset bash scripts/xprop_reset.sh
+step pending-rows bash tests/pending/run.sh
 
 wait "$flow_pid"
 cat build/ci/flow.log

@@ -180,8 +180,16 @@ set verdict PASS
 if {$within < $total} {
     set message [format "%d of %d endpoints differ by more than %.0f ps" [expr {$total - $within}] $total $limit]
     if {[lsearch -exact $pending_keys slack_correlation] >= 0} {
-        puts "PENDING (slack_correlation): $message"
-        set verdict PENDING
+        # A listed miss passes only while it is no worse than the figures of its row.
+        puts "$message"
+        set outside [expr {$total - $within}]
+        set largest [format %.1f [expr {abs($worst)}]]
+        if {[catch {exec python3 $::env(PENDING_CHECK) --pending $::env(PENDING_FILE) --key slack_correlation \
+                outside=$outside worst_ps=$largest >@ stdout 2>@ stderr}]} {
+            set verdict FAIL
+        } else {
+            set verdict PENDING
+        }
     } else {
         puts "FAIL: $message"
         set verdict FAIL

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
 import math
+import subprocess
 import sys
+from pathlib import Path
 
 
 def read_slacks(path):
@@ -101,6 +103,8 @@ for name, count, missing, largest, high, mean, smallest in summary:
 # An endpoint that the stage did not time is a miss as well, since its loss is unknown.
 
 misses = []
+excess = 0.0
+untimed = 0
 for name, slacks in stages:
     for endpoint in worst:
         margin = margins[name]
@@ -108,10 +112,12 @@ for name, slacks in stages:
             margin = gate_margins.get(name, margin)
         if endpoint not in slacks:
             misses.append(f"{endpoint} not timed at stage {name}")
+            untimed += 1
             continue
         loss = slacks[endpoint] - final[endpoint]
         if loss > margin:
             misses.append(f"{endpoint} loses {loss:.1f} ps from stage {name}, margin {margin:.0f} ps")
+            excess = max(excess, loss - margin)
 
 with open(arguments.report, "a") as report:
     report.write("\nmargins (ps): " + ", ".join(f"{name} {margin:.0f}" for name, margin in margins.items()))
@@ -126,7 +132,12 @@ for miss in misses[:20]:
 if not misses:
     print(f"stage margins: PASS, no endpoint of the {len(worst)} worst loses more than its stage margin")
 elif "stage_margins" in pending_keys:
-    print(f"PENDING (stage_margins): {len(misses)} endpoints over their stage margin")
+    # A listed miss passes only while it is no worse than the figures of its row.
+    held = subprocess.run([sys.executable, str(Path(__file__).with_name("pending_figure.py")),
+                           "--pending", arguments.pending, "--key", "stage_margins",
+                           f"endpoints={len(misses)}", f"excess_ps={excess:.1f}", f"untimed={untimed}"])
+    if held.returncode != 0:
+        sys.exit(1)
 else:
     print(f"stage margins: FAIL, {len(misses)} endpoints over their stage margin")
     sys.exit(1)
