@@ -217,7 +217,11 @@ Completions are never stalled.
   the port. The qid echo is compared with the qid that the slot will hold
   at C1. Completions are ignored until the context clear has finished.
 * **C1.** The slot is looked up by tag. A completion is accepted only on a
-  busy slot that is neither done nor committed and whose qid equals the echo.
+  busy slot that is neither done nor committed, whose qid equals the echo,
+  and whose request had its handshake in an earlier cycle than the
+  completion. Each slot keeps a bit set at its request's handshake and
+  cleared at P3, with two delayed copies, and C1 reads the copy from two
+  cycles back.
   An ok completion records its length and marks the slot done. A miss or
   empty status squashes the slot and every younger live slot of the queue
   (the column of the order matrix), marks them dead, frees those that have
@@ -371,7 +375,9 @@ descriptors are issued at most one pick later. A restore writes only
 A ``QUEUE_CFG`` write changes ``enable`` and ``class`` through the bank write
 port. When it is performed with enable set, the queue's ready bit is set. A
 write with enable clear touches neither ready nor parked bits. Selections past
-P2 keep the class recorded in their slot, and their commits charge it.
+P2 keep the class recorded in their slot, and their commits charge it. A
+``QUEUE_STATE`` write takes no context access and is acknowledged with
+nothing changed.
 
 A ``QUEUE_CFG`` or ``QUEUE_STATE`` read books its bank in the P0 mask one
 cycle ahead, so P0 picks only from the other seven banks in that cycle. The
@@ -472,7 +478,11 @@ Resets
 
 ``rst_n`` and ``reg_rst_n`` are each sampled by one register in their own
 domain, and the registered copy resets the logic, so the logic enters and
-leaves reset one cycle after the port. Only control state is reset. After
+leaves reset one cycle after the port. The port registers behind
+``db_ready``, ``fetch_req_valid``, ``grant_valid`` and ``reg_ack`` clear one
+cycle later still, so each of these outputs is gated by a registered copy of
+its reset, and no port completes a transfer while the logic behind it is in
+reset. Only control state is reset. After
 ``rst_n`` the banks write zero to all 1,024 contexts, one row of every bank
 per cycle for 128 cycles. Until that clear ends ``db_ready`` stays low, no
 pick is allowed, completions are dropped at the port register and register
