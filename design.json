@@ -63,7 +63,12 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=wake",
-      "+test=levels"
+      "+test=levels",
+      "+test=unused_tag +status=1",
+      "+test=unused_tag +status=0",
+      "+test=offered_tag",
+      "+test=port_reset",
+      "+test=register_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -43,6 +43,11 @@ set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {$core_area / $core_height}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 
+if {[info exists ::env(FROZEN_CORE_SIZE)] && $::env(FROZEN_CORE_SIZE) ne ""} {
+    puts [format "core size: %.3f x %.3f um at the target, held at the frozen %s" $core_width $core_height $::env(FROZEN_CORE_SIZE)]
+    lassign $::env(FROZEN_CORE_SIZE) core_width core_height
+}
+
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]

@@ -3,6 +3,10 @@
 export UTILIZATION_TARGET = 48
 export ASPECT_RATIO = 4
 export CORE_MARGIN = 2.16
+# The outline is release 1.0's (die 351.162 x 87.750 um), which the top
+# already places. The core is held at it, so an RTL repair moves the starting
+# utilization instead of the outline.
+export FROZEN_CORE_SIZE = 346.842 83.43
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/core_size.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

@@ -111,7 +111,8 @@ module txsch_tb;
   endfunction
 
   // RESET TRACKING
-  // The port reset is sampled at one edge and acts at the next, so outputs are judged from the edge after that.
+  // The logic is in reset from the cycle after the edge that first samples rst_n low, so the
+  // handshake outputs are judged from that cycle on. They may still be high in the cycle before it.
   bit     clk_reset_active = 1'b0;
   longint clk_reset_start = -1;
   longint clear_end_edge = -1;
@@ -185,6 +186,14 @@ module txsch_tb;
   int        mismatch_queues[$];
   int        junk_completions = 0;
 
+  // Completion for a tag that is not in use, driven at its due cycle or, from its first cycle on,
+  // in the cycle in which the request of its tag is offered and taken, whichever comes first
+  bit          unused_armed = 1'b0;
+  completion_t unused_entry;
+  longint      unused_from = 0;
+  longint      unused_sent = -1;
+  longint      tag_grant_edge[TAGS];   // last cycle in which a grant of the tag was accepted
+
   // PORT POLICIES
   int  request_ready_percent = 100;
   int  request_ready_low = 0;
@@ -256,6 +265,7 @@ module txsch_tb;
     last_grant_stalled = 1'b0;
     doorbell_stall = 0;
     doorbell_open = -1;
+    unused_armed = 1'b0;
   endfunction
 
   // The doorbell bound gives one more cycle for each restore of the bank that falls in the wait.
@@ -290,9 +300,9 @@ module txsch_tb;
       clear_end_time = $realtime + (clk_period * 129.0);
     end
 
-    if (clk_reset_start >= 0 && cycle >= clk_reset_start + 2 && cycle <= clear_end_edge) begin
+    if (clk_reset_start >= 0 && cycle >= clk_reset_start + 1 && cycle <= clear_end_edge) begin
       if (db_ready !== 1'b0 || fetch_req_valid !== 1'b0 || grant_valid !== 1'b0) begin
-        fail($sformatf("transfer possible during reset or context clear: db_ready %b fetch_req_valid %b grant_valid %b (reset at edge %0d, clear ends at edge %0d)", db_ready, fetch_req_valid, grant_valid, clk_reset_start, clear_end_edge));
+        fail($sformatf("transfer possible during reset or context clear: db_ready %b fetch_req_valid %b grant_valid %b in cycle %0d of the reset (cycle 1 ends at edge %0d, which first samples rst_n low, and the clear ends at edge %0d)", db_ready, fetch_req_valid, grant_valid, cycle - clk_reset_start + 1, clk_reset_start, clear_end_edge));
       end
     end
     if (clk_quiet()) begin
@@ -363,8 +373,9 @@ module txsch_tb;
     // Grant
     if (grant_valid && grant_ready) begin
       if (!model.grant(int'(grant_data[9:0]), int'(grant_data[15:10]), grant_data[31:16])) begin
-        fail(model.message);
+        fail({model.message, unused_note()});
       end
+      tag_grant_edge[grant_data[15:10]] = cycle;
       grant_count++;
     end
 
@@ -376,7 +387,7 @@ module txsch_tb;
       seen_pidx = fetch_req_data[47:32];
       restart = model.fetch_started[qid] && didx != model.fetch_next[qid];
       if (!model.request(int'(tag), int'(qid), didx, seen_pidx, cycle)) begin
-        fail(model.message);
+        fail({model.message, unused_note()});
       end
       request_count++;
       class_request_count[model.queue_class[qid]]++;
@@ -542,6 +553,24 @@ module txsch_tb;
     completion_list.push_back(entry);
   endfunction
 
+  function automatic void send_unused(int tag, int qid, bit [1:0] status, bit [15:0] length, longint from, longint due);
+    unused_entry.tag = tag;
+    unused_entry.qid = qid[9:0];
+    unused_entry.status = status;
+    unused_entry.length = length;
+    unused_entry.due = due;
+    unused_entry.raw = 1'b1;
+    unused_from = from;
+    unused_armed = 1'b1;
+  endfunction
+
+  function automatic string unused_note();
+    if (unused_sent < 0) begin
+      return "";
+    end
+    return $sformatf(" (last completion for an unused tag: tag %0d status %0d length %0d qid %0d in cycle %0d)", unused_entry.tag, unused_entry.status, unused_entry.length, unused_entry.qid, unused_sent);
+  endfunction
+
   function automatic void release_held(int qid);
     for (int i = held_tags.size() - 1; i >= 0; i--) begin
       if (int'(model.tag_table[held_tags[i]].qid) == qid) begin
@@ -633,6 +662,29 @@ module txsch_tb;
     model.drops_expected++;
   endfunction
 
+  // The request port is taken to be ready in the cycle only under a fixed ready policy
+  function automatic bit unused_due();
+    if (!unused_armed || cycle < unused_from) begin
+      return 1'b0;
+    end
+    if (cycle >= unused_entry.due) begin
+      return 1'b1;
+    end
+    return fetch_req_valid === 1'b1 && int'(fetch_req_data[5:0]) == unused_entry.tag && request_ready_low == 0 && request_ready_percent >= 100;
+  endfunction
+
+  // It takes the cycle from the due completions, which leave one cycle later
+  function automatic void drive_unused();
+    if (model.tag_table[unused_entry.tag].in_use) begin
+      fail($sformatf("completion meant for an unused tag found tag %0d in use (qid %0d didx %0d)", unused_entry.tag, model.tag_table[unused_entry.tag].qid, model.tag_table[unused_entry.tag].didx));
+    end
+    fetch_cpl_valid = 1'b1;
+    fetch_cpl_data = {unused_entry.qid, unused_entry.length, unused_entry.status, 6'(unused_entry.tag)};
+    model.drops_expected++;
+    unused_sent = cycle;
+    unused_armed = 1'b0;
+  endfunction
+
   function automatic void drive_inputs();
     int index;
     completion_t entry;
@@ -685,6 +737,9 @@ module txsch_tb;
     fetch_cpl_data = 34'(random_below(32'hffff_ffff)) ^ {2'(random_below(4)), 32'h0};
     if (junk_completions > 0 && (clk_reset_active || clk_quiet())) begin
       fetch_cpl_valid = random_below(2) == 0;
+    end
+    else if (!clk_quiet() && unused_due()) begin
+      drive_unused();
     end
     else if (!clk_quiet()) begin
       index = choose_completion();
@@ -812,18 +867,18 @@ module txsch_tb;
     reg_rst_n = 1'b1;
   endtask
 
-  // reg_ack must fall while the register port is in reset, one cycle after the port sees it
-  int reg_reset_low_samples = 0;
+  // reg_ack must be low in every reg_clk cycle that follows an edge which sampled reg_rst_n low,
+  // because the register port logic is in reset then. That includes the cycle after the port rises.
+  int reg_reset_edges = 0;      // edges in a row that sampled reg_rst_n low
+
+  always @(posedge reg_clk) begin
+    reg_reset_edges = reg_rst_n ? 0 : reg_reset_edges + 1;
+  end
+
   always @(negedge reg_clk) begin
     #(reg_period / 2.0 - 0.05);
-    if (!reg_rst_n) begin
-      reg_reset_low_samples++;
-      if (reg_reset_low_samples >= 3 && reg_ack !== 1'b0) begin
-        fail("reg_ack high while the register port is in reset");
-      end
-    end
-    else begin
-      reg_reset_low_samples = 0;
+    if (reg_reset_edges > 0 && reg_ack !== 1'b0) begin
+      fail($sformatf("reg_ack %b in reg_clk cycle %0d of the register port reset (cycle 1 ends at the edge that first samples reg_rst_n low)", reg_ack, reg_reset_edges + 1));
     end
   end
 
@@ -2032,6 +2087,29 @@ module txsch_tb;
     reg_write(ADDR_CLASS_BURST + 12'd9, 32'h0);
     model.debt_limit_max = 13'd4095;
 
+    // QUEUE_STATE ignores writes
+    // The value would enable queue 300 in class 7 if it reached the queue's configuration.
+    qid = 300;
+    reg_write(ADDR_QUEUE_STATE + 12'(qid), 32'h8007_1234);
+    reg_read(ADDR_QUEUE_CFG + 12'(qid), data);
+    if (data != 32'h0) begin
+      fail($sformatf("QUEUE_CFG[%0d] reads %h after a write of 80071234 to QUEUE_STATE[%0d], expected 00000000", qid, data, qid));
+    end
+    reg_read(ADDR_QUEUE_STATE + 12'(qid), data);
+    if (data != 32'h0) begin
+      fail($sformatf("QUEUE_STATE[%0d] reads %h after a write of 80071234 to it, expected 00000000", qid, data));
+    end
+    post_doorbell(qid, 16'd3);
+    wait_doorbells();
+    wait_cycles(60);
+    if (queue_request_count[qid] != 0) begin
+      fail($sformatf("queue %0d issued %0d requests after a write to its QUEUE_STATE, but was never enabled", qid, queue_request_count[qid]));
+    end
+    reg_read(ADDR_QUEUE_CFG + 12'(qid), data);
+    if (data != 32'h0000_0003) begin
+      fail($sformatf("QUEUE_CFG[%0d] reads %h after its doorbell, expected 00000003 (disabled, class 0, pidx 3)", qid, data));
+    end
+
     // Doorbell before enable
     qid = 12'h0ab;
     post_doorbell(qid, 16'd5);
@@ -2213,6 +2291,22 @@ module txsch_tb;
     hold_queue[qid] = 1'b0;
     release_held(qid);
     post_more(qid, 4);
+    wait_drained(1500);
+    check_counters();
+
+    // QUEUE_STATE written with zeros while selections are in flight
+    hold_queue[qid] = 1'b1;
+    post_more(qid, 4);
+    wait_requests(qid, 4, 200);
+    reg_write(ADDR_QUEUE_STATE + 12'(qid), 32'h0);
+    reg_read(ADDR_QUEUE_CFG + 12'(qid), data);
+    if (data[31:16] != 16'h8006 || !model.pidx_known(qid, data[15:0])) begin
+      fail($sformatf("QUEUE_CFG of queue %0d reads %h after a write of 0 to its QUEUE_STATE, expected enable 1 and class 6", qid, data));
+    end
+    hold_queue[qid] = 1'b0;
+    release_held(qid);
+    post_more(qid, 4);
+    wait_granted(qid, 1500, "after a write of 0 to its QUEUE_STATE");
     wait_drained(1500);
     check_counters();
 
@@ -2475,6 +2569,119 @@ module txsch_tb;
     check_counters();
   endtask
 
+  // Completions for tag 2 between its grant and the handshake of its next request
+  // Queue 77 alone is picked every cycle, so a freed tag is soon used again. The k-th completion
+  // goes k cycles after a grant of tag 2, or in the cycle of the tag's next handshake if that comes
+  // first, which sweeps it across the pick of the next selection and its offered request.
+  task automatic test_unused_tag();
+    int qid;
+    int status;
+    int waited;
+    longint granted;
+
+    status = 1;
+    void'($value$plusargs("status=%d", status));
+    qid = 77;
+    set_quiet_traffic();
+    latency_min = 8;
+    latency_max = 8;
+    completion_order_random = 1'b0;
+    set_queue(qid, 1'b1, 0);
+    post_doorbell(qid, 16'd400);
+
+    for (int k = 1; k <= 12; k++) begin
+      granted = tag_grant_edge[2];
+      waited = 0;
+      while (tag_grant_edge[2] == granted) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 500) begin
+          fail($sformatf("no grant with tag 2 within 500 cycles, %0d of 12 completions for it sent", k - 1));
+        end
+      end
+      send_unused(2, qid, 2'(status), 16'd9999, tag_grant_edge[2] + 1, tag_grant_edge[2] + k);
+      waited = 0;
+      while (unused_armed) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 100) begin
+          fail("completion for unused tag 2 not sent within 100 cycles");
+        end
+      end
+    end
+
+    wait_drained(3000);
+    if (model.granted_next[qid] != 16'd400) begin
+      fail($sformatf("queue %0d granted up to descriptor %0d of 400", qid, model.granted_next[qid]));
+    end
+    check_counters();
+    check_queue(qid);
+  endtask
+
+  // Completions for a tag whose request is offered and not yet taken
+  // fetch_req_ready is held low, so the one request of the queue waits on the port. A completion
+  // for its tag goes while it waits and another in the cycle of its handshake. Both must be
+  // dropped, and the real completion must be granted with its own length.
+  task automatic test_offered_tag();
+    int qid;
+    int tag;
+    int waited;
+    bit [31:0] data;
+
+    qid = 12'h2b6;
+    set_quiet_traffic();
+    latency_min = 8;
+    latency_max = 8;
+    length_min = 64;
+    length_max = 1024;
+    set_queue(qid, 1'b1, 0);
+    request_ready_low = 1000000;
+    post_more(qid, 1);
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(clk_period / 4.0);
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("queue %0d offered no request within 200 cycles of its doorbell", qid));
+      end
+    end while (fetch_req_valid !== 1'b1);
+    if (int'(fetch_req_data[15:6]) != qid) begin
+      fail($sformatf("request offered for queue %0d, expected %0d", fetch_req_data[15:6], qid));
+    end
+    tag = int'(fetch_req_data[5:0]);
+
+    // While offered
+    wait_cycles(4);
+    send_unused(tag, qid, STATUS_OK, 16'd1234, cycle, cycle);
+    wait_cycles(40);
+    if (model.grants != 0 || model.requests != 0) begin
+      fail($sformatf("%0d grants and %0d requests while the request of queue %0d was held on the port", model.grants, model.requests, qid));
+    end
+    reg_read(ADDR_DROP_COUNT, data);
+    if (data != 32'(model.drops_expected)) begin
+      fail($sformatf("DROP_COUNT %0d after a completion for the offered request of queue %0d (tag %0d), expected %0d", data, qid, tag, model.drops_expected));
+    end
+    reg_read(ADDR_QUEUE_STATE + 12'(qid), data);
+    if (data != 32'h0001_0001) begin
+      fail($sformatf("QUEUE_STATE of queue %0d reads %h with its one selection offered, expected fidx 1 debt 1", qid, data));
+    end
+
+    // In the cycle of the handshake
+    @(posedge clk);
+    if (fetch_req_valid !== 1'b1 || int'(fetch_req_data[5:0]) != tag) begin
+      fail($sformatf("request of queue %0d with tag %0d no longer offered", qid, tag));
+    end
+    request_ready_low = 0;
+    send_unused(tag, qid, STATUS_OK, 16'd4321, cycle, cycle);
+    wait_drained(300);
+    if (model.grants != 1) begin
+      fail($sformatf("%0d grants for the one descriptor of queue %0d", model.grants, qid));
+    end
+    check_counters();
+    check_queue(qid);
+  endtask
+
   // Resets alone and together, at their minimum length, in traffic and across a register transfer
   task automatic start_traffic(ref int queues[$]);
     set_quiet_traffic();
@@ -2653,6 +2860,108 @@ module txsch_tb;
     stop_traffic();
     wait_drained(3000);
     check_counters();
+  endtask
+
+  // rst_n driven in a cycle in which every handshake port is open
+  // Queue 500 keeps the request and grant ports busy and no doorbell is waiting. The sampler judges
+  // every cycle from the one after the edge that samples the reset to the end of the context clear.
+  task automatic test_port_reset();
+    int queues[$];
+    int waited;
+    longint asserted;
+
+    queues = '{500, 12'h081, 12'h0a6, 12'h1f3};
+    set_quiet_traffic();
+    latency_min = 20;
+    latency_max = 20;
+    grant_ready_percent = 80;
+    set_queue(500, 1'b1, 0);
+    post_doorbell(500, 16'd5000);
+    wait_doorbells();
+    wait_cycles(100);
+
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(clk_period / 4.0);
+      waited++;
+      if (waited > 1000) begin
+        fail("no cycle with db_ready, fetch_req_valid and grant_valid all high within 1000 cycles");
+      end
+    end while (!(db_ready === 1'b1 && fetch_req_valid === 1'b1 && grant_valid === 1'b1));
+    asserted = cycle;
+    reset_hold = 6;
+    wait_cycles(8);
+    if (clk_reset_start != asserted) begin
+      fail($sformatf("rst_n driven in cycle %0d was first sampled low at edge %0d", asserted, clk_reset_start));
+    end
+    wait_clear();
+    check_reset_values(queues);
+
+    // Traffic again
+    start_traffic(queues);
+    wait_cycles(1500);
+    stop_traffic();
+    wait_drained(3000);
+    check_counters();
+    foreach (queues[i]) begin
+      check_queue(queues[i]);
+    end
+  endtask
+
+  // reg_rst_n driven as an access finishes
+  // Each read is reset at the d-th reg_clk edge after its request rises, for d around the latency of
+  // a read without a reset. The latency moves by a cycle with the phase of clk, so each sweep starts
+  // at a different phase. Where d meets the latency, the reset is first sampled at the edge that
+  // finishes the access.
+  task automatic test_register_reset();
+    int queues[$];
+    int latency;
+    realtime raised;
+    bit [31:0] data;
+    bit [31:0] value;
+
+    queues = '{12'h044, 12'h0c9, 12'h2d2, 12'h3b7};
+    @(negedge reg_clk);
+    raised = $realtime + reg_period;
+    reg_read(ADDR_ID, data);
+    latency = int'((access_ack_time - raised) / reg_period);
+    if (latency < 3 || latency > 40) begin
+      fail($sformatf("ID read took %0d reg_clk cycles", latency));
+    end
+
+    for (int round = 0; round < 6; round++) begin
+      for (int d = latency - 2; d <= latency + 1; d++) begin
+        fork
+          reg_read(ADDR_ID, data);
+          begin
+            repeat (d) @(negedge reg_clk);
+            reg_master_drop = (d + round) % 2 == 0;
+            reg_rst_n = 1'b0;
+            repeat (4) @(negedge reg_clk);
+            reg_rst_n = 1'b1;
+          end
+        join
+        reg_master_drop = 1'b0;
+        repeat (round) @(negedge reg_clk);
+        reg_check(ADDR_ID);
+      end
+    end
+
+    // Traffic and register writes again
+    start_traffic(queues);
+    for (int k = 0; k < 8; k++) begin
+      value = 32'(k * 4099 + 17);
+      reg_write(ADDR_CLASS_BURST + 12'd30, value);
+      reg_expect(ADDR_CLASS_BURST + 12'd30, value);
+      wait_cycles(100);
+    end
+    stop_traffic();
+    wait_drained(3000);
+    check_counters();
+    foreach (queues[i]) begin
+      check_queue(queues[i]);
+    end
   endtask
 
   // Bucket levels: fills read back exactly, charges, and commits at the overdraw boundary
@@ -2933,6 +3242,9 @@ module txsch_tb;
     for (int c = 0; c < 32; c++) begin
       class_request_count[c] = 0;
     end
+    for (int t = 0; t < TAGS; t++) begin
+      tag_grant_edge[t] = -1;
+    end
     start();
     case (test_name)
       "workload": test_workload();
@@ -2941,6 +3253,10 @@ module txsch_tb;
       "shaping": test_shaping();
       "directed": test_directed();
       "resets": test_resets();
+      "port_reset": test_port_reset();
+      "register_reset": test_register_reset();
+      "unused_tag": test_unused_tag();
+      "offered_tag": test_offered_tag();
       "wake": test_wake();
       "levels": test_levels();
       default: fail($sformatf("unknown test %s", test_name));
