@@ -64,11 +64,7 @@
       "+test=resets +seed=2",
       "+test=wake",
       "+test=levels",
-      "+test=unused_tag +status=1",
-      "+test=unused_tag +status=0",
-      "+test=offered_tag",
-      "+test=port_reset",
-      "+test=register_reset"
+      "+test=handshakes"
     ]
   },
   "spec": "doc/plan.rst",

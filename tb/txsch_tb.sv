@@ -186,13 +186,13 @@ module txsch_tb;
   int        mismatch_queues[$];
   int        junk_completions = 0;
 
-  // Completion for a tag that is not in use, driven at its due cycle or, from its first cycle on,
-  // in the cycle in which the request of its tag is offered and taken, whichever comes first
+  // Completion for an unused tag
   bit          unused_armed = 1'b0;
   completion_t unused_entry;
   longint      unused_from = 0;
   longint      unused_sent = -1;
-  longint      tag_grant_edge[TAGS];   // last cycle in which a grant of the tag was accepted
+  int          unused_with_handshake = 0;  // sent in the cycle of its tag's request handshake
+  longint      tag_grant_edge[TAGS];       // last cycle in which a grant of the tag was accepted
 
   // PORT POLICIES
   int  request_ready_percent = 100;
@@ -662,21 +662,26 @@ module txsch_tb;
     model.drops_expected++;
   endfunction
 
-  // The request port is taken to be ready in the cycle only under a fixed ready policy
+  // The request port counts as ready here only under a fixed ready policy
+  function automatic bit unused_tag_taken();
+    return fetch_req_valid === 1'b1 && int'(fetch_req_data[5:0]) == unused_entry.tag && request_ready_low == 0 && request_ready_percent >= 100;
+  endfunction
+
+  // It goes at its due cycle, or earlier in the cycle in which the request of its tag is taken
   function automatic bit unused_due();
     if (!unused_armed || cycle < unused_from) begin
       return 1'b0;
     end
-    if (cycle >= unused_entry.due) begin
-      return 1'b1;
-    end
-    return fetch_req_valid === 1'b1 && int'(fetch_req_data[5:0]) == unused_entry.tag && request_ready_low == 0 && request_ready_percent >= 100;
+    return cycle >= unused_entry.due || unused_tag_taken();
   endfunction
 
-  // It takes the cycle from the due completions, which leave one cycle later
+  // The port carries one completion per cycle, so the due ones wait a cycle behind it
   function automatic void drive_unused();
     if (model.tag_table[unused_entry.tag].in_use) begin
       fail($sformatf("completion meant for an unused tag found tag %0d in use (qid %0d didx %0d)", unused_entry.tag, model.tag_table[unused_entry.tag].qid, model.tag_table[unused_entry.tag].didx));
+    end
+    if (unused_tag_taken()) begin
+      unused_with_handshake++;
     end
     fetch_cpl_valid = 1'b1;
     fetch_cpl_data = {unused_entry.qid, unused_entry.length, unused_entry.status, 6'(unused_entry.tag)};
@@ -2572,22 +2577,22 @@ module txsch_tb;
   // Completions for tag 2 between its grant and the handshake of its next request
   // Queue 77 alone is picked every cycle, so a freed tag is soon used again. The k-th completion
   // goes k cycles after a grant of tag 2, or in the cycle of the tag's next handshake if that comes
-  // first, which sweeps it across the pick of the next selection and its offered request.
-  task automatic test_unused_tag();
+  // first, which sweeps it across the pick of the next selection and its request. The real
+  // completions behind each one come a cycle later than the 8-cycle round trip.
+  task automatic handshakes_unused_tag(input bit [1:0] status);
     int qid;
-    int status;
     int waited;
+    int met_first;
     longint granted;
 
-    status = 1;
-    void'($value$plusargs("status=%d", status));
     qid = 77;
     set_quiet_traffic();
     latency_min = 8;
     latency_max = 8;
     completion_order_random = 1'b0;
     set_queue(qid, 1'b1, 0);
-    post_doorbell(qid, 16'd400);
+    met_first = unused_with_handshake;
+    post_more(qid, 400);
 
     for (int k = 1; k <= 12; k++) begin
       granted = tag_grant_edge[2];
@@ -2599,7 +2604,7 @@ module txsch_tb;
           fail($sformatf("no grant with tag 2 within 500 cycles, %0d of 12 completions for it sent", k - 1));
         end
       end
-      send_unused(2, qid, 2'(status), 16'd9999, tag_grant_edge[2] + 1, tag_grant_edge[2] + k);
+      send_unused(2, qid, status, 16'd9999, tag_grant_edge[2] + 1, tag_grant_edge[2] + k);
       waited = 0;
       while (unused_armed) begin
         @(posedge clk);
@@ -2610,9 +2615,13 @@ module txsch_tb;
       end
     end
 
+    if (unused_with_handshake == met_first) begin
+      fail("no completion for unused tag 2 came in the cycle of the handshake of its next request");
+    end
+
     wait_drained(3000);
-    if (model.granted_next[qid] != 16'd400) begin
-      fail($sformatf("queue %0d granted up to descriptor %0d of 400", qid, model.granted_next[qid]));
+    if (model.granted_next[qid] != posted_pidx[qid]) begin
+      fail($sformatf("queue %0d granted up to descriptor %0d of %0d", qid, model.granted_next[qid], posted_pidx[qid]));
     end
     check_counters();
     check_queue(qid);
@@ -2622,10 +2631,13 @@ module txsch_tb;
   // fetch_req_ready is held low, so the one request of the queue waits on the port. A completion
   // for its tag goes while it waits and another in the cycle of its handshake. Both must be
   // dropped, and the real completion must be granted with its own length.
-  task automatic test_offered_tag();
+  task automatic handshakes_offered_tag();
     int qid;
     int tag;
     int waited;
+    int met_first;
+    longint requests_first;
+    longint grants_first;
     bit [31:0] data;
 
     qid = 12'h2b6;
@@ -2635,6 +2647,9 @@ module txsch_tb;
     length_min = 64;
     length_max = 1024;
     set_queue(qid, 1'b1, 0);
+    met_first = unused_with_handshake;
+    requests_first = model.requests;
+    grants_first = model.grants;
     request_ready_low = 1000000;
     post_more(qid, 1);
     waited = 0;
@@ -2655,8 +2670,8 @@ module txsch_tb;
     wait_cycles(4);
     send_unused(tag, qid, STATUS_OK, 16'd1234, cycle, cycle);
     wait_cycles(40);
-    if (model.grants != 0 || model.requests != 0) begin
-      fail($sformatf("%0d grants and %0d requests while the request of queue %0d was held on the port", model.grants, model.requests, qid));
+    if (model.grants != grants_first || model.requests != requests_first) begin
+      fail($sformatf("%0d grants and %0d requests while the request of queue %0d was held on the port", model.grants - grants_first, model.requests - requests_first, qid));
     end
     reg_read(ADDR_DROP_COUNT, data);
     if (data != 32'(model.drops_expected)) begin
@@ -2674,9 +2689,13 @@ module txsch_tb;
     end
     request_ready_low = 0;
     send_unused(tag, qid, STATUS_OK, 16'd4321, cycle, cycle);
+    wait_cycles(2);
+    if (unused_with_handshake != met_first + 1 || model.requests != requests_first + 1) begin
+      fail($sformatf("completion for tag %0d of queue %0d missed the cycle of its request's handshake", tag, qid));
+    end
     wait_drained(300);
-    if (model.grants != 1) begin
-      fail($sformatf("%0d grants for the one descriptor of queue %0d", model.grants, qid));
+    if (model.grants != grants_first + 1) begin
+      fail($sformatf("%0d grants for the one descriptor of queue %0d", model.grants - grants_first, qid));
     end
     check_counters();
     check_queue(qid);
@@ -2865,7 +2884,7 @@ module txsch_tb;
   // rst_n driven in a cycle in which every handshake port is open
   // Queue 500 keeps the request and grant ports busy and no doorbell is waiting. The sampler judges
   // every cycle from the one after the edge that samples the reset to the end of the context clear.
-  task automatic test_port_reset();
+  task automatic handshakes_port_reset();
     int queues[$];
     int waited;
     longint asserted;
@@ -2910,11 +2929,10 @@ module txsch_tb;
   endtask
 
   // reg_rst_n driven as an access finishes
-  // Each read is reset at the d-th reg_clk edge after its request rises, for d around the latency of
-  // a read without a reset. The latency moves by a cycle with the phase of clk, so each sweep starts
-  // at a different phase. Where d meets the latency, the reset is first sampled at the edge that
-  // finishes the access.
-  task automatic test_register_reset();
+  // Each read is reset at the d-th reg_clk edge after its request rises, for d from two below to one
+  // above the latency of a read without a reset, and each round starts at another phase of clk.
+  // Where d equals the latency, the reset is first sampled at the edge that would raise reg_ack.
+  task automatic handshakes_register_reset();
     int queues[$];
     int latency;
     realtime raised;
@@ -2927,7 +2945,7 @@ module txsch_tb;
     reg_read(ADDR_ID, data);
     latency = int'((access_ack_time - raised) / reg_period);
     if (latency < 3 || latency > 40) begin
-      fail($sformatf("ID read took %0d reg_clk cycles", latency));
+      fail($sformatf("an ID read took %0d reg_clk cycles, outside 3 to 40", latency));
     end
 
     for (int round = 0; round < 6; round++) begin
@@ -2961,6 +2979,34 @@ module txsch_tb;
     check_counters();
     foreach (queues[i]) begin
       check_queue(queues[i]);
+    end
+  endtask
+
+  // Completions for unused tags, and resets as transfers finish
+  // +only=NAME runs one part alone.
+  task automatic test_handshakes();
+    string only;
+    string parts[5] = '{"unused_miss", "unused_ok", "offered_tag", "port_reset", "register_reset"};
+
+    only = "";
+    void'($value$plusargs("only=%s", only));
+    if (only != "" && !(only inside {parts})) begin
+      fail($sformatf("unknown part %s", only));
+    end
+    if (only == "" || only == "unused_miss") begin
+      handshakes_unused_tag(STATUS_MISS);
+    end
+    if (only == "" || only == "unused_ok") begin
+      handshakes_unused_tag(STATUS_OK);
+    end
+    if (only == "" || only == "offered_tag") begin
+      handshakes_offered_tag();
+    end
+    if (only == "" || only == "port_reset") begin
+      handshakes_port_reset();
+    end
+    if (only == "" || only == "register_reset") begin
+      handshakes_register_reset();
     end
   endtask
 
@@ -3253,10 +3299,7 @@ module txsch_tb;
       "shaping": test_shaping();
       "directed": test_directed();
       "resets": test_resets();
-      "port_reset": test_port_reset();
-      "register_reset": test_register_reset();
-      "unused_tag": test_unused_tag();
-      "offered_tag": test_offered_tag();
+      "handshakes": test_handshakes();
       "wake": test_wake();
       "levels": test_levels();
       default: fail($sformatf("unknown test %s", test_name));
