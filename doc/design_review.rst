@@ -374,3 +374,146 @@ database or reports.
      - Surviving mutants 14 and 92. Queue 611 of group 19 is parked on class 12, which never refills, while queue 769 alone is busy and picked again every cycle. Two doorbells for queue 611 are performed two cycles apart. The first makes the queue eligible, its pick fails the bucket check and parks it, and the second is performed two cycles before that park. The design turns the park into a set, so the queue is selected three times and each selection issues nothing. With the ready set's doorbell history held in reset (mutant 92) the park stands and the queue is selected twice. With bit 22 of the park decode stuck at 1 (mutant 14) the turned park also makes the disabled queue 630 eligible, and one more cycle is taken from queue 769 with no request. The interface left the number of these selections open, so no check counted them.
      - The interface's Shaping section states the wake rule: the queues that each event makes eligible (every parked queue of the groups that recorded the recovered class, the parking queue alone for a park turned into a set), the two cycles of recent events that turn a park into a set, the clear of that record by ``rst_n``, and how the cycles are seen at ``db_ready`` and the request port. The testbench's model keeps the ready and parked bits and the group records by that rule. The RTL is unchanged.
      - Bench run ``test=shaping``: every selection of a parked queue is counted against the model, exactly, through a recovery of class 13 that must wake group 19 alone and through two doorbells of a parked queue 2 to 9 cycles apart. Sign-off ``mutants``: both mutants fail that run (28 of 30 and 20 of 20 caught).
+
+Review of the port repairs
+--------------------------
+
+The port repairs change three things. Each window slot now records its fetch
+request's handshake in a bit with two delayed copies, all cleared when the
+slot is at P3, and C1 accepts a completion only when the copy from two cycles
+back is set, that is when the handshake came in an earlier cycle than the
+completion. A write to ``QUEUE_STATE`` no longer takes a context access.
+``db_ready``, ``fetch_req_valid`` and ``grant_valid`` are gated by registered
+copies of ``rst_n``, and ``reg_ack`` by the registered ``reg_rst_n``, so that
+no port completes a transfer in the first cycle of logic reset.
+
+We reviewed the change against the interface and the plan only, by working
+the cases below through the RTL cycle by cycle. Each case was also run in a
+short directed simulation of the block at its ports. That bench is not part
+of the project's testbench, so the findings name only project runs as cover.
+The sign-off bench (twelve runs and 16 items, ``test=handshakes`` among
+them) passes on this RTL. We ran no gate-level simulation and read no timing of
+the gated outputs.
+
+In the cases, cycle h is the cycle whose ending edge takes a fetch request,
+and a completion on the port in cycle t is at C0 in t + 1 and at C1 in t + 2.
+The handshake sets the slot's bit from h + 1, the first copy from h + 2 and
+the second from h + 3, so C1 accepts a completion only when t is h + 1 or
+later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 63 25
+
+   * - Case
+     - Stimulus and effect
+     - Verdict
+   * - 1 Shortest round trip
+     - The completion is on the port in h + 1 and reaches C1 in h + 3, when the second copy is set. It is accepted. Twenty descriptors at a round trip of one cycle were all granted with ``DROP_COUNT`` at 0.
+     - Holds.
+   * - 2 Completion in the handshake cycle
+     - The completion is on the port in h. At C1 in h + 2 the slot is busy and the first copy is set, but not the second, so the completion is dropped and ``DROP_COUNT`` rises two cycles later (event register, then counter). Busy, dead and done are unchanged. The real completion in h + 3 is accepted and granted with its own length.
+     - Holds. The interface did not state the rule (P1).
+   * - 3 Completion for an offered request
+     - The request is offered with ``fetch_req_ready`` low. Its slot is busy and its three bits are clear. An ok and a miss completion for its tag while it waits are both dropped and counted, and nothing is squashed. The miss still stops the K0 pick in its port cycle and books its bank for C5, as a miss for a free tag always did, which costs one commit cycle and one write cycle. After the handshake the real completion is accepted and granted with its own length.
+     - Holds.
+   * - 4 Tag reuse
+     - One busy queue. The grant of tag T is taken in cycle g, ``free_valid`` is high in g + 1 and the slot is free from g + 2. The next selection takes T at P1 in g + 4 and fills it at P3 in g + 6, which clears the three bits, and its request has its handshake in g + 7. Stale completions for T on the port in g + 1 to g + 4 reach C1 with the slot not busy. Those in g + 5 (P2), g + 6 (P3) and g + 7 (the handshake) reach C1 with the slot busy and the qid equal but the second copy clear. All seven were dropped and counted. The rule before the repair accepted the last three as the new request's completion. The new request's own completion in g + 13 was accepted.
+     - Holds. A duplicate after the new handshake cannot be told from the real completion, and the interface excludes it (one completion per request).
+   * - 5 Miss squash
+     - Three requests of one queue have their handshakes, then ``fetch_req_ready`` stays low for 40 cycles with three more queued. A miss on the oldest marks all six slots dead at C1. The two handshaken victims are freed when their completions reach C1. The queued requests are not withdrawn. They leave when ``fetch_req_ready`` rises, and their completions find the bits set and free the dead slots. The restore fetches all six again, and they were granted in order with ``DROP_COUNT`` unchanged and no slot left busy. Every way of freeing a slot (grant, completion on a dead slot, its own squash, squash of a done slot, completion in the squash cycle) needs an accepted completion, so a slot is never freed while its request is queued or offered, and no tag is issued twice. A dead slot is always freed by its real completion, which comes after the handshake.
+     - Holds, provided the fetch engine meets P1.
+   * - 6 Overdraw squash at K2
+     - Class 0 is shaped with ``CLASS_BURST`` 0 and a rate of 4,096 bytes per 32 cycles, so every commit overdraws. Twelve descriptors, four handshakes, then ``fetch_req_ready`` low for 25 cycles. Each K2 squash frees the done victims at once and leaves the queued ones dead until their completions, which come after their handshakes. A slot filled at P3 in the K1 cycle pushes its request in that cycle, so its handshake is in K2 or later and its completion is accepted as on a dead slot. The run made 12 squashes and 12 grants in index order with their own lengths, with ``DROP_COUNT`` unchanged and no slot left busy.
+     - Holds.
+   * - 7 Reset with requests in flight
+     - The three bits are reset with the rest of the slot state. During the context clear completions are ignored at the port register and not counted. From the cycle before ``db_ready`` rises a completion is looked up, finds no slot busy, and is dropped and counted. A stale completion for a reused tag is now dropped until the new request's handshake. Before the repair it was accepted from the fill on. After that handshake it is still taken, so the requirement on the integration from C9 stands. After a four-cycle reset no slot was busy or requested, the fetch credit was 8, and 30 descriptors were granted with ``DROP_COUNT`` at 0.
+     - Holds.
+   * - 8 ``QUEUE_STATE`` writes
+     - A write to 0x800 to 0xBFF goes from ACCESS to READ without the CONTEXT state, so it books no bank, writes no context and sets no ready bit. Its write strobe matches none of ``DEBT_LIMIT``, ``CLASS_CFG`` and ``CLASS_BURST``, so it wakes nothing. A read of the same range still takes the context access. 0xC00 to 0xFFF decode as before, as unlisted addresses. Writes of 0x0007_1234 and 0x8007_1234 to ``QUEUE_STATE`` of queue 5 (enabled, drained) and queue 6 (never enabled) left ``QUEUE_CFG`` and ``QUEUE_STATE`` of both unchanged. 0xC05 read 0 after a write of all ones, and queue 5 ran normally afterwards.
+     - Holds. The interface named only the counters as ignoring writes (P2).
+   * - 9 Minimum ``rst_n`` and ``reg_rst_n``
+     - See the table and the note below.
+     - Holds.
+   * - 10 Internal state in the first cycle of reset
+     - All three outputs were high and stalled in the cycle whose ending edge first samples ``rst_n`` low. In the next cycle ``fetch_req_ready``, ``grant_ready`` and ``db_valid`` were raised. The ports were low, but inside the issue unit's request pop, the grant queue's pop and the doorbell intake's accept were high, while the window, which takes the handshake from the gated port, saw none. Every control register behind these takes its reset at the end of that cycle (``pop_last``, both credit counts, ``write_valid``, the event registers). Only data registers capture (the doorbell's qid and ``pidx``, ``free_slot``, the heads of both queues, whose clock gates are held on in reset), and each is qualified by a valid bit that is reset. After the clear ``SELECT_COUNT`` and ``GRANT_COUNT`` read 0, ``QUEUE_CFG`` of the doorbell's queue read 0, and traffic ran normally.
+     - Holds. Nothing taken inside in that cycle survives the reset.
+
+The handshake outputs through a ``rst_n`` pulse of exactly four cycles are
+given below, counted from the cycle after the edge that first samples
+``rst_n`` low. The interface asks for all three low from that cycle until the
+context clear ends, and for completions to be taken from the cycle before
+``db_ready`` rises. Both hold. A transfer at the edge that first samples the
+reset is still taken as normal by the logic, which enters reset one cycle
+after the port, and the integration requirement on the fetch and transmit
+engines covers it.
+
+.. list-table:: Outputs through a four-cycle ``rst_n``
+   :header-rows: 1
+   :widths: 16 24 34 26
+
+   * - Cycle
+     - Logic reset and port copies
+     - Registers behind the outputs
+     - ``db_ready``, ``fetch_req_valid``, ``grant_valid``
+   * - 0
+     - asserted
+     - as before the reset (high in the run)
+     - low
+   * - 1 to 3
+     - asserted
+     - low, cleared at the end of cycle 0
+     - low
+   * - 4 to 131
+     - released
+     - low, context clear of rows 0 to 127
+     - low
+   * - 132
+     - released
+     - low, clear done, completions taken
+     - low
+   * - 133
+     - released
+     - ``db_ready`` high
+     - ``db_ready`` high
+
+On the register side, a read of ``ID`` was reset so that the acknowledge
+register rises at the edge that first samples ``reg_rst_n`` low. It is high in
+the first cycle of the reset while ``reg_ack`` stays low, and it is cleared at
+the next edge. The access was performed in the ``clk`` domain and is not
+acknowledged, which the Resets section allows for a request in flight. Before
+the repair ``reg_ack`` was high in that cycle, so a request in flight could be
+acknowledged during ``reg_rst_n``. The request that the master held up
+through the reset was performed again once the ``clk`` side was seen idle, and
+acknowledged once. No late acknowledge can be taken for a new request,
+because a request is still raised only after the never-reset synchronizers
+see the ``clk`` side's busy and acknowledge flags low. A write held up in this
+way is performed twice, and each perform of a ``QUEUE_CFG`` write with enable
+set, or of ``DEBT_LIMIT`` or ``CLASS_CFG``, is a wake-up of its own. The
+interface allows this, because the dropped write may have been performed and
+the held one is performed once more.
+
+Each gated output is the AND of two registers, so at an edge where the output
+register rises and its port copy falls, the port can pulse for a moment after
+the edge. A partner that samples the port on the clock, as the interface
+requires, never sees it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - medium
+     - The interface puts a tag in use from its request's handshake, and its round trip (handshake to completion) has an upper bound only, so a fetch engine may complete a request in the cycle of its handshake. The RTL drops such a completion and counts it in ``DROP_COUNT``, as the plan's C1 stage says. The engine sends nothing more for that request, so its slot stays busy. An ok status never commits and the queue's later descriptors wait behind it, a miss never squashes, and each such request takes one slot out of the window until the next reset.
+     - The interface's Completions section states that a completion must come in a later cycle than its request's handshake, and that one in the same cycle or earlier is a completion for a tag not in use.
+     - Bench run ``test=handshakes`` holds the RTL to the rule (a completion in the handshake cycle and one while the request is offered are dropped and counted).
+   * - P2
+     - low
+     - The register table marks ``ID``, ``STATUS``, ``CLASS_LEVEL`` and ``QUEUE_STATE`` RO, but the text says only that "the three counters" ignore writes, and the table has four counters (0x004 to 0x007). Until this repair the RTL performed a ``QUEUE_STATE`` write as a ``QUEUE_CFG`` write, and no sentence of the interface ruled that out.
+     - The Register port section states that a write to an RO register is acknowledged and changes nothing, in place of the sentence on the counters.
+     - Bench run ``test=directed`` writes ``ID``, ``STATUS``, two counters, ``QUEUE_STATE`` and unlisted addresses. No run writes ``CLASS_LEVEL``, which stays open.

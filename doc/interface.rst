@@ -192,7 +192,7 @@ Fetch requests leave in the order they were issued, one per ``fetch_req_ready`` 
 Completions
 ~~~~~~~~~~~
 
-The fetch engine returns exactly one completion for each request, in any order, at most one per cycle, by a one-cycle pulse of ``fetch_cpl_valid``. The tag of a request is in use from the request's handshake until its completion (and, for an ok completion, until its grant is accepted), so the engine never sees one tag twice in flight.
+The fetch engine returns exactly one completion for each request, in any order, at most one per cycle, by a one-cycle pulse of ``fetch_cpl_valid``. The tag of a request is in use from the request's handshake until its completion (and, for an ok completion, until its grant is accepted), so the engine never sees one tag twice in flight. A completion must come in a later cycle than its request's handshake. One in the same cycle or earlier is a completion for a tag not in use.
 
 * ok: the descriptor is done. It commits when every older selection of its queue has committed or been squashed.
 * miss or empty: the selection and every younger selection of the same queue are squashed. Their fetches still complete, and those completions are dropped. The queue's ``fidx`` returns to its value before the oldest squashed selection, and the estimates of the squashed selections leave its credit debt, so the missed descriptor is fetched again, and the queue is eligible for selection again within 7 cycles of the completion. An empty status is handled like a miss; the block repeats the fetch when the queue is next selected.
@@ -309,7 +309,7 @@ The register port is a four-phase handshake on ``reg_clk``:
      - RO
      - [31:16] ``fidx``, [12:0] credit debt
 
-Bucket levels start at 0 after reset. Register fields not listed read as 0 and ignore writes. The three counters ignore writes.
+Bucket levels start at 0 after reset. Register fields not listed read as 0 and ignore writes. A write to an RO register is acknowledged and changes nothing.
 
 A write of ``QUEUE_CFG`` changes only the queue's enable and class. It is performed when it reaches the queue's context bank, with the same bound as a doorbell (see Ordering where requests meet). A write with enable set makes the queue eligible for selection, so a queue whose doorbell came before its enable starts without another doorbell. Selections issued before the write keep the class they were issued under, and their commits charge that class. A queue disabled while it has selections in flight completes and grants them, and is then not selected until it is enabled again.
 
