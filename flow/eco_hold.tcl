@@ -71,11 +71,16 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "name 
 set block [ord::get_db_block]
 set new_insts {}
 set touched {}
+# A driver that is already BUFx12f stays where it is with its wires. In run
+# r21 such a driver was moved and its two reg_clk nets routed again, which
+# left 31 shorts against their double-spaced wires.
 dict for {name cell} $clock_drivers {
     set before [get_property $cell ref_name]
-    if {$before ne $clock_cell} {
-        replace_cell $cell $clock_cell
+    if {$before eq $clock_cell} {
+        puts "eco hold: clock driver $name is $clock_cell already"
+        continue
     }
+    replace_cell $cell $clock_cell
     set inst [sta::sta_to_db_inst $cell]
     lappend new_insts $inst
     foreach iterm [$inst getITerms] {
@@ -165,7 +170,7 @@ global_route -verbose -allow_congestion
 # In a session of its own the detailed router can find no access point on a
 # pin of an untouched net (DRT-1231, run r17's trial: a scan-enable pin far
 # from the new buffer). That net loses its wires too, and the router starts
-# again, up to three times.
+# again, up to five times.
 set drc_report $::env(REPORTS_DIR)/5_2_eco_hold_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -174,7 +179,7 @@ for {set attempt 1} {1} {incr attempt} {
     if {!$failed} {
         break
     }
-    if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
+    if {$attempt >= 5 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
         utl::error FLW 955 "eco hold: detailed route stopped: $message"
     }
     set inst [$block findInst $inst_name]
