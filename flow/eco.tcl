@@ -147,7 +147,7 @@ for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
 puts "eco: $setup_swaps setup swaps"
 
 # HOLD
-# Every cell on a failing hold path whose pins all keep setup slack above the
+# Every cell on a hold path under the margin whose pins all keep setup slack above the
 # guard moves one flavour slower in each round: the path's own cells and its
 # launching register, never a clock cell. A round that leaves setup failing
 # where it passed before is undone, and the hold rounds stop there.
@@ -166,17 +166,24 @@ proc worst_pin_slack {cell min_max} {
 if {![info exists ::env(ECO_HOLD_ROUNDS)]} {
     set ::env(ECO_HOLD_ROUNDS) 4
 }
+# The swaps aim at the hold round's margin, so that the round after them has
+# few endpoints left to buffer. In run r21 the router's ECO pass could not
+# route 19 hold buffers clean, while routing alone left FF hold at +1.5 ps
+# (-0.5 ps after fill and extraction).
+if {![info exists ::env(ECO_HOLD_MARGIN)]} {
+    set ::env(ECO_HOLD_MARGIN) 5
+}
 set setup_guard 30
 set hold_swaps 0
 for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
-    if {[sta::worst_slack -min] >= 0} {
+    if {[sta::worst_slack -min] >= $::env(ECO_HOLD_MARGIN)} {
         break
     }
     set setup_before [sta::worst_slack -max]
     set swaps {}
     foreach cell $candidates {
         set slower [flavour_target $cell -1]
-        if {$slower ne "" && [output_slack $cell min] < 0 && [worst_pin_slack $cell max] > $setup_guard} {
+        if {$slower ne "" && [output_slack $cell min] < $::env(ECO_HOLD_MARGIN) && [worst_pin_slack $cell max] > $setup_guard} {
             lappend swaps [list $cell [get_property $cell ref_name] $slower]
         }
     }
