@@ -204,53 +204,6 @@ for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
     eco_slacks "hold round $round, [llength $swaps] swaps,"
 }
 puts "eco: $hold_swaps hold swaps"
-
-# SLEW
-# Sign-off holds every pin to the Liberty limit of 320 ps at SS on its own
-# extraction. In run r21 one LVT scan flop in the register port drove a long
-# net to 326 to 331 ps there. The driver of a pin over ECO_SLEW moves one
-# flavour faster, which keeps its layout, and a flop may take SLVT here,
-# although synthesis and repair keep flops off it. Clock cells and drivers
-# whose hold slack is under the guard are left alone.
-if {![info exists ::env(ECO_SLEW)]} {
-    set ::env(ECO_SLEW) 300
-}
-set slew_drivers {}
-foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
-    set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew] || $slew <= $::env(ECO_SLEW)} {
-        continue
-    }
-    set driver [lindex [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] 0]
-    if {$driver ne ""} {
-        dict set slew_drivers [get_full_name [get_cells -of_objects $driver]] [format "%s %.1f ps" [get_full_name $pin] $slew]
-    }
-}
-set slew_swaps 0
-dict for {name load} $slew_drivers {
-    set cell [get_cells $name]
-    set master_name [get_property $cell ref_name]
-    set tag [flavour_of $master_name]
-    set index [lsearch -exact $flavours $tag]
-    if {$tag eq "" || $index + 1 >= [llength $flavours] || [drives_clock $cell]} {
-        puts "eco: slew at $load, driver $name ($master_name) has no faster flavour"
-        continue
-    }
-    set faster [regsub {_(SL|L|R)$} $master_name "_[lindex $flavours [expr {$index + 1}]]"]
-    set target_master [$db findMaster $faster]
-    if {$target_master eq "NULL" || [$target_master getWidth] != [[$db findMaster $master_name] getWidth]} {
-        puts "eco: slew at $load, driver $name ($master_name) has no faster flavour of its size"
-        continue
-    }
-    if {[output_slack $cell min] <= $hold_guard} {
-        puts "eco: slew at $load, driver $name keeps its flavour for hold"
-        continue
-    }
-    replace_cell $cell $faster
-    incr slew_swaps
-    puts "eco: slew at $load, driver $name from $master_name to $faster"
-}
-puts "eco: $slew_swaps slew swaps"
 source $::env(FLOW_DIR)/slvt_cap.tcl
 eco_slacks "after the ECO"
 
