@@ -92,6 +92,56 @@ dict for {name cell} $clock_drivers {
     puts "eco hold: clock driver $name from $before to $clock_cell"
 }
 
+# SLEW BUFFERS
+# Sign-off holds every pin to the Liberty limit of 320 ps at SS on its own
+# extraction. In run r21 one register port scan flop (SDFHx1, whose SLVT
+# flavour has no usable timing) drove a long net to 326 to 331 ps at its far
+# pins. A net with a pin over ECO_SLEW gets a buffer beside its driver that
+# takes every load.
+if {![info exists ::env(ECO_SLEW)]} {
+    set ::env(ECO_SLEW) 300
+}
+if {![info exists ::env(ECO_SLEW_BUFFER)]} {
+    set ::env(ECO_SLEW_BUFFER) BUFx4_ASAP7_75t_R
+}
+set slew_nets {}
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $::env(ECO_SLEW)} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && ![dict exists $slew_nets [get_full_name $net]]} {
+            dict set slew_nets [get_full_name $net] [format "%s at %.1f ps" [get_full_name $pin] $slew]
+        }
+    }
+}
+set dbu [$block getDefUnits]
+set slew_count 0
+dict for {net_name worst} $slew_nets {
+    set net [get_nets $net_name]
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {$driver eq "" || ![llength $loads]} {
+        utl::error FLW 958 "eco hold: slew on $net_name ($worst) has no driving cell pin to buffer"
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK"} {
+        utl::error FLW 959 "eco hold: slew on clock net $net_name ($worst)"
+    }
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $loads \
+        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+        -buffer_name eco_slew_$slew_count -net_name eco_slew_net_$slew_count
+    set new_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+    foreach it [$new_net getITerms] {
+        if {[$it isOutputSignal]} {
+            lappend new_insts [$it getInst]
+        }
+    }
+    lappend touched $db_net $new_net
+    puts "eco hold: slew buffer eco_slew_$slew_count on $net_name ($worst), [llength $loads] loads"
+    incr slew_count
+}
+
 # Pins are collected before any slack query on them.
 set names {}
 foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 50 \
@@ -106,7 +156,6 @@ if {[llength $names] > $::env(ECO_HOLD_BUFFERS_MAX)} {
     utl::error FLW 951 "eco hold: [llength $names] failing endpoints, more than ECO_HOLD_BUFFERS_MAX ($::env(ECO_HOLD_BUFFERS_MAX)); the repair before routing is short"
 }
 
-set dbu [$block getDefUnits]
 set count 0
 foreach name $names {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
