@@ -219,7 +219,7 @@ global_route -verbose -allow_congestion
 # In a session of its own the detailed router can find no access point on a
 # pin of an untouched net (DRT-1231, run r17's trial: a scan-enable pin far
 # from the new buffer). That net loses its wires too, and the router starts
-# again, up to five times, the first time with every signal net.
+# again, up to five times.
 set drc_report $::env(REPORTS_DIR)/5_2_eco_hold_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -239,32 +239,13 @@ for {set attempt 1} {1} {incr attempt} {
         utl::error FLW 956 "eco hold: no instance $inst_name for DRT-1231"
     }
     set net [[$inst findITerm $pin_name] getNet]
-    if {$attempt == 1} {
-        # In run r21 the scan-enable pins of issue.snapshot_word[53] and
-        # window.order[1757] had no access point in every ECO session, and
-        # the incremental pass left 17 to 56 violations around their nets
-        # once they were routed again. Every signal net is routed again from
-        # new guides instead, with the clock nets' wires kept.
-        puts "eco hold: no access point on $inst_name/$pin_name, routing every signal net again"
-        foreach signal_net [$block getNets] {
-            if {[$signal_net getSigType] ni {POWER GROUND CLOCK} && ![$signal_net isSpecial]} {
-                set wire [$signal_net getWire]
-                if {$wire ne "NULL"} {
-                    odb::dbWire_destroy $wire
-                }
-            }
-        }
-    } else {
-        puts "eco hold: no access point on $inst_name/$pin_name, routing [$net getName] again too"
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
+    puts "eco hold: no access point on $inst_name/$pin_name, routing [$net getName] again too"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
     }
     global_route -verbose -allow_congestion
 }
-puts [format "eco hold: routed with %d attempts, setup WNS %.2f ps, hold WNS %.2f ps before extraction" \
-          $attempt [sta::worst_slack -max] [sta::worst_slack -min]]
 
 set markers 0
 if {[file exists $drc_report]} {
