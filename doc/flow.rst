@@ -717,12 +717,12 @@ rebuild from a clean checkout.
   ``cells.mk`` with the clock-tree buffers, the hold buffer, the tie cells and
   the scan map. ``cells.mk`` also sets the SLVT cap (``SLVT_MAX_PERCENT``) of
   32% of cells, which ``flow/slvt_cap.tcl`` holds after the tree and after
-  global route. Run r20 ended at 12.7% after routing (11,080 of 87,061 cells; r18 11.5%).
+  global route. Run r21 ended at 13.6% after routing (11,714 of 85,943 cells; r20 12.7%).
 - The layer RC of ``flow/rc.tcl``. Each value is the kit's divided by one plus
   the median error of run r15's routed wire under OpenRCX extraction. Runs
-  r17h, r18 and r20 pass the correlation on their own extraction (r20: median
-  capacitance error -0.4% to +3.9% per layer, resistance +8.4% on M2 and
-  within 4% above).
+  r17h, r18, r20 and r21 pass the correlation on their own extraction (r21:
+  median capacitance error -0.8% to +4.3% per layer, resistance +8.8% on M2
+  and within 4% above).
 - The setup margin of each stage (Kunene-TXSCH design plan, section Stage
   margins), drawn from run r17h and met by run r18. From run r19 on, each
   stage's repair aims at its own margin (``flow/margins.mk``).
@@ -735,32 +735,38 @@ rebuild from a clean checkout.
      - largest loss, r17h (ps)
      - largest loss, r18 (ps)
      - largest loss, r20 (ps)
+     - largest loss, r21 (ps)
    * - placement, register and macro inputs
      - 105
      - 100.4
      - 101.0
      - none over 105
+     - 150.8
    * - placement, clock-gate enables
      - 230
      - 227.8
      - 227.0
      - 163.5 or less
+     - 249.9
    * - clock tree
      - 80
      - 77.2
      - 73.6
      - 105.7
+     - 133.4
    * - global route
      - 40
      - 38.4
      - 34.6
      - 52.6
+     - 44.6
 
 The margins were drawn from r17h, whose tree and repair targets differ from
 r20's. With each stage repaired to its margin and the tree built by
 ``flow/clock_tree.tcl``, r20 loses more than the margin at 35 of the 1,000
-worst sign-off endpoints, mostly from the tree, though every one of them
-still meets setup at sign-off. The margins are kept as they are and the
+worst sign-off endpoints and r21, on the repaired RTL, at 88 (28 from
+placement, 59 from the tree and 1 from global route), though every one of
+them still meets setup at sign-off. The margins are kept as they are and the
 miss is listed (``stage_margins`` in ``signoff/pending``) until either a
 run meets them or a new set is drawn from a run with the present tree.
 

@@ -980,6 +980,13 @@ starting utilization is then 340.25 x 85.05 um (28,938.6 um2) and the die
 344.574 x 89.370 um; 87,114 cells after the tree, repair and routing, before
 fill and taps (run r17).
 
+The port repairs of commit 279aab0 (handshake bits in the window, port
+copies of the resets, and the ``QUEUE_STATE`` write decode) add 132 flops.
+The repaired RTL gives 87,910 cells, of which 12,205 flops, 218 clock gates
+and 9 macros, and 13,533 um2 (run r21). The outline is held at release 1.0's
+die of 351.162 x 87.750 um (core 346.842 x 83.43 um), so the starting
+utilization is 48.1%.
+
 The count is well above the requirements' estimate of 50,000 placed
 instances, which was made at ``WINDOW_DEPTH`` 48. The ready set alone, with
 1,024 ready bits, 1,024 parked bits and their class and group masks, is

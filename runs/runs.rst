@@ -293,6 +293,15 @@ the cell area with macros.
      - 0
      - 87,061 cells (routed)
      - ``r20_closure.rst``
+   * - r21
+     - RTL of the port repairs on release 1.0's outline, clean clone, GDS, views and full sign-off (SIGNOFF FAIL on slew at four pins only; the ECO round's buffer did not route)
+     - +96.1 (placement repair, ideal), +80.6 (tree), +40.9 (global route), +19.9 (routed), +19.9 (sign-off)
+     - 0 (sign-off)
+     - +3.3 (sign-off, FF)
+     - 0
+     - 0
+     - 86,007 cells (placed)
+     - ``r21_repair.rst``
 
 Overflow figures are from global routes of placed databases without a tree
 unless stated. DRC is the detailed router's count at its end.
