@@ -389,8 +389,8 @@ These items are still open.
      - 88 of the 1,000 worst sign-off endpoints lose more than their stage's
        setup margin (run r21), though every one meets setup at sign-off.
    * - ``floorplan_unit_density``, pending in the project's floorplan check
-     - The ready-set region reads 63.3% and the register block 56.9% after
-       global placement (run r21), against 55%. The region is kept at 64% as a reviewed exception.
+     - The ready-set region reads 63.6%, the register block 57.8% and the
+       window 55.4% after placement repair (run r21), against 55%. The region is kept at 64% as a reviewed exception.
    * - abstract obstruction, run r21
      - The abstract obstructs each layer from x = 0 to 349.002 um, the
        core's east edge, and leaves the east margin up to the die's

@@ -6,9 +6,9 @@ Kunene-TXSCH is the transmit scheduler of one 400 GbE port of an RDMA NIC. It ke
 
 The picture is the routed and filled database of run r21: the ready set in its region at the west end, the nine register files upright along the south edge with the snapshot file in the middle, the rest of the logic above and east of the row, and the signal wires on M2 to M7. `clk` enters at the north centre; the register and doorbell pins are on the west edge.
 
-**Run r21 lays out the port repairs** (RTL of commit 279aab0): a completion is taken only for a request whose handshake came in an earlier cycle, a write to `QUEUE_STATE` changes nothing, and `db_ready`, `fetch_req_valid`, `grant_valid` and `reg_ack` are low from the first cycle in which the logic behind them is in reset. The database of release 1.0 (run r20) had been lost with the machine, so the repair was laid out from synthesis in a clean clone with an empty build folder, on release 1.0's outline. On the final database, `signoff run signoff/txsch.toml` reads **SIGNOFF FAIL, 27 groups passed, failed: electrical**. The one failure is the slew limit at SS: the register port's scan flop `reg_port.cdc_wdata[9]` drives its net to 330.6 ps at four pins against 320 ps. With that miss listed in `signoff/pending` the verdict is SIGNOFF OPEN. Setup (+19.9 ps at SS) and hold (+3.3 ps at FF) pass at every corner in both modes, and the hand-off views pass their read-back check. The ECO round could not route the buffer that mends the slew on this database (`runs/r21_repair.rst`). **Run r21 is therefore not a release.** Release 1.0 (run r20) was signed off by the command but carries the three port faults that r21 repairs.
+**Run r21 lays out the port repairs** (RTL of commit 279aab0): a completion is taken only for a request whose handshake came in an earlier cycle, a write to `QUEUE_STATE` changes nothing, and `db_ready`, `fetch_req_valid`, `grant_valid` and `reg_ack` are low from the first cycle in which the logic behind them is in reset. The database of release 1.0 (run r20) had been lost with the machine, so the repair was laid out from synthesis in a clean clone with an empty build folder, on release 1.0's outline. On the final database, `signoff run signoff/txsch.toml` reads **SIGNOFF FAIL, 27 groups passed, failed: electrical**. The one failure is the slew limit at SS: the register port's scan flop `reg_port.cdc_wdata[9]` drives its net to 330.6 ps at four pins against 320 ps. With that miss listed in `signoff/pending`, a run of the `electrical` group alone reads OPEN, so the full run would read SIGNOFF OPEN; the full run was not repeated. Setup (+19.9 ps at SS) and hold (+3.3 ps at FF) pass at every corner in both modes, and the hand-off views pass their read-back check. The ECO round could not route the buffer that mends the slew on this database (`runs/r21_repair.rst`). **Run r21 is therefore not a release.** Release 1.0 (run r20) was signed off by the command but carries the three port faults that r21 repairs.
 
-**The block is not signed off.** The requirements count it as signed off only when the command passes and the project's own scripts pass as well, and not while any row of `signoff/pending` stands. `make signoff` ends with an error while a row stands. Five rows stand: the slew miss above, in `func` and `shift` (sign-off rows), and three of the project's own reports, each held to its recorded figure: the pre-route slack of 85 of the 200 worst endpoints is more than 30 ps from the extracted slack (`slack_correlation`), 88 endpoints lose more than their stage's setup margin (`stage_margins`), and two unit regions are over the floorplan check's 55% density (`floorplan_unit_density`).
+**The block is not signed off.** The requirements count it as signed off only when the command passes and the project's own scripts pass as well, and not while any row of `signoff/pending` stands. `make signoff` ends with an error while a row stands. Five rows stand: the slew miss above, in `func` and `shift` (sign-off rows), and three of the project's own reports, each held to its recorded figure: the pre-route slack of 85 of the 200 worst endpoints is more than 30 ps from the extracted slack (`slack_correlation`), 88 endpoints lose more than their stage's setup margin (`stage_margins`), and up to three unit regions are over the floorplan check's 55% density (`floorplan_unit_density`).
 
 ## Targets and results
 
@@ -33,7 +33,7 @@ Every figure below is from run r21 (RTL of commit 279aab0, flow of commit 005c16
 | RC correlation | 5% C, 10% R | passes, no layer value outside 5% (C) or 10% (R) | `make report-rc`, r21 |
 | slack correlation | 200 worst endpoints within 30 ps | **fails** (pending): 115 of 200 within 30 ps (r20: 195), worst -53.5 ps, mean -19.8 ps, the estimate pessimistic; WNS 36.8 ps estimated at global route, 19.9 ps extracted | `make report-slack`, r21 |
 | stage margins | no endpoint loses more than its stage's margin | **fails** (pending): 88 endpoints lose more than their margin, 28 from placement (up to 150.8 ps against 105, one clock-gate enable 249.9 ps against 230), 59 from the tree (up to 133.4 ps against 80) and 1 from global route (44.6 ps against 40), every one still meeting setup at sign-off; margins drawn from r17h | `make report-stages`, r21 |
-| unit density after global placement | 55% | **fails** (pending): ready set 63.3%, register block 56.9% (context banks 49.2%) | `make check-floorplan`, r21 and CI |
+| unit density | 55% | **fails** (pending): after global placement (CI) ready set 63.3%, register block 56.9%; after placement repair (`make signoff`) ready set 63.6%, register block 57.8%, window 55.4% | `make check-floorplan`, r21 and CI |
 | cells | planned 50,000 placed instances | 87,910 synthesized (12,205 flops), 86,007 placed before fill and taps (the estimate was made at a window depth of 48) | r21 |
 | line and branch coverage | 90% | 100% and 100% | sign-off `coverage`, r21 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 in control; survivors 13 and 26, reasoned equivalent, not proved | sign-off `mutants`, r21 |
@@ -64,7 +64,7 @@ Open:
 - Sign-off's slew limit (`txsch:electrical:slew/func/SS` and `/shift/SS`): `reg_port.cdc_wdata[9]` (SDFHx1, LVT) drives its net to 325.8 to 330.6 ps at four pins against 320 ps at SS. A flavour swap to SLVT read setup at -5,138 ps on the ECO round's timing and was taken back. A `BUFx4` beside the driver is placed by the ECO hold round, but the router's ECO pass leaves 47 violations on this database (next item), so the round fails and the database goes on without it. The mend that routes every signal net again from new guides was stopped by the out-of-memory kill while other runs shared the machine, and is untried alone (commit f2cd239, taken back in 4e514ce).
 - `slack_correlation`: 115 of the 200 worst endpoints within 30 ps of the extracted slack (r21, worst -53.5 ps, mean -19.8 ps with the estimate pessimistic; r20 195). The layer values are within 5% of extraction; the global-route estimate's pin stubs, traced in `runs/r18_estimate_split.rst`, are one cause, and no setting of the installed router changes them. Three attempts were made before r21; none since.
 - `stage_margins`: the margins were drawn from r17h, before the present tree and the repair to each margin. On r21, 28 endpoints lose more than their placement margin (ready bits, `issue.read_word`, shaper buckets), 59 more than 80 ps from the tree (mostly `ready_set.ready`) and one more than 40 ps from global route; all meet setup at sign-off by 19.9 ps or more.
-- `floorplan_unit_density`: the ready-set region at 63.3% and the register block at 56.9% after global placement, against 55%; the ready-set region is set at 64% as a reviewed exception (design review, finding F7).
+- `floorplan_unit_density`: the ready-set region at 63.6%, the register block at 57.8% and the window at 55.4% after placement repair (63.3%, 56.9% and 54.9% after global placement, as CI reads them), against 55%; the ready-set region is set at 64% as a reviewed exception (design review, finding F7).
 - The ready set's clock skew is 28.5 ps at SS across its region against the 25 ps that the pick loop's budget allows (20.0 ps at FF). The loop closes with it, but the target is not met. No further tree setting was tried on r21's placement, and no duplicated pointer register.
 - Mutants 13 and 26 survive within the bars. Mutant 13 inverts bit 12 of the snapshot word, which is `pidx`; a restore reads only `fidx` and `issued` from the snapshot, so no output can change. Mutant 26 drops the re-arm term of the park's class-mask guard; a selection at P3 either re-arms or parks, never both, so the term is 0 whenever a park is requested. Both were reasoned out and run against the bench, not proved.
 - The ECO hold round cannot route new cells on r21's database by the incremental pass: the scan-enable pins of `issue.snapshot_word[53]` and `window.order[1757]` have no access point in every ECO session (DRT-1231), and routing their nets again left 17 to 56 violations (`runs/r21_repair.rst`).
