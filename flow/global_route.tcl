@@ -14,6 +14,14 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 # aims at its own stage margin.
 source $::env(FLOW_DIR)/repair_bound.tcl
 set ::env(SETUP_SLACK_MARGIN) $::env(STAGE_MARGIN_GLOBAL_ROUTE)
+
+# HOLD MARGIN
+# Global route's estimate reads data paths slower than the routed extraction
+# (by 15.2 ps on average over the 200 worst setup endpoints of run r22), so
+# its hold slack reads better than the routed database's. At a 10 ps margin
+# r22's routed database read -0.5 ps at FF, and the ECO round then had an
+# endpoint within its own 5 ps margin. This repair holds hold to 15 ps.
+set ::env(HOLD_SLACK_MARGIN) 15
 source $::env(FLOW_DIR)/legalize.tcl
 
 # CLOCK NET RULES

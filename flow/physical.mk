@@ -23,7 +23,11 @@ export MACRO_KEEPOUT_Y = $(MACRO_ROWS_HALO_Y)
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export READY_SET_PATTERN = *ready_set*
 export BANK_MASK_PATTERN = ctx_banks.bank_mask*
-export READY_SET_DENSITY = 0.64
+# The ready-set region is sized to hold the ready set's cells, scan flops
+# included, at this density. Placement repair adds its buffers inside, so
+# the region read 63.6% after repair at 0.64 (run r22), over the 62.5% that
+# release 1.0 held; at 0.62 the region is about 2 um wider.
+export READY_SET_DENSITY = 0.62
 
 # PLACEMENT
 

@@ -5,9 +5,27 @@ read_db $::env(CHECK_ODB)
 read_sdc $::env(CHECK_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 
-# PARASITICS OF THE STAGE
+# CLOCKS OF THE STAGE
+# From the tree on, clocks are propagated before the parasitics are
+# estimated: estimate_parasitics -placement gives no wire to a net of an
+# ideal clock, so read the other way round the tree stage timed every clock
+# net with no wire at all and showed a skew that the stage never had (run
+# r22's tree database: worst slack 64.3 ps here against the 80.6 ps that the
+# stage itself reported). The port budgets count from the mean arrival of the
+# built tree, so the SDC is read again once the clocks are propagated.
 
 set stage $::env(STAGE)
+if {$stage ni {place cts global_route final}} {
+    utl::error FLW 951 "unknown stage $stage"
+}
+if {$stage ne "place"} {
+    set ::clock_tree_built 1
+    read_sdc $::env(CHECK_SDC)
+    set_propagated_clock [all_clocks]
+}
+
+# PARASITICS OF THE STAGE
+
 switch $stage {
     place -
     cts {
@@ -23,15 +41,10 @@ switch $stage {
     final {
         read_spef $::env(CHECK_SPEF)
     }
-    default {
-        utl::error FLW 951 "unknown stage $stage"
-    }
 }
 
-# The port budgets count from the mean arrival of the built tree, which is
-# measured when the SDC is read. It is read again once the parasitics are in.
+# The mean arrival is measured again on the stage's parasitics.
 if {$stage ne "place"} {
-    set ::clock_tree_built 1
     read_sdc $::env(CHECK_SDC)
     set_propagated_clock [all_clocks]
 }
