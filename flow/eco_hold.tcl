@@ -259,6 +259,7 @@ set drc_report $::env(REPORTS_DIR)/5_2_eco_hold_drc.rpt
 proc eco_hold_markers {report} {
     set markers 0
     set nets {}
+    set boxes {}
     if {[file exists $report]} {
         set file [open $report]
         foreach line [split [read $file] "\n"] {
@@ -271,11 +272,45 @@ proc eco_hold_markers {report} {
                         lappend nets [string range $src 4 end]
                     }
                 }
+            } elseif {[regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+                lappend boxes [list $x1 $y1 $x2 $y2]
             }
         }
         close $file
     }
-    return [list $markers [lsort -unique $nets]]
+    return [list $markers [lsort -unique $nets] $boxes]
+}
+# Signal nets of the instances within ECO_HOLD_CLEAR um of a violation. On
+# run r22 the same short on M4 near the west edge, where the port pins crowd
+# the layer, came back in each attempt with only its own two nets routed
+# again; their neighbours' wires leave the router room to move them.
+if {![info exists ::env(ECO_HOLD_CLEAR)]} {
+    set ::env(ECO_HOLD_CLEAR) 5
+}
+proc eco_hold_neighbours {block boxes} {
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round($::env(ECO_HOLD_CLEAR) * $dbu)}]
+    set nets {}
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        set bx1 [expr {round($x1 * $dbu) - $reach}]
+        set by1 [expr {round($y1 * $dbu) - $reach}]
+        set bx2 [expr {round($x2 * $dbu) + $reach}]
+        set by2 [expr {round($y2 * $dbu) + $reach}]
+        foreach inst [$block getInsts] {
+            set ib [$inst getBBox]
+            if {[$ib xMax] < $bx1 || [$ib xMin] > $bx2 || [$ib yMax] < $by1 || [$ib yMin] > $by2} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+    }
+    return [dict values $nets]
 }
 # Violations left at the router's end (run r22's third try left one short
 # between the driver's input net and a neighbour on M4) cost the signal nets
@@ -287,19 +322,26 @@ for {set attempt 1} {1} {incr attempt} {
     set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
     set output [utl::teeStringEnd]
     if {!$failed} {
-        lassign [eco_hold_markers $drc_report] markers marker_nets
+        lassign [eco_hold_markers $drc_report] markers marker_nets marker_boxes
         if {!$markers || $attempt >= 5} {
             break
         }
+        set clear {}
         foreach name $marker_nets {
             set net [$block findNet $name]
             if {$net eq "NULL"} {
                 set net [$block findNet [string map {\\ {}} $name]]
             }
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-                continue
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                lappend clear $net
             }
-            puts "eco hold: $markers violations left, routing $name again"
+        }
+        # From the second attempt on, the neighbours' wires go too.
+        if {$attempt >= 2} {
+            lappend clear {*}[eco_hold_neighbours $block $marker_boxes]
+        }
+        puts "eco hold: $markers violations left, routing [llength [lsort -unique $clear]] nets again"
+        foreach net [lsort -unique $clear] {
             set wire [$net getWire]
             if {$wire ne "NULL"} {
                 odb::dbWire_destroy $wire
