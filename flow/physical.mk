@@ -32,7 +32,12 @@ export READY_SET_DENSITY = 0.62
 # PLACEMENT
 
 include $(FLOW_DIR)/margins.mk
-export PLACE_DENSITY = 0.55
+# Global placement fills every bin up to this density. Unit regions sat at
+# the target and above it after the placement repair (run r22: register
+# block 56.9% after global placement, 57.8% after repair; window 54.9% and
+# 55.4%), so the target stands two points under the 55% that the floorplan
+# check holds them to.
+export PLACE_DENSITY = 0.53
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/release_region.tcl
