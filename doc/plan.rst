@@ -949,10 +949,16 @@ and power grid are described with the flow.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 98e7c61. Later RTL changes need a reason from a
-report, a review or a failing test, and each is recorded with that reason.
-The figures below are of that RTL; synthesis and floorplan are from run r15
-(flow of commit 33fa8ea), which gives the same netlist as run r10.
+The RTL is frozen at commit 98e7c61, with one later change: the port
+repairs of commit 279aab0 (handshake bits in the window, port copies of the
+resets, and the ``QUEUE_STATE`` write decode), made for a failing test and
+reviewed (Kunene-TXSCH design review, section Review of the port repairs).
+Any further RTL change needs a reason from a report, a review or a failing
+test, and is recorded with that reason.
+
+Every flop is kept in synthesis (``flow/keep_registers.tcl``), so that each
+register of the RTL has its own flop for the comparison with the RTL. The
+figures below are of the RTL as it stands, synthesized by the flow.
 
 .. list-table::
    :header-rows: 1
@@ -960,32 +966,16 @@ The figures below are of that RTL; synthesis and floorplan are from run r15
    * - figure
      - value
    * - cells after synthesis
-     - 86,519, of which 11,965 flops, 218 clock gates and 9 macros
+     - 87,910, of which 12,205 flops, 218 clock gates and 9 macros
    * - area after synthesis (Liberty)
-     - 13,367 um2: 10,936 um2 of standard cells and 2,431 um2 of macros
+     - 13,533 um2
    * - macro area (LEF)
      - 2,481 um2: eight 8.36 x 33.6 um and one 8.36 x 28.0 um
-   * - core at 48% starting utilization
-     - 339.066 x 84.51 um (28,654 um2), 48.01% at the floorplan
+   * - core
+     - 346.842 x 83.43 um (``FROZEN_CORE_SIZE`` in ``flow/physical.mk``),
+       48.1% starting utilization
    * - die (outline)
-     - 343.386 x 88.830 um, 3.87:1
-   * - cells after the tree and repair
-     - 83,509 (SLVT 12.9%), before fill and taps
-
-With every flop kept in synthesis (``flow/keep_registers.tcl``, from run
-r17, so that each register of the RTL has its own flop for the comparison
-with the RTL), the same RTL gives 88,338 cells, of which 12,073 flops, 218
-clock gates and 9 macros, and 13,505 um2 by Liberty. The core at 48%
-starting utilization is then 340.25 x 85.05 um (28,938.6 um2) and the die
-344.574 x 89.370 um; 87,114 cells after the tree, repair and routing, before
-fill and taps (run r17).
-
-The port repairs of commit 279aab0 (handshake bits in the window, port
-copies of the resets, and the ``QUEUE_STATE`` write decode) add 132 flops.
-The repaired RTL gives 87,910 cells, of which 12,205 flops, 218 clock gates
-and 9 macros, and 13,533 um2 (run r21). The outline is held at release 1.0's
-die of 351.162 x 87.750 um (core 346.842 x 83.43 um), so the starting
-utilization is 48.1%.
+     - 351.162 x 87.750 um, 4.00:1, 30,814.5 um2
 
 The count is well above the requirements' estimate of 50,000 placed
 instances, which was made at ``WINDOW_DEPTH`` 48. The ready set alone, with
