@@ -1,3 +1,9 @@
+# FAR SINKS
+# Sinks that the tree builder hung far from their branch's driver move to
+# the nearest branch of their level (flow/clock_reach.tcl), before the SDC
+# measures the tree's mean arrival.
+source $::env(FLOW_DIR)/clock_reach.tcl
+
 # PORT DELAYS ON THE BUILT TREE
 # The port budgets count from the mean clock arrival at the registers, which
 # exists only now, so the SDC is read again before any repair. SDC_FILE is

@@ -317,6 +317,7 @@ proc eco_hold_neighbours {block boxes} {
 # named in them their wires, and the router runs again, within the same five
 # attempts. Clock nets keep their wires.
 set markers 0
+set restarts 0
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
@@ -349,9 +350,13 @@ for {set attempt 1} {1} {incr attempt} {
         }
         continue
     }
-    if {$attempt >= 5 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
+    # A pin without an access point costs a restart of its own, not one of
+    # the five attempts: run r23's round met DRT-1231 on a new scan-enable
+    # pin in each of its first two sessions.
+    if {[incr restarts] > 8 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
         utl::error FLW 955 "eco hold: detailed route stopped: $message"
     }
+    incr attempt -1
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
         set inst [$block findInst [string map {\\ {}} $inst_name]]
