@@ -287,12 +287,12 @@ path, the outline, pin sides and layers) are not listed.
    * - F6
      - medium
      - The 6 um between the region and ctx0's halo gives the ready set only about 8% room to grow at 64%.
-     - A larger ready set moves the macro row east rather than bending the region.
+     - A larger ready set moves the macro row east rather than bending the region. The region is now set at 62%, which leaves about 100 um2 (1.5%) of that room; at 61% the floorplan stops.
      - Floorplan stage of each run (``FLW-904``).
    * - F7
      - medium
      - The region is at 64%, above the plan's bound of 55% for a unit's region.
-     - Kept as an exception while detailed routing in the region is clean. Otherwise the region widens to 91 um at 55% and the row moves 13 um east.
+     - Kept as an exception while detailed routing in the region is clean; set at 62% since the region read 63.6% after placement repair at 64%. Otherwise the region widens to 91 um at 55% and the row moves 13 um east.
      - Unit density check (pending ``floorplan_unit_density``); detailed route of run r15.
    * - F9
      - high

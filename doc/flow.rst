@@ -227,8 +227,13 @@ members of the region, traced back to the next flop, port or macro. The bank
 mask joins because it gates the pick in the cycle after it is registered, and
 a mask flop beside the macro row put several hundred ps of wire into the pick
 loop. Gates shared with other units are left free. The region's area is the
-members' area after the scan swap divided by 64% (``READY_SET_DENSITY``),
-which gives 78 x 82.5 um for 31,708 cells (4,117 um2).
+members' area after the scan swap divided by 62% (``READY_SET_DENSITY``),
+which gives 81.6 x 81.4 um for 31,795 cells (4,119 um2). That leaves about
+100 um2 of the room west of the macro row: at 61% the floorplan stops
+(``FLW-0904``), so the ready set has about 1.5% of area to grow before the
+region has to move. Global placement fills every other bin to 53%
+(``PLACE_DENSITY``), two points under the 55% that the floorplan check holds
+unit regions to, since the placement repair adds its buffers on top.
 
 The plan put the region above ctx2 and ctx3. There it took nearly all of the
 48 um above the west macro group, the readers of those macros' read data were
@@ -332,6 +337,17 @@ buffers every 30 or 80 um, more clustering levels) left the region at 28 to
 78 ps. ``make report-clock`` prints the skew of each unit, of the ready set
 inside its region, and of the port registers against the ``clk`` mean.
 
+The builder can hang a sink on a branch whose driver stands far from it. On
+run r23's tree one level-6 branch, driven from the ready-set region, also
+drove a leaf buffer and a snapshot-word flop 96 and 98 um away, and the
+flop's clock pin read 98.1 ps of slew at SS once routed, against sign-off's
+60 ps at TT. Right after the tree, ``flow/clock_reach.tcl`` moves every
+sink more than 75 um from its branch's driver to the nearest branch of the
+same level and clock, where that driver is at most half as far. The level
+comes from the builder's net names. Branches of one level hang at one depth,
+so the moved sinks keep the level's insertion delay (on r23's tree the seven
+sinks so moved arrived 35 ps earlier than on their long branches).
+
 Every register file's read and write clock comes from its own clock gate
 behind ``txsch_clock_gate``, so the macros hang on the register tree below
 their gates and no separate macro tree is built. Each of these 18 gates drives
@@ -353,9 +369,13 @@ margins) and a hold margin of 10 ps beyond the SDC's 8 ps of uncertainty
 before it legalizes the placement again. The repair after placement
 (``flow/place_repair.tcl``) aims at 105 ps with ideal clocks, and the one
 after global route at 40 ps. A hold margin of
-20 ps put a buffer on 9,700 scan and data paths that missed it by a
+20 ps at the tree put a buffer on 9,700 scan and data paths that missed it by a
 picosecond or so (run r08), and 5 ps left run r15 12 ps short at FF after
-routing. Both corners carry the register files' Liberty view.
+routing. The repair after global route holds hold to 15 ps
+(``flow/global_route.tcl``): global route's estimate reads data paths slower
+than the routed extraction, so its hold slack reads better than the routed
+database's, and at 10 ps run r22's routed database read -0.5 ps at FF. Both
+corners carry the register files' Liberty view.
 
 Stitching by location joins scan flops behind differently gated branches,
 whose clocks arrive up to 150 ps apart, and ``repair_timing`` gives up on some
@@ -405,12 +425,9 @@ do here.
 
 The repair after global route holds every pin 20% under its Liberty slew
 limit (``SLEW_MARGIN`` in ``flow/global_route.tcl``), that is 256 ps against
-320 ps at SS. The global-route estimate reads slew low on long nets: on run
-r21 the register port flop ``reg_port.cdc_wdata[9]`` drove its net to 290 ps
-on the estimate and to 330.6 ps on the routed extraction, which failed
-sign-off, and the ECO round could not route a buffer there. On run r22 the
-margin had the repair put 10 buffers on 27 nets and resize 4 cells, and the
-worst slew at sign-off was 308.7 ps at SS.
+320 ps at SS, since the global-route estimate reads slew low on long nets (a
+register port flop's net read 290 ps on the estimate of run r21 and 330.6 ps
+on its routed extraction).
 
 ECO round
 ---------
@@ -452,13 +469,13 @@ pin, or, where the pin shares a net of more than eight loads with a
 one-input driver, in front of that driver, so that the wide net keeps its
 wires. Only the new buffers move, with two sites free on each side, and only
 the nets whose pins changed lose their wires. Where the detailed router
-finds a pin of an untouched net without an access point (``DRT-1231``, the
-scan-enable pin of ``window.order[1757]`` in every ECO session on runs r21
-and r22, with full or incremental global route), that net loses its wires
-and the router starts again; where it ends with violations, the signal nets
-in them lose their wires and it runs again, within five attempts in all. The
-database is written only with no router violation, every net routed and
-setup held.
+finds a pin of an untouched net without an access point (``DRT-1231``), that
+net loses its wires and the router starts again, up to eight times, without
+counting against its attempts. Where it ends with
+violations, the signal nets in them lose their wires, from the second
+attempt on with the signal nets of every instance within 5 um of each
+violation, and it runs again, within five attempts in all. The database is
+written only with no router violation, every net routed and setup held.
 
 Fill and the final report read what the round writes. A round that stops is
 written as FAIL to ``checks/eco.result`` or ``checks/eco_hold.result``, which
