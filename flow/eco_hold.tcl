@@ -333,8 +333,7 @@ for {set attempt 1} {1} {incr attempt} {
             if {$net eq "NULL"} {
                 set net [$block findNet [string map {\\ {}} $name]]
             }
-            # A clock net goes again only if the round routed it itself.
-            if {$net ne "NULL" && ([$net getSigType] eq "SIGNAL" || [lsearch -exact $touched $net] >= 0)} {
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
                 lappend clear $net
             }
         }
@@ -354,27 +353,22 @@ for {set attempt 1} {1} {incr attempt} {
     # A pin without an access point costs a restart of its own, not one of
     # the five attempts: run r23's round met DRT-1231 on a new scan-enable
     # pin in each of its first two sessions.
-    set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $output]
-    if {[incr restarts] > 8 || ![llength $pins]} {
+    if {[incr restarts] > 8 || ![regexp {Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
         utl::error FLW 955 "eco hold: detailed route stopped: $message"
     }
     incr attempt -1
-    # Every pin that the router named loses its net's wires, not the first
-    # alone (run r24 named two in one session).
-    foreach {match inst_name pin_name} $pins {
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        if {$inst eq "NULL"} {
-            utl::error FLW 956 "eco hold: no instance $inst_name for DRT-1231"
-        }
-        set net [[$inst findITerm $pin_name] getNet]
-        puts "eco hold: no access point on $inst_name/$pin_name, routing [$net getName] again too"
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        utl::error FLW 956 "eco hold: no instance $inst_name for DRT-1231"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    puts "eco hold: no access point on $inst_name/$pin_name, routing [$net getName] again too"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
     }
 }
 
