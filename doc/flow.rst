@@ -773,6 +773,7 @@ rebuild from a clean checkout.
      - largest loss, r20 (ps)
      - largest loss, r21 (ps)
      - largest loss, r22 (ps)
+     - largest loss, r24 (ps)
    * - placement, register and macro inputs
      - 105
      - 100.4
@@ -780,6 +781,7 @@ rebuild from a clean checkout.
      - none over 105
      - 150.8
      - 155.0
+     - 111.4
    * - placement, clock-gate enables
      - 230
      - 227.8
@@ -787,6 +789,7 @@ rebuild from a clean checkout.
      - 163.5 or less
      - 249.9
      - 255.1
+     - none over 230
    * - clock tree
      - 80
      - 77.2
@@ -794,6 +797,7 @@ rebuild from a clean checkout.
      - 105.7
      - 133.4
      - 137.5
+     - 98.0
    * - global route
      - 40
      - 38.4
@@ -801,6 +805,7 @@ rebuild from a clean checkout.
      - 52.6
      - 44.6
      - 45.2
+     - 57.3
 
 The margins were drawn from r17h, whose tree and repair targets differ from
 r20's. With each stage repaired to its margin and the tree built by
@@ -808,7 +813,11 @@ r20's. With each stage repaired to its margin and the tree built by
 worst sign-off endpoints, r21, on the repaired RTL, at 88 (28 from
 placement, 59 from the tree and 1 from global route) and r22, on r21's
 placement and tree, at 98 (31, 66 and 1), though every one of them still
-meets setup at sign-off. The margins are kept as they are and the
+meets setup at sign-off. From r24 on the tree stage is read with its clock
+wires (before, ``scripts/stage_slack.tcl`` estimated the parasitics while the
+clocks were still ideal, which gave every clock net no wire); r24 loses more
+than the margin at 61 endpoints (21 from placement, 20 from the tree and 20
+from global route), the worst by 18.0 ps. The margins are kept as they are and the
 miss is listed (``stage_margins`` in ``signoff/pending``) until either a
 run meets them or a new set is drawn from a run with the present tree.
 

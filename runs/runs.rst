@@ -311,6 +311,24 @@ the cell area with macros.
      - 0
      - 85,953 cells (routed)
      - ``r22_slew_margin.rst``
+   * - r23a
+     - RTL of commit 279aab0, clean clone of commit f42a8ba (placement density 0.53, ready-set region at 62%, hold margin 15 ps after global route), through detailed routing; the ECO hold round did not route its clock driver and two buffers and the run was stopped (a tree branch reached a flop 98 um away, 98.1 ps of clock slew at SS); trials r23b to r23d stopped at or before placement
+     - +66.8 (placement repair, ideal), +48.5 (tree), +40.1 (global route), +31.5 (routed)
+     - 0 (routed)
+     - +3.2 (routed, FF)
+     - 0
+     - 0
+     - not taken
+     - ``r23_relayout.rst``
+   * - r24
+     - fresh clone of commit 5e38674 (far tree sinks moved to the nearest branch of their level), whole flow, GDS, views and full sign-off (SIGNOFF FAIL on clock-pin slew at 8 pins, 67.1 ps against 60 ps at TT; the ECO hold round did not route and was stopped in its third attempt, so the final database has 3 threshold swaps only)
+     - +66.8 (placement repair, ideal), +48.5 (tree), +40.0 (global route), +41.7 (routed), +41.7 (sign-off)
+     - 0 (sign-off)
+     - +1.7 (sign-off, FF)
+     - 0
+     - 0
+     - 88,046 cells (routed)
+     - ``r24_clean_run.rst``
 
 Overflow figures are from global routes of placed databases without a tree
 unless stated. DRC is the detailed router's count at its end.
