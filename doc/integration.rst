@@ -385,15 +385,16 @@ These items are still open.
    * - item
      - state
    * - ``slack_correlation``, pending in the project's slack report
-     - Of the 200 worst endpoints, 170 are within 30 ps of the extracted
-       slack (run r22, worst -41.8 ps, the estimate pessimistic), where all
+     - Of the 200 worst endpoints, 191 are within 30 ps of the extracted
+       slack (run r24, worst -40.9 ps, the estimate pessimistic), where all
        200 should be. Setup closes at sign-off all the same.
    * - ``stage_margins``, pending in the project's stage report
-     - 98 of the 1,000 worst sign-off endpoints lose more than their stage's
-       setup margin (run r22), though every one meets setup at sign-off.
+     - 61 of the 1,000 worst sign-off endpoints lose more than their stage's
+       setup margin (run r24), though every one meets setup at sign-off.
    * - ``floorplan_unit_density``, pending in the project's floorplan check
-     - The ready-set region reads 63.6%, the register block 57.8% and the
-       window 55.4% after placement repair (runs r21 and r22, one placement), against 55%. The region is kept at 64% as a reviewed exception.
+     - The ready-set region reads 62.4% and the register block 55.8% after
+       placement repair (run r24), against 55%. The region is set at 62% as
+       a reviewed exception.
    * - abstract obstruction, run r22
      - The abstract obstructs each layer from x = 0 to 349.002 um, the
        core's east edge, and leaves the east margin up to the die's
