@@ -4,6 +4,11 @@
 # measures the tree's mean arrival.
 source $::env(FLOW_DIR)/clock_reach.tcl
 
+# LEAF NETS
+# Leaf nets whose far pins would read too much slew on the signal layers that
+# the router gives them get a second driver (flow/clock_split.tcl).
+source $::env(FLOW_DIR)/clock_split.tcl
+
 # PORT DELAYS ON THE BUILT TREE
 # The port budgets count from the mean clock arrival at the registers, which
 # exists only now, so the SDC is read again before any repair. SDC_FILE is
