@@ -348,6 +348,21 @@ comes from the builder's net names. Branches of one level hang at one depth,
 so the moved sinks keep the level's insertion delay (on r23's tree the seven
 sinks so moved arrived 35 ps earlier than on their long branches).
 
+The global router keeps the tree to M4 and up only on nets that drive no
+register; a leaf net, which reaches register or clock-gate clock pins, is
+routed like a signal from M2. On run r24 the leaf nets of the shaper buckets'
+gated clocks, 64 nets of 12 to 16 flops overlapping in one 25 by 30 um patch,
+detoured there on M2 and M3: three of them routed to 61 to 75 ps of slew at SS
+where the placement estimate after the tree had read 47 to 49 ps, and
+sign-off read 67.1 ps at TT against 60. Every other leaf net of the 1,194
+routed within 5 ps of that estimate. Right after the far sinks are moved,
+``flow/clock_split.tcl`` times the leaf nets with the signal layers' wire
+(M2 and M3) and gives each one with a pin over 44 ps at SS a second driver:
+a clone of its buffer on the same input net, so that the level's depth is
+kept, which takes the half of the loads beyond the median along the longer
+side of their box. On r24's tree 44 ps takes in every leaf net that routed
+over 55 ps, and 46 nets in all.
+
 Every register file's read and write clock comes from its own clock gate
 behind ``txsch_clock_gate``, so the macros hang on the register tree below
 their gates and no separate macro tree is built. Each of these 18 gates drives
