@@ -356,12 +356,17 @@ detoured there on M2 and M3: three of them routed to 61 to 75 ps of slew at SS
 where the placement estimate after the tree had read 47 to 49 ps, and
 sign-off read 67.1 ps at TT against 60. Every other leaf net of the 1,194
 routed within 5 ps of that estimate. Right after the far sinks are moved,
-``flow/clock_split.tcl`` times the leaf nets with the signal layers' wire
-(M2 and M3) and gives each one with a pin over 44 ps at SS a second driver:
-a clone of its buffer on the same input net, so that the level's depth is
-kept, which takes the half of the loads beyond the median along the longer
-side of their box. On r24's tree 44 ps takes in every leaf net that routed
-over 55 ps, and 46 nets in all.
+``flow/clock_split.tcl`` times the leaf nets, those whose loads are mostly
+registers, clock gates or macros, with the signal layers' wire (M2 and M3)
+and gives each one with a pin over 44 ps at SS a second driver: a clone of
+its buffer on the same input net, so that the level's depth is kept, which
+takes the half of the loads beyond the median along the longer side of their
+box. On r24's tree 44 ps takes in every leaf net that routed over 55 ps, and
+24 nets in all, the 23 largest shaper leaves among them. Branch nets, which
+drive buffers and some of them one register besides, are left whole:
+halving one moves every leaf below it, and run r25, which split 21 level-6
+branches with the leaves, spread the ready set's registers over 41.4 ps at
+SS against the pick loop's 25 ps.
 
 Every register file's read and write clock comes from its own clock gate
 behind ``txsch_clock_gate``, so the macros hang on the register tree below

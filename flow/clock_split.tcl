@@ -16,7 +16,14 @@
 # keep the level's depth, and takes the half of the loads beyond the median
 # along the longer side of their box. Driver and clone stand at the centres of
 # their halves; the legalizer places them. On r24's tree 44 ps takes in every
-# leaf net that routed over 55 ps, and 46 nets of 1,194.
+# leaf net that routed over 55 ps, and 24 leaf nets of 1,146.
+#
+# A leaf net here is one whose loads are mostly registers, clock gates or
+# macros. The tree's branch nets drive buffers, and some of them one register
+# besides; run r25 split 21 such level-6 branches of the register tree with
+# the leaves, and its ready set's registers then spread 41.4 ps at SS against
+# the pick loop's 25 ps (r21: 28.5 ps), with the worst setup path captured
+# through a halved branch. Halving a branch moves every leaf below it.
 
 if {![info exists ::env(CLOCK_LEAF_SLEW)]} {
     set ::env(CLOCK_LEAF_SLEW) 44
@@ -24,14 +31,14 @@ if {![info exists ::env(CLOCK_LEAF_SLEW)]} {
 
 proc ::clock_leaf_nets {} {
     # Tree nets (clknet_*) driven by a buffer, with at least four loads of
-    # which one at least is no buffer. Each entry holds the net, its driver
-    # and its loads, as odb objects, and the loads' worst slew.
+    # which more than half are no buffer. Each entry holds the net, its
+    # driver and its loads, as odb objects, and the loads' worst slew.
     set leaves {}
     foreach sta_net [get_nets -quiet clknet_*] {
         set net [sta::sta_to_db_net $sta_net]
         set driver ""
         set loads {}
-        set leaf 0
+        set buffers 0
         set worst 0.0
         foreach pin [get_pins -quiet -of_objects $sta_net] {
             set iterm [sta::sta_to_db_pin $pin]
@@ -43,15 +50,15 @@ proc ::clock_leaf_nets {} {
                 continue
             }
             lappend loads $iterm
-            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-                set leaf 1
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                incr buffers
             }
             set slew [get_property $pin slew_max]
             if {[string is double -strict $slew] && $slew > $worst} {
                 set worst $slew
             }
         }
-        if {$leaf && $driver ne "" && [llength $loads] >= 4
+        if {2 * $buffers < [llength $loads] && $driver ne "" && [llength $loads] >= 4
             && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
             lappend leaves [list $net $driver $loads $worst]
         }
