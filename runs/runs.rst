@@ -329,6 +329,15 @@ the cell area with macros.
      - 0
      - 88,046 cells (routed)
      - ``r24_clean_run.rst``
+   * - r25
+     - fresh clone of commit 069187f (tree leaf nets over 44 ps at SS on the signal layers split), whole flow, GDS, views and full sign-off (SIGNOFF PASS; the ECO hold round had nothing to change; the split also halved 21 branch nets of the register tree)
+     - +66.8 (placement repair, ideal), +41.1 (tree), +34.3 (global route), +17.1 (routed), +17.1 (sign-off)
+     - 0 (sign-off)
+     - +5.3 (sign-off, FF)
+     - 0
+     - 0
+     - 88,312 cells (routed)
+     - ``r25_clean_run.rst``
 
 Overflow figures are from global routes of placed databases without a tree
 unless stated. DRC is the detailed router's count at its end.

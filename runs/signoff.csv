@@ -14,16 +14,16 @@ txsch,bench_selections_per_kcycle_3q,1000
 txsch,bench_selections_per_kcycle_long,916
 txsch,bench_squash_restart_cycles,11
 txsch,bench_unshaped_selections_per_kcycle,895
-txsch,cell_area_um2,12336.2
+txsch,cell_area_um2,12356.8
 txsch,core_area_um2,28937
 txsch,die_area_um2,30814.5
 txsch,excepted_endpoints,440
 txsch,exceptions,10
-txsch,hold_slack_ns,0.001697
+txsch,hold_slack_ns,0.005254
 txsch,max_delays_ns,11.164
 txsch,period_ns,1.164
-txsch,power_mw,37.8267
-txsch,setup_slack_ns,0.041702
+txsch,power_mw,37.9316
+txsch,setup_slack_ns,0.017141
 txsch,synth_cells,87901
 txsch,timed_endpoints,51972
-txsch,wire_length_um,810784
+txsch,wire_length_um,811588
