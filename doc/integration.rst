@@ -11,12 +11,12 @@ what the top needs to place, supply, clock, constrain and test the block.
 Every figure names the run it comes from. The tables of layout figures are
 written by ``make report-integration`` (``scripts/integration_tables.tcl``)
 from a final database and included here, so they are replaced as a whole
-when a later run is taken. They are now those of run r25, the database of
+when a later run is taken. They are now those of run r26, the database of
 the port repairs that passes sign-off.
 
 To regenerate the tables from a final database::
 
-   make report-integration INTEGRATION_RUN=r25 INTEGRATION_ODB=.../6_final.odb
+   make report-integration INTEGRATION_RUN=r26 INTEGRATION_ODB=.../6_final.odb
 
 The target fails, and leaves the tables as they were, when the database or
 its SPEF is missing, when an interface group or an edge that carries pins
@@ -26,7 +26,7 @@ M9, or when a scan chain does not reach its output.
 Outline and placement
 ---------------------
 
-In run r25 the die is release 1.0's, cut at 4:1, long side east-west, from
+In run r26 the die is release 1.0's, cut at 4:1, long side east-west, from
 that RTL's cell area at 48% starting utilization (48.1% for the repaired
 RTL), and the core lies inside it with a margin of
 2.16 um on every side (Implementation flow, section Floorplan). The origin of every coordinate below is the die's
@@ -114,12 +114,12 @@ Static IR drop
 
 The limit is 3% per rail from the top's supply to the cells, and the drops
 of the levels add. The block's share is the drop that sign-off measured
-inside it with ideal supplies at its pins (run r25, sign-off group ``ir``,
-static analysis at 0.70 V with the workload's 37.9 mW). What is left is the
+inside it with ideal supplies at its pins (run r26, sign-off group ``ir``,
+static analysis at 0.70 V with the workload's 37.8 mW). What is left is the
 most that the top's grid may drop between its own supply and the block's M9
 pins, under each of the two instances.
 
-.. list-table:: Static IR drop per rail, run r25
+.. list-table:: Static IR drop per rail, run r26
    :header-rows: 1
 
    * - rail
@@ -128,8 +128,8 @@ pins, under each of the two instances.
      - left for the top
    * - VDD
      - 3% (21.0 mV)
-     - 1.33% (9.32 mV)
-     - 1.67% (11.68 mV)
+     - 1.33% (9.31 mV)
+     - 1.67% (11.69 mV)
    * - VSS
      - 3% (21.0 mV)
      - 1.32% (9.24 mV)
@@ -151,8 +151,8 @@ The top balances each block pin as a sink whose own insertion is the mean
 in the table, so that the partner registers in the fetch engine, the
 transmit engine and the register master see the same edge as the mean of
 the block's registers. The registers at the ports lie from
--21.3 to +13.4 ps about the ``clk`` mean at SS and from -16.7 to +17.4 ps at
-FF (run r25, ``make report-clock``), and the block has closed its side of
+-22.8 to +17.2 ps about the ``clk`` mean at SS and from -15.3 to +12.5 ps at
+FF (run r26, ``make report-clock``), and the block has closed its side of
 every port with that spread included.
 
 Port budgets
@@ -163,7 +163,7 @@ registers, not from the clock pin. ``flow/constraints/txsch.sdc`` gives each
 input and output delay with the ``-reference_pin`` that ``at_mean_arrival``
 of the installed sign-off package returns. Once the tree is built, that is
 the clock pin of the register whose arrival is nearest the mean at every
-corner. In r25's final SDC these are ``shaper.bucket[3].stored[1]`` for ``clk``
+corner. In r26's final SDC these are ``ready_set.pointer_group[18]`` for ``clk``
 and ``reg_port.reg_rdata[22]`` for ``reg_clk``. Before the tree it gives the
 ideal clock alone. The maximum is the top's share of the period, and the
 block closes its paths in the rest. The minimum of 0 ps means that data from
@@ -212,10 +212,10 @@ wire, because the minimum is 0 ps.
 
 The budgets are carried by the SDC of each mode, and the Liberty models
 carry the block's side of every port as closed against them (see Hand-off
-views). Run r25 met every budget at SS, TT and FF in both modes (sign-off
-group ``slack``, setup +17.1 ps and hold +5.3 ps worst). A top that times
+views). Run r26 met every budget at SS, TT and FF in both modes (sign-off
+group ``slack``, setup +33.4 ps and hold +6.7 ps worst). A top that times
 the block flat may read hold inside it a few picoseconds worse than the
-block alone, and the block keeps no more than these 5.3 ps at FF: the top's
+block alone, and the block keeps no more than these 6.7 ps at FF: the top's
 flat timing must show it.
 
 Resets
@@ -351,7 +351,7 @@ the port budgets. The check also compares the abstract's pins, their layers
 and sides, its obstructions on M1 to M7 and its supply pins on M9 with the
 routed database (``make check-views``).
 
-The views of run r25 pass the read-back check (``make views``). In the
+The views of run r26 pass the read-back check (``make views``). In the
 functional mode 768 arcs were compared at each corner, 384 on each of the two
 instances, and 528 output transitions, with a largest difference of
 0.000 ps; in shift 608 arcs at each corner, with a largest difference of
@@ -359,8 +359,8 @@ instances, and 528 output transitions, with a largest difference of
 265 pins, their layers and sides, its obstructions and its 15 supply pins on
 M9 for each net agree with the routed database. The check reads the block's
 timing without the sign-off derates. In the functional mode the derates add
-up to 33.1 ps to an arc at SS (20.0 ps at FF). The derated early
-clock-to-output lies up to 109.0 ps below the model's at SS (64.1 ps at FF),
+up to 32.6 ps to an arc at SS (19.8 ps at FF). The derated early
+clock-to-output lies up to 94.3 ps below the model's at SS (55.2 ps at FF),
 on ``db_ready``. The top applies its own derates to the model as it does to
 its own cells.
 
@@ -373,7 +373,7 @@ estimates:
 
 - the setup and hold slack of every path that touches a register file, at
   every corner, and the Liberty arcs of such paths
-- the power in the workload (37.9 mW, run r25) and the IR drop that follows
+- the power in the workload (37.8 mW, run r26) and the IR drop that follows
   from it
 - the clock insertion, which includes the register files' clock pin loads
 
@@ -385,15 +385,19 @@ These items are still open.
    * - item
      - state
    * - ``slack_correlation``, pending in the project's slack report
-     - Of the 200 worst endpoints by the global-route estimate, 129 are
-       within 30 ps of the extracted slack (run r25, worst -67.0 ps, the
+     - Of the 200 worst endpoints by the global-route estimate, 189 are
+       within 30 ps of the extracted slack (run r26, worst -32.8 ps, the
        estimate pessimistic), where all 200 should be. Setup closes at
        sign-off all the same.
+   * - stage margins, in the project's stage report
+     - 12 of the 1,000 worst sign-off endpoints lose up to 3.7 ps more
+       than their stage's setup margin (run r26), though every one meets
+       setup at sign-off.
    * - ``floorplan_unit_density``, pending in the project's floorplan check
      - The ready-set region reads 62.4% and the register block 55.8% after
-       placement repair (run r25), against 55%. The region is set at 62% as
+       placement repair (run r26), against 55%. The region is set at 62% as
        a reviewed exception.
-   * - abstract obstruction, run r25
+   * - abstract obstruction, run r26
      - The abstract obstructs each layer from x = 0 to 349.002 um, the
        core's east edge, and leaves the east margin up to the die's
        351.162 um open.
@@ -401,8 +405,8 @@ These items are still open.
      - Mutants 13 and 26 of the general draw survive. By reasoning, not by
        proof, neither can change an output.
    * - ready-set skew
-     - The ready set's registers spread 41.4 ps at SS (27.2 ps at FF),
-       against the pick loop's 25 ps (run r25, ``make report-clock``). The
+     - The ready set's registers spread 31.9 ps at SS (19.7 ps at FF),
+       against the pick loop's 25 ps (run r26, ``make report-clock``). The
        port registers lie within 25 ps of the ``clk`` mean. The block
        closes with it, and the top's balancing is unaffected because the
        port budgets count from the mean.

@@ -112,6 +112,11 @@ The worst setup path is the pick loop, ``ready_set.ready[395]`` to
 279.3 ps through ``clkbuf_6_28__f_clk_regs``, one of the level-6 branch
 nets that the split halved (9 loads, 5 of them to ``clkbuf_split_31``).
 
+``signoff run signoff/txsch.toml --release`` on the same database, in a run
+of its own (``--out`` outside the build's sign-off folder)::
+
+   SIGNOFF PASS txsch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Clock tree
 ----------
 
@@ -176,3 +181,6 @@ Protocol models
 
 ``make model`` at commit 6da6b86 (the Murphi models do not read the RTL):
 ``messages``, ``pipeline`` and ``pipeline_banks`` pass.
+
+Commit cfb281d then limited the split to leaf nets; its run is r26
+(``r26_clean_run.rst``).

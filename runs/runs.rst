@@ -338,6 +338,15 @@ the cell area with macros.
      - 0
      - 88,312 cells (routed)
      - ``r25_clean_run.rst``
+   * - r26
+     - fresh clone of commit cfb281d (only leaf nets split at the tree stage), whole flow, GDS, views and full sign-off (SIGNOFF PASS; the ECO hold round had nothing to change)
+     - +66.8 (placement repair, ideal), +49.0 (tree), +40.4 (global route), +33.4 (routed), +33.4 (sign-off)
+     - 0 (sign-off)
+     - +6.7 (sign-off, FF)
+     - 0
+     - 0
+     - 88,167 cells (routed)
+     - ``r26_clean_run.rst``
 
 Overflow figures are from global routes of placed databases without a tree
 unless stated. DRC is the detailed router's count at its end.
