@@ -16,10 +16,11 @@ tree stage (``flow/clock_split.tcl``) to leaf nets, those whose loads are
 mostly registers, clock gates or macros. r25 had also split 21 level-6
 branch nets of the register tree, each of which drives one register besides
 its buffers; its ready set then spread 41.4 ps at SS, its worst setup path
-was captured through a halved branch, and 71 port paths into the window,
-captured through another, fell outside the slack correlation. On r26's tree
+was captured through a halved branch, and 71 endpoints fell outside the
+slack correlation, most of them port paths into the window captured through
+another. On r26's tree
 the rule splits 24 of 1,146 leaf nets: the 23 shaper bucket leaves over
-44 ps and ``clknet_leaf_26_clk``, which drives four clock gates. The stages
+44 ps and ``clknet_leaf_26_clk``, whose four loads are no buffers. The stages
 before the tree have the same inputs as r24's and r25's and gave the same
 figures.
 
